@@ -1,0 +1,156 @@
+Sabalan-EOR design review
+=========================
+
+The plan was reviewed before any design work began, by reviewers who had no part in it and read
+only the requirements and the plan. Each finding below is a case that they worked through the
+plan and showed to fail. The plan was then fixed, and the Sabalan-EOR plan and the interface
+specification (Sabalan-EOR interface) hold the fixed version. Findings L1 to L6 were raised by
+a later review and are settled in the interface specification.
+
+Runs marked planned do not exist yet. Bench runs are runs of the top-level testbench, and the
+Murphi models are run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - At full rate a pipe reads the single interface macro every cycle, and a heavy next-hop
+       can keep one adjacency or encap bank busy in the same way. A one-entry write buffer then
+       never drains, the next write never starts, the ready epoch is never armed and the epoch
+       stalls for all chips.
+     - high
+     - The buffer drains in any cycle whose lookup needs no word from its macro. A write still
+       buffered 64 cycles after its load takes the next cycle of the macro, and the lookup that
+       lost it returns RECIRCULATE and is counted. A write completes within 65 cycles.
+     - ``+test=workload``, ``+test=writes``, ``model/murphi/table_write.m``
+   * - R2
+     - Messages from different chips are not ordered, so ACK(E) can arrive before PREPARE(E)
+       and COMMIT(E) before the last ACK(E). Refusing such a COMMIT leaves E pending, every
+       later PREPARE is refused and this chip's window freezes while the fabric moves on.
+     - high
+     - COMMIT of the pending epoch is applied once our own ACK has been sent, and an incomplete
+       acknowledge set is counted and kept. ACKs of high + 1 are recorded in any state. Only
+       COMMIT and ABORT clear the set.
+     - ``model/murphi/epoch.m``, ``+test=epoch`` (ACK before PREPARE, COMMIT before the last
+       ACK)
+   * - R3
+     - After ABORT(E), a ready epoch still at E answers the retried PREPARE(E) with ACK(E) at
+       once, before software has rewritten the entries, and COMMIT(E) can open the window on the
+       aborted entries. A ready epoch written behind a queued table write could also overtake it.
+     - high
+     - The ready epoch is an arm that COMMIT and ABORT clear (see L4), and it travels through
+       the core channel behind the table writes.
+     - ``+test=epoch`` (no ACK after ABORT until re-armed, ACK after a write armed right behind
+       it), ``model/murphi/epoch.m``
+   * - R4
+     - A core reset alone returns the window to its reset value. Requests tagged with the
+       fabric's current epoch then recirculate, and PREPARE(high + 1) never matches again, so
+       the chip cannot rejoin.
+     - high
+     - Software loads the window over APB while no epoch is pending. After a core reset the
+       window is not loaded, all requests recirculate and all epoch messages are unexpected
+       until software loads it.
+     - ``+test=core_reset`` (reset at a non-zero epoch, requests in the first cycle after it,
+       reload, rejoin at the next epoch)
+   * - R5
+     - A core reset alone clears a write buffer that has not drained. The write is lost while
+       the APB side shows idle, and all four copies keep forwarding with the old entry.
+     - high
+     - A sticky status bit in the APB domain (``STATUS.lost``) is set when a core reset arrives
+       while a write is draining or waiting. Software then rewrites as the interface
+       specification's software rules say.
+     - ``+test=core_reset``, ``model/murphi/table_write.m``
+   * - R6
+     - A column of four 256x64 macros is 168 um tall and does not fit the planned 165 um slice.
+       Making the slice taller at 150 um width drops it below 54% utilization.
+     - high
+     - The slice is about 142 x 174 um, the same area, so 54% stands. The die is about
+       335 x 395 um.
+     - ``scripts/check_floorplan.py`` on the slice's trial floorplan and placement (run
+       planned)
+   * - R7
+     - The port budgets shared the whole period between the levels. With 100 ps of offset
+       between the levels' clocks and OCV on the unshared clock paths, the far request path
+       misses flat timing by about 98 ps while each level meets its own budget.
+     - medium
+     - Uncertainty (30 ps), the offset between the levels (40 ps) and clock OCV (30 ps) come out
+       first, which leaves 843 ps. The slice keeps 394 ps inside (519 ps of input and output
+       delay in its SDC) and the top gets 449 ps.
+     - flat-timing script across both levels at SS and FF with extracted parasitics, on all
+       four placements (planned)
+   * - R8
+     - The 100 ps skew limit at port registers went wholly to the offset between the levels.
+       With each level's own spread added, the total reaches 160 ps.
+     - medium
+     - Each level's port registers lie within 30 ps of its own mean, and the two means within
+       40 ps at both corners. Each slice's clock pin is driven early by its insertion delay
+       from the routed slice's views.
+     - skew script at port registers across both levels, at both corners (planned)
+   * - R9
+     - SRAM power alone is 1.9 W/mm2 in a slice. With each 50 um bump fed at a single point,
+       the top's drop scales to about 3.1%, above its share and above the whole 3%.
+     - medium
+     - Each bump is fed as points along its M9 straps under a 16 um pad, with each rail's bumps
+       at most 50 um apart. The limit is split into 0.6% in the slice and 2.4% at the top.
+       Logic power is estimated from the workload at first placement, and the pitch is
+       tightened if needed.
+     - ``signoff run`` ir at both levels (planned), a first estimate at trial placement
+       (planned)
+   * - L1
+     - After ABORT(E) and a retried PREPARE(E), a late ACK(E) of the aborted attempt looks like
+       an ACK of the retry. It can be counted towards the retry, and E can be committed before
+       its entries are rewritten.
+     - high
+     - Each message carries the attempt number that its PREPARE set. While an epoch is pending,
+       an ACK, COMMIT or ABORT of another attempt is unexpected and changes nothing.
+     - ``+test=epoch``, ``model/murphi/epoch.m``
+   * - L2
+     - An entry that software leaves at version v trails the tag only while the tag is 1 to 127
+       ahead of v. From v + 128 on, serial arithmetic no longer sees it as trailing, and the
+       stale entry forwards again.
+     - medium
+     - None in hardware, because an 8-bit serial compare cannot tell a version 128 epochs old
+       from a current one. Software invalidates or rewrites each entry of version E - 128
+       before it arms E.
+     - ``tests/test_model.py`` (an entry at distances 127 and 128 from the tag),
+       ``+test=epoch``
+   * - L3
+     - A core reset arrives while one write is draining in the slices and the next
+       ``TW_CMD`` waits behind it. With writes of different groups in flight together, software
+       cannot tell which were lost, and the waiting command can be dropped without notice.
+     - high
+     - The core channel carries one write at a time and stays busy until all four slices have
+       drained it. The reset ends the waiting access with PSLVERR and sets ``STATUS.lost``.
+       Software rewrites the last completed write of each group and each write that ended with
+       PSLVERR.
+     - ``+test=core_reset``, ``model/murphi/table_write.m``
+   * - L4
+     - Software arms E + 1 after its writes while E is still pending and our ACK(E) has been
+       sent. COMMIT(E) clears the arm, no ACK(E + 1) goes out, and the next epoch stalls for all
+       chips until software arms again.
+     - high
+     - COMMIT(E) and ABORT(E) disarm only when the ready epoch equals E.
+     - ``+test=epoch``, ``model/murphi/epoch.m``
+   * - L5
+     - PREPARE(E + 1) from one chip overtakes COMMIT(E) from another. With E still pending the
+       PREPARE is unexpected and dropped, so after COMMIT(E) this chip never acknowledges
+       E + 1 and the fabric stalls.
+     - high
+     - One PREPARE(high + 2) that arrives while high + 1 is pending is held and applied after
+       COMMIT(high + 1). ABORT clears it.
+     - ``+test=epoch``, ``model/murphi/epoch.m``
+   * - L6
+     - Requests must recirculate until the window is loaded, but the slice received only
+       ``win_low`` and ``win_high``. After a core reset the slices judged tags against the
+       window's reset value and could forward a packet whose tag fell inside it.
+     - high
+     - The slice has a ``win_valid`` input, broadcast on the same edges as the window, and
+       forces RECIRCULATE while it is low.
+     - ``+test=core_reset`` (requests in the first cycle after reset, before and after the
+       window is loaded)

@@ -1,0 +1,590 @@
+Sabalan-EOR plan
+================
+
+Sabalan-EOR is the egress object resolver of a disaggregated router's egress chip. An ingress
+chip resolves a route only as far as a 20-bit global next-hop ID. The resolver translates that
+ID through local adjacency, interface and encapsulation tables into the rewrite string that the
+egress pipe puts on the wire. The chip has four egress pipes and the resolver has one slice per
+pipe. Each slice resolves one request per cycle of ``core_clk`` at 1.06 GHz (period 943 ps),
+which gives 4.24 G resolutions per second for the block.
+
+We build two levels in ASAP7 with OpenROAD-flow-scripts and our own hook scripts:
+
+* ``eor_slice`` is a hardened partition of about 23,000 cells and 11 SRAM macros. It is placed
+  four times from one abstract, as ``u_slice0`` to ``u_slice3``, where the number is the pipe.
+* ``eor_top`` holds the spine logic (request distribution and result return, the epoch
+  controller, the table-write engine, the APB registers and the per-slice counters), the
+  north-edge port registers and the four slices. Its own logic is about 16,000 cells.
+
+The placed design is about 108,000 cells and 44 macros. What is seen at the ports and
+registers is defined in the interface specification (Sabalan-EOR interface). This note says
+how the design meets it and derives its sizes and margins.
+
+Data flow and latency
+---------------------
+
+A request is captured by the top's north-edge input register. It crosses the top to its
+slice in one cycle, and the result comes back to the north-edge result register the same way.
+All pipes have the same depth. Requests that enter in the same cycle pass their version
+checks in the same cycle and leave together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 38 54
+
+   * - Edge
+     - Register
+     - Logic before it
+   * - 0
+     - top request register (north strip)
+     - input port
+   * - 1
+     - slice input register
+     - spine or north-strip wire, up to about 300 um
+   * - 2
+     - adjacency SRAM (address captured)
+     - hash of the 20-bit ID to a 9-bit set, write-buffer compare
+   * - 3
+     - adjacency read register (``ADJ_WAYS`` x 64 bits)
+     - SRAM clock-to-output, bypass mux
+   * - 4
+     - corrected-entry register
+     - SEC-DED decode of the way words
+   * - 5
+     - hit register
+     - key compare, way select, version and window check
+   * - 6
+     - interface and encap SRAMs (address captured)
+     - index and pointer from the hit way, write-buffer compare
+   * - 7
+     - table read register
+     - SRAM clock-to-output, bypass mux
+   * - 8
+     - corrected-entry register
+     - SEC-DED decode of two 128-bit words
+   * - 9
+     - builder register
+     - 32-byte rewrite string with TTL and traffic class
+   * - 10
+     - slice output register
+     - wire to the slice pins
+   * - 11
+     - top result register (north strip)
+     - spine or north-strip wire
+
+The latency is 11 cycles against the limit of 12, counted from the edge that captures the
+request to the edge that loads the result register. The spare cycle is kept for a long path
+that cannot be fixed any other way, and using it needs a written reason in this note.
+
+Memories and entries
+--------------------
+
+Each slice holds a full copy of the three tables. The top keeps the four copies identical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 36 20
+
+   * - Table
+     - Macros per slice
+     - Organisation
+     - Codeword
+   * - Adjacency
+     - 8 x ``fakeram_256x64``
+     - 4 ways x 2 banks, one macro per way and bank
+     - 57 data + 7 check bits
+   * - Interface
+     - 1 x ``fakeram_256x128``
+     - 256 entries
+     - 120 data + 8 check bits
+   * - Encapsulation
+     - 2 x ``fakeram_256x128``
+     - 512 entries, pointer bit 8 picks the bank
+     - 120 data + 8 check bits
+
+The counts are for ``ADJ_WAYS`` = 4. Each macro sits behind a wrapper (``eor_sram_256x64``,
+``eor_sram_256x128``). We write our own simulation model of each fakeram, because the kit's
+model ORs the write data into the old word.
+
+An adjacency entry holds a valid bit, the 20-bit key, an 8-bit version, an 8-bit interface
+index and a 9-bit encapsulation pointer. An interface entry holds the source MAC, the VLAN ID
+and a VLAN enable. An encapsulation entry holds the destination MAC, a label count of 0 to 3
+and three 20-bit labels. Unused data bits are written as zero and are covered by the code.
+Each entry is an extended Hamming codeword, which corrects one bit and detects two. The bit
+layouts, the code's bit order, the request word and the 288-bit result word are given in the
+interface specification (sections Request word, Result word and Table entries).
+
+The rewrite string is the destination MAC, the source MAC, an optional 802.1Q tag and, when
+the entry has labels, EtherType 0x8847 and one to three label stack entries. It is 12 to 30
+bytes long and is left-aligned in 32 bytes with zero fill. The builder takes TTL and traffic
+class from the request.
+
+Hash
+----
+
+Software places the entry for next-hop ID ``n`` in one of the ``ADJ_WAYS`` ways of the set
+that the slice computes from ``n``. The set is the XOR of the ID's bits 8:0, its bits 17:9 and
+its bits 19:18 (zero-extended), as written in the interface specification (section Hash). We
+fold all 20 bits so that IDs which differ only in their upper bits (a stride of 512, for
+example) still land in different sets. Bit 8 of the set picks the bank and bits 7:0 the macro
+address. The hash is a 9-bit XOR of at most three inputs a bit, and it fits before the
+adjacency SRAM together with the write-buffer compare.
+
+Lookup outcome
+--------------
+
+The slice reads all ways of the set, decodes the words and compares the key of each valid
+way with the ID. The lowest matching way is the hit. The hit way gives the interface index and
+the encapsulation pointer for the second read. The action is FORWARD, RECIRCULATE, MISS or
+ERROR, chosen by the ordered rules in the interface specification (section Lookup).
+
+The order follows the pipeline. All rules up to the trailing-version check are decided at the
+hit register (edge 5), before the interface and encap SRAMs capture their
+address. A lookup that ends there does not need the second read, and the write buffers of
+those macros may drain in its slot. The rules on the second read (a read taken by a write, an
+uncorrectable interface or encap word) come last because they are known only at edge 8.
+
+* An uncorrectable error in any way of the set gives ERROR, even when another way matches. A
+  corrupted word could hold the real match, and the lowest-matching-way rule cannot be trusted.
+* A tag outside the live window gives RECIRCULATE before the key is looked at, because the
+  tables hold entries only for the epochs of the live window.
+* A hit whose version trails the packet's tag gives RECIRCULATE. Versions compare in 8-bit
+  serial arithmetic, where ``a`` trails ``b`` when ``(b - a) mod 256`` lies in 1 to 127.
+* A single corrected error changes no outcome and counts in the ``corrected`` counter.
+
+For any action other than FORWARD the rewrite string, length and interface index are zero.
+
+Table writes
+------------
+
+Software writes the tables over APB. The APB side stages the table, way, index, data words and
+a diagnostic XOR mask, then writes ``TW_CMD``. The command crosses to the core domain through
+the core channel. There ``eor_table_writer`` adds the check bits once, XORs the codeword with
+the mask and loads the ``tw_*`` broadcast register in the middle of the spine. Each slice
+registers the bus at its input, and the write loads the group's buffer on the same edge ``B``
+in all four slices.
+
+The macros are single-port and requests have no backpressure. A write has to find a free
+cycle of its macro. Each group (adjacency, interface, encapsulation) has a one-entry write
+buffer in each slice, holding the address, the codeword and an age count.
+
+* Bypass. A lookup whose address matches the buffer takes the buffered codeword instead of the
+  macro's word, from edge ``B`` onwards. All four copies therefore change on one edge. The
+  address compare runs before the SRAM capture (edges 2 and 6) and the mux sits in front of the
+  read register (edges 3 and 7).
+* Drain. The buffer writes its macro in any cycle in which the lookup needs no word from that
+  macro. These are an empty slot, a read of the other bank, a read of the buffered address
+  (the bypass supplies the word) and, for the interface and encap macros, a lookup decided at
+  the hit register.
+* Take. A write that has not drained 64 cycles after ``B`` takes the next cycle of its macro.
+  The lookup that needed the macro in that cycle returns RECIRCULATE and pulses the ``taken``
+  counter event. A write therefore completes within 65 cycles of ``B`` under any traffic.
+* Busy. Each slice reports ``tw_busy`` for each group until its buffer has drained.
+
+The take is the case that full-rate traffic forces. Without it, a pipe that reads the one
+interface macro every cycle, or a heavy next-hop that keeps one adjacency bank busy, never lets
+the buffer drain. The next write never starts, and the epoch stalls for all chips in the
+fabric.
+
+The core channel carries one write at a time. After a ``TW_CMD`` is accepted the channel stays
+busy (``STATUS.busy``) until the write has drained in all four slices, and any later access to
+a core register waits with ``apb_pready`` low. This keeps ``ARM`` and ``WINDOW`` behind the
+writes that precede them, and at most one write is in the buffers at any time. Note that
+``tw_busy`` passes the slice's input and output registers before it reaches the engine. The
+engine counts the channel busy from the edge on which it sends the write, not from the first
+busy that it sees.
+
+A core reset clears the write buffers. A write still draining is lost, and a ``TW_CMD``
+access still waiting ends with PSLVERR. The APB side knows both states itself. When the
+synchronized core reset reaches it while the channel is busy or an access waits, it sets the
+sticky bit ``STATUS.lost``. Software then follows the rewrite rule in the interface
+specification (section Software rules). Because only one write can be in flight, the lost write
+is always the last completed write of its group, and the waiting one is the access that ended
+with PSLVERR.
+
+Epoch protocol and live window
+------------------------------
+
+The fabric moves from epoch to epoch with a two-phase handshake over the 64-bit ``epoch_in``
+and ``epoch_out`` messages. A coordinator sends PREPARE(E) with an attempt number. Each of up
+to 32 participating chips writes its tables for E and answers ACK(E). The coordinator sends
+COMMIT(E) once it holds all ACKs, or ABORT(E) to give the attempt up. Messages from one chip
+arrive in order, and messages from different chips may arrive in any order.
+
+``eor_epoch_ctrl`` sits under the epoch pins in the north strip. It handles each message in
+the cycle after it is captured and keeps the state listed in the interface specification
+(section Epoch messages), whose transition table is the rule. In normal operation:
+
+* PREPARE(high + 1) makes that epoch pending.
+* Software writes the epoch's table entries and then arms the ready epoch with ``ARM``. The arm
+  goes through the core channel behind the writes, so it cannot overtake one.
+* Once the epoch is pending and armed, the controller sends its own ACK on ``epoch_out``.
+* COMMIT(E) sets ``high`` to E and ``low`` to E - width + 1. It is applied once our ACK has been
+  sent, even when our acknowledge set is incomplete, because the coordinator commits only after
+  it holds all ACKs. The mismatch is counted and the set is kept for APB.
+* ABORT(E) clears the pending epoch and leaves the window alone.
+* Any other message is unexpected. It changes no state, counts and is kept for APB.
+
+ACKs from other chips are recorded even before the PREPARE arrives, because another chip's ACK
+can overtake it. The following rules settle the ordering cases that the plain handshake leaves
+open.
+
+* Attempts. Each message carries the attempt number that its PREPARE set. While an epoch is
+  pending, ACK, COMMIT and ABORT apply only to its attempt. A late ACK of an aborted attempt
+  is then unexpected and does not count towards the retry.
+* Disarm. COMMIT(E) and ABORT(E) disarm the ready epoch only when it equals E. A retried epoch
+  needs a new arm, and an arm that software has already written for E + 1 survives the commit
+  of E.
+* Early PREPARE. A PREPARE from one chip can overtake the COMMIT of the previous epoch from
+  another. A PREPARE(high + 2) that arrives while high + 1 is pending is therefore held (one
+  only) and applied as a PREPARE after COMMIT(high + 1). ABORT clears it. If it were dropped,
+  this chip would never acknowledge the next epoch.
+* Stale entries. An entry left unwritten for 128 epochs no longer trails the tag in 8-bit
+  serial arithmetic and forwards again. The hardware cannot tell such an entry from a current
+  one. Software invalidates or rewrites each entry of version E - 128 before it arms E
+  (interface specification, section Software rules).
+
+Software loads the window (``high`` and ``width``) with ``WINDOW`` while no epoch is pending.
+After a core reset the window is not loaded. Until software loads it, all messages are
+unexpected, and the chip rejoins the fabric at an epoch that software chooses.
+
+The window reaches all four slices on the same edge. For a COMMIT captured at edge ``C``:
+
+* at ``C + 1`` the controller's ``high`` and ``low`` change,
+* at ``C + 2`` the window broadcast register in the middle of the spine loads,
+* at ``C + 3`` the window registers of all four slices load (``win_valid``, ``win_low``,
+  ``win_high``).
+
+The window latency is therefore 3 cycles against the limit of 4, and no pipe can forward a
+version that another recirculates. The slice forces RECIRCULATE while ``win_valid`` is low, so
+requests that follow a core reset never meet a window that software has not loaded.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 18 32
+
+   * - Clock
+     - Port
+     - Func period
+     - Shift period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 943 ps
+     - 10 ns
+     - slices, spine, north strip
+   * - ``apb_pclk``
+     - ``apb_pclk``
+     - 5.0 ns
+     - 10 ns
+     - APB registers and staging
+
+The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both clocks at
+100 MHz). The two clocks are asynchronous in both modes and share no path except through
+``eor_sync`` and our handshake wrappers. The func SDC creates ``core_clk`` first.
+
+Resets
+------
+
+Each domain has its own reset port (``core_rst_n``, ``apb_presetn``), asserted asynchronously
+and released through a two-stage ``eor_sync`` on its own clock. Logic uses the synchronized
+reset synchronously, because ASAP7 scan flops have no asynchronous reset. The top registers the
+core reset once more for each slice, and the slice takes it as a synchronous input. A reset of
+one domain alone leaves the other running, and while a domain is in reset its ports accept
+nothing.
+
+* Core reset. Requests are ignored, results in flight are dropped, ``epoch_in_ready`` is low
+  and the controller's state, the window, the counters, the write buffers and the core channel
+  are cleared. Table contents are kept, and the window is not loaded until software loads it.
+  The APB side answers core-register accesses with PSLVERR until ``STATUS.core_ready`` is set,
+  and sets ``STATUS.lost`` as described under table writes.
+* APB reset. The APB registers return to their reset values and the staging registers keep
+  their contents (they have no reset). The core side keeps running. A core access under way when the
+  APB reset arrives takes effect once, as issued, or not at all. The channel's handshake
+  issues a request whole or not at all, and a reset of either side must create no command and
+  lose none silently.
+
+The cycle-exact behaviour at the ports, including the first accepted request after each reset,
+is in the interface specification (section Resets).
+
+Scan and clock gating
+---------------------
+
+The design has full scan. Flops are swapped to SDFH scan flops and stitched by our own odb
+script. Clock gates are ``eor_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` with the test
+enable on ``scan_en``. Gated flops shift with the gate open.
+
+* A slice has four chains on ``core_clk``.
+* The top has 17 chains. Core chain ``c`` (0 to 15) is a top segment followed by chain
+  ``c mod 4`` of slice ``c / 4``. Chain 16 is the APB chain on ``apb_pclk``.
+* No chain mixes clocks or ends on the first stage of a synchronizer.
+
+The scan ports of the slice stand in its RTL, and the LEF and the RTL agree.
+
+Floorplan
+---------
+
+The die is a rectangle. Slices sit in two mirrored pairs either side of a vertical spine, with
+the near pair at the north edge under a north strip of port registers and the far pair below
+it. All request, result and epoch pins are on the north edge, and APB, clock, reset and scan
+pins are on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Pipe
+     - Instance
+     - Orientation
+     - Place
+   * - 0
+     - ``u_slice0``
+     - MY
+     - north-west (near)
+   * - 1
+     - ``u_slice1``
+     - MY
+     - south-west (far)
+   * - 2
+     - ``u_slice2``
+     - R0
+     - south-east (far)
+   * - 3
+     - ``u_slice3``
+     - R0
+     - north-east (near)
+
+The north edge holds 1,548 pins (four pipes of 354 and 132 epoch pins) in the order pipe 0,
+pipe 1, epoch, pipe 2, pipe 3 from west to east, bit 0 west within each bus. That is about one
+pin per 0.22 um of edge. The order puts the far pipes' pins next to the spine. The pin-order
+file is written from the interface definition, and the pin script reads it.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The outline follows from the macro column and the 54% starting utilization.
+
+* A ``fakeram_256x64`` is 16.72 x 42 um (702 um2) and a ``fakeram_256x128`` is 16.72 x 84 um
+  (1,404 um2). Eight of the first and three of the second take 9,831 um2.
+* The 23,000 cells at about 0.15 um2 each take about 3,500 um2. This average is an estimate
+  (an SDFH scan flop is 0.36 um2 and most gates are 0.06 to 0.18 um2) and first synthesis
+  checks it.
+* At 54% the slice needs (9,831 + 3,500) / 0.54 = about 24,700 um2.
+* A column of four 256x64 macros is 4 x 42 = 168 um. It sets the height of the core, and with
+  about 3 um between the core and the outline at each end the slice is about 174 um tall.
+  24,700 / 174 gives about 142 um of width.
+
+Note that this arithmetic takes the outline as the core. Margins of about 3 um on each side
+take about 8% of the outline (a core of 136 x 168 um), so with this cell estimate the core
+would start near 58%. The cell area at first synthesis sets the final width, and the floorplan
+check holds the core to 54%.
+
+From the outer edge inwards the 142 um holds:
+
+* the adjacency macros in two columns of four facing each other across their ECC and compare
+  logic (about 48 um),
+* the two encap macros stacked, facing the interface macro across the builder (about 48 um),
+* the intake and output logic by the pins (about 46 um).
+
+Fakeram pins are all on one edge on M4. Each macro faces logic and keeps room for hold
+buffers at its inputs. The slice's 535 pins lie on its spine-side edge, in the northern half
+(87 um), on M4 and M6. This layout is a first guess, and trial placement and global route
+decide it.
+
+Die
+~~~
+
+* Width: two slices and the spine, 142 + 50 + 142 = 334, about 335 um.
+* Height: the north strip (20 um), two slices (2 x 174 um), the channel between the pairs
+  (at most 12 um) and the south strip (15 um), 20 + 348 + 12 + 15 = 395 um.
+
+The die is about 335 x 395 um. The north strip holds the port registers under their pins. The
+south strip holds the APB interface and the scan, clock and reset pins. The channel between the
+pairs is a plain channel of at most 12 um.
+
+Spine
+~~~~~
+
+The spine width is set by the wires that climb it. The far pair's results (2 x 289 wires) and
+requests (2 x 65 wires) run from the far slices' pins to the north strip, 708 wires in all. On
+M7 at the ASAP7 pitch of 64 nm they need 708 x 0.064 = 45.3 um of tracks. With about one track
+in ten left for the M7 power straps, the spine is about 50 um wide. The near pair's own 708
+wires leave their pins in the spine's northern part and climb the last 87 um on M5
+(708 x 0.048 = 34 um of tracks). Where the spine runs short of tracks, far-pair wires may cross
+the near slices on M7, which the slices leave free.
+
+Mirroring reverses each west slice's bit order against its neighbour's fixed pin order, so the
+crossings land in the spine and the north strip, inside the top's budget from register to slice
+pin.
+
+Spine logic is placed by data flow. The epoch controller sits under the epoch pins, the window
+and table-write broadcast registers sit in the middle between the four slices' pin groups, the
+counters sit beside the result path and the APB logic sits in the south strip.
+
+Power plan
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Layer
+     - Level
+     - Use
+   * - M1, M2
+     - slice and top
+     - standard-cell rails
+   * - M5, M6
+     - slice
+     - straps, the slice's power pins on M6 and nothing above
+   * - M7
+     - top
+     - straps over the slices and the spine
+   * - M8, M9
+     - top
+     - mesh, bumps on M9
+
+Each rail's bumps are at most 50 um apart. For static IR drop each bump is fed as points along
+its M9 straps under a 16 um pad, not as a single point, because a single feed at a 50 um pitch
+puts the top's drop over its share. The 3% limit per rail is split into 0.6% inside a slice and
+2.4% at the top, because the drops of the two levels add.
+
+SRAM power is taken as 3.5 mW per 256x64 and 6 mW per 256x128 (estimates).
+
+* A slice holds 8 x 3.5 + 3 x 6 = 46 mW of SRAM power, which is 1.9 W/mm2 over its 0.0247 mm2.
+* Over the macros' own area the density is 5.0 W/mm2 for a 256x64 and 4.3 W/mm2 for a
+  256x128. The adjacency columns at the slice's outer edge carry the highest SRAM power
+  density.
+* The four slices hold 184 mW of SRAM power, 1.4 W/mm2 over the die's 0.132 mm2.
+
+The slices' logic power is estimated from the workload's activity at the first placement. The
+bump pitch is tightened if the top's share is at risk.
+
+Clock plan
+----------
+
+``core_clk`` enters at the south edge and runs up the spine to a tree at the die's centre.
+Each slice's clock pin is a sink of the top's tree that is driven early by that slice's own
+insertion delay, read from the routed slice's views at each corner. The top's tree then
+balances the slice's registers against its own. The SRAM clock pins are hung on the register
+tree after CTS. ``apb_pclk`` has its own tree in the south strip.
+
+The 100 ps skew limit at port registers is split between the levels:
+
+* the port registers of each level lie within 30 ps of that level's mean arrival,
+* the two levels' means lie within 40 ps of each other, at both corners,
+
+which gives 30 + 40 + 30 = 100 ps between any two port registers.
+
+Budgets
+-------
+
+One set of port budgets holds for both orientations and all four placements. The clock terms
+come out of the period first:
+
+* 943 ps less 30 ps of setup uncertainty, 40 ps of offset between the levels' mean arrivals and
+  30 ps of OCV on the unshared clock paths leaves 843 ps for data.
+* The slice keeps 394 ps inside, from its pin to its boundary register, so its SDC sets 519 ps
+  of input and output delay (943 - 30 - 394).
+* The top gets 843 - 394 = 449 ps from its register to the slice pin and checks that figure
+  itself. The 519 ps seen by the slice is those 449 ps plus the 40 ps offset and 30 ps OCV.
+
+Flat timing across both levels with extracted parasitics checks the set at the SS and FF
+corners on all four placements. At the north edge, the external delays of the requirements
+(requests 400 ps, results 470 ps, epoch 520 ps each way) leave 390 ps or more for a few
+microns of wire to the north-strip registers.
+
+Our own scripts measure utilization, channel width, the SLVT share (at most 32% of cells) and
+skew at port registers.
+
+Sizing
+------
+
+The adjacency way count is the parameter ``ADJ_WAYS``, planned at 4 and legal from 2 to 6. Ways
+change capacity, not throughput. Each way costs two macros per slice. A slice holds
+2 x ``ADJ_WAYS`` + 3 macros and ``ADJ_WAYS`` = 4 gives the 44 macros of the block. We count
+cells at the first synthesis and set ``ADJ_WAYS`` to the value that brings the placed design
+nearest both 108,000 cells and 44 macros.
+
+The table is filled in with the measured figures at first synthesis.
+
+.. list-table:: Cells at first synthesis
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - ``ADJ_WAYS`` = 3
+     - ``ADJ_WAYS`` = 4
+     - ``ADJ_WAYS`` = 5
+   * - ``eor_slice``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - ``eor_top``
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+Verification
+------------
+
+This note, the interface specification and a Python reference model come before the RTL. The
+model computes the result of each request from the tables, the window and the write history.
+``tests/test_model.py`` (pytest) checks the model against cases worked by hand from the
+specifications: the hash, the code, the serial compare, the outcome rules and the rewrite
+string.
+
+The self-checking top-level testbench is written from the specifications by an engineer other
+than the RTL's author. It compares each result with the reference model. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - sustained full-rate traffic on four pipes with table writes to all three groups,
+       printing ``FIGURE resolutions_per_cycle``, ``FIGURE resolve_latency_cycles`` and
+       ``FIGURE window_latency_cycles``, and giving the activity for power
+   * - ``+test=ecc``
+     - single and double errors through the XOR mask in all three tables
+   * - ``+test=epoch``
+     - each epoch message in each state, including the ordering cases above
+   * - ``+test=core_reset``
+     - core reset alone in mid-traffic, an access in the first cycle after it, the lost-write
+       status, window reload and rejoin
+   * - ``+test=apb_reset``
+     - APB reset alone in mid-traffic and mid-access, an access in the first cycle after it
+   * - ``+test=regs``
+     - all APB registers and counters, and each PSLVERR case
+   * - ``+test=writes``
+     - table writes against lookups of the same entry, drain, take and the 65-cycle bound
+   * - ``+test=rewrite``
+     - each form of the rewrite string, with TTL and traffic class
+   * - ``+test=model_cex``
+     - each counterexample of the Murphi models, replayed at the ports
+
+``make model`` runs two Murphi models with rumur, outside CI. ``model/murphi/epoch.m`` models
+the epoch messages across sources in any order, and a message that a state does not expect is
+an error. ``model/murphi/table_write.m`` models the table-write buffers with the lookup
+pipeline, cycle by cycle, with only the drain, take and bypass stated here. They check
+ownership, data, order and deadlock at the smallest size at which requests collide. What each
+model leaves out, and what its writer had to decide, is added to this note when the models
+run.
+
+Sign-off runs the testbench on the RTL and on the netlists, with coverage and mutants. Our own
+scripts add a scan shift simulation through every chain, a short four-state simulation in
+Icarus in which no control output is unknown after reset, flat timing across both levels, and
+skew at port registers.
+
+Not built yet
+-------------
+
+The interface specification and the locked limits exist. The RTL, the reference model, the
+testbench, the Murphi models, the constraints and the flow scripts are not built yet. No
+figure in this note is measured. The slice outline, the spine width and the power densities
+are estimates from the macro sizes and the cell count of the requirements.

@@ -1,0 +1,71 @@
+export DESIGN_NAME = eor_slice
+export PLATFORM    = asap7
+
+EOR_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SLICE_DIR := $(EOR_ROOT)/flow/eor_slice
+
+export WORK_HOME ?= $(EOR_ROOT)/build/eor_slice
+export NUM_CORES ?= 4
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix $(EOR_ROOT)/rtl/, \
+                         eor_slice.sv \
+                         eor_slice_intake.sv \
+                         eor_adj_table.sv \
+                         eor_adj_select.sv \
+                         eor_entry_tables.sv \
+                         eor_builder.sv \
+                         eor_write_buffer.sv \
+                         eor_secded_dec64.sv \
+                         eor_secded_dec128.sv \
+                         eor_sram_256x64.sv \
+                         eor_sram_256x128.sv \
+                         eor_clock_gate.sv)
+export SDC_FILE      = $(SLICE_DIR)/func.sdc
+
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT
+export ADDER_MAP_FILE    :=
+export SYNTH_ARGS         = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# DFFHQx4 has no scan twin, so only DFFHQN flops may be mapped. The platform
+# sets this list after the design, hence the override. Scan flops stay usable
+# so that repair can size them.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# CORNERS
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
+# SCAN
+# The flow leaves scan_en free (see func.sdc), so repair sees the shift paths too.
+export EOR_SCAN_EN_FREE = 1
+
+# FLOORPLAN
+export DIE_AREA  = 0 0 129.546 174.150
+export CORE_AREA = 2.970 2.970 126.576 171.180
+
+export FOOTPRINT_TCL       = $(SLICE_DIR)/io.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(EOR_ROOT)/flow/scripts/eor_scan_swap.tcl
+export PDN_TCL             = $(SLICE_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 0.54
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(EOR_ROOT)/flow/scripts/eor_scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(EOR_ROOT)/flow/scripts/eor_release_blockages.tcl

@@ -1,0 +1,105 @@
+# MACRO QUERIES
+# Adjacency macros carry their way and bank in the instance path, the interface
+# macro is told apart from the two encap banks by its path.
+set adjacency_master fakeram_256x64
+set table_master fakeram_256x128
+set adjacency_index {way\D*(\d+).*bank\D*(\d+)}
+set interface_pattern {*interface*}
+set encap_bank {encap\D*(\d+)}
+
+# PLAN
+# From the east edge: adjacency bank 1 (pins west), compare channel, adjacency
+# bank 0 (pins east), back to back with the encap column (pins west), builder
+# channel, interface macro (pins east), then intake and output logic.
+set adjacency_channel 14.56
+set builder_channel 14.56
+global hold_strip hold_strip_density
+set hold_strip 3.0        ;# pin-side strip kept half empty for hold buffers
+set hold_strip_density 50
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set site_width 0.054
+set row_height 0.270
+
+set adjacency {}
+set interface {}
+set encap {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq $adjacency_master} {
+    if {![regexp $adjacency_index $name -> way bank]} {
+      utl::error FLW 911 "floorplan.tcl: no way and bank in $name"
+    }
+    dict set adjacency $way,$bank $inst
+  } elseif {$master eq $table_master && [string match $interface_pattern $name]} {
+    lappend interface $inst
+  } elseif {$master eq $table_master} {
+    if {![regexp $encap_bank $name -> bank]} {
+      utl::error FLW 912 "floorplan.tcl: no encap bank in $name"
+    }
+    dict set encap $bank $inst
+  }
+}
+set ways [expr {[dict size $adjacency] / 2}]
+if {$ways < 1 || [llength $interface] != 1 || [dict size $encap] != 2} {
+  utl::error FLW 913 "floorplan.tcl: found [dict size $adjacency] adjacency, [llength $interface] interface and [dict size $encap] encap macros"
+}
+
+proc snap {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc macro_size {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# Places a macro by its lower-left corner, locked, with a partial blockage along
+# its pin edge. Pins are on the west edge in R0 and on the east edge in MY.
+# ORFS sources this file inside a procedure, hence the globals.
+proc place_ram {inst x y orientation} {
+  global hold_strip hold_strip_density
+  lassign [macro_size $inst] width height
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus LOCKED
+  if {$orientation eq "R0"} {
+    set strip [list [expr {$x - $hold_strip}] $y $x [expr {$y + $height}]]
+  } else {
+    set strip [list [expr {$x + $width}] $y [expr {$x + $width + $hold_strip}] [expr {$y + $height}]]
+  }
+  create_blockage -region $strip -max_density $hold_strip_density
+}
+
+# ADJACENCY COLUMNS
+# Way 0 is the northern row. Each way's two banks face each other, so its bank
+# select mux sits between them.
+lassign [macro_size [dict get $adjacency 0,0]] adjacency_width adjacency_height
+set core_height [expr {[$core yMax] / double($dbu) - $core_south}]
+if {$ways * $adjacency_height > $core_height} {
+  utl::error FLW 915 "floorplan.tcl: $ways adjacency rows of $adjacency_height um exceed the core height of $core_height um"
+}
+set bank1_x [snap [expr {$core_east - $adjacency_width}] $site_width]
+set bank0_x [snap [expr {$bank1_x - $adjacency_channel - $adjacency_width}] $site_width]
+for {set way 0} {$way < $ways} {incr way} {
+  set y [expr {$core_south + ($ways - 1 - $way) * $adjacency_height}]
+  place_ram [dict get $adjacency $way,0] $bank0_x $y MY
+  place_ram [dict get $adjacency $way,1] $bank1_x $y R0
+}
+
+# ENCAP AND INTERFACE
+lassign [macro_size [dict get $encap 0]] table_width table_height
+set encap_x [snap [expr {$bank0_x - $table_width}] $site_width]
+place_ram [dict get $encap 0] $encap_x [expr {$core_south + $table_height}] R0
+place_ram [dict get $encap 1] $encap_x $core_south R0
+set interface_x [snap [expr {$encap_x - $builder_channel - $table_width}] $site_width]
+set interface_y [expr {$core_south + [snap [expr {$table_height / 2}] $row_height]}]
+place_ram [lindex $interface 0] $interface_x $interface_y MY
+
+utl::info FLW 914 "floorplan.tcl: [expr {2 * $ways + 3}] macros placed, [format %.2f [expr {$interface_x - $core_west}]] um left for intake and output logic"

@@ -234,7 +234,8 @@ handled in the cycle after it is captured. ``epoch_out`` carries this chip's ACK
 
 The controller keeps: ``loaded``, ``high``, ``width``, ``low``, ``pending`` with its epoch
 ``P`` and attempt ``A``, the acknowledge set with its attempt ``AA``, ``ack_sent``, ``armed``
-with the ready epoch ``Q``, and one early PREPARE (``early``, attempt ``EA``). A message from a
+with the ready epoch ``Q``, one early PREPARE (``early``, attempt ``EA``) and a 4-bit abort
+count. A message from a
 source outside the participant mask, or any message while the window is not loaded, is
 unexpected. For message ``(type, source, E, a)`` from a participant, with the window loaded:
 
@@ -247,13 +248,20 @@ PREPARE    pending and ``E = high + 2`` and no early PREPARE   kept as the early
 ACK        ``E = high + 1``, pending and ``a = A``             set the source's bit in the acknowledge set
 ACK        ``E = high + 1``, not pending                       set the source's bit; if the set holds bits of
                                                                another attempt, it restarts with this bit; ``AA = a``
+ACK        ``E`` trails ``high + 1``, or ``E = high + 1``      ignored and not counted (a late ACK, an ACK of
+           while pending with ``a`` other than ``A``, or       another attempt, or one that overtook a COMMIT)
+           ``E = high + 2`` while pending
 COMMIT     pending, ``E = P``, ``a = A`` and ``ack_sent``      ``high = E``, ``low = E - width + 1``; counts a
                                                                mismatch if the acknowledge set differs from the
                                                                participant mask without this chip; clears the
-                                                               set and pending; disarms if ``Q = E``; then applies
+                                                               set, pending and ``ack_sent``; disarms if
+                                                               ``Q = E``; then applies
                                                                a held early PREPARE as a PREPARE of ``E + 1``
-ABORT      pending, ``E = P`` and ``a = A``                    clears pending, the set and the early PREPARE;
-                                                               disarms if ``Q = E``
+ABORT      pending, ``E = P`` and ``a = A``                    clears pending, ``ack_sent``, the set and the
+                                                               early PREPARE; disarms if ``Q = E``; steps the
+                                                               abort count
+ABORT      pending, early PREPARE held, ``E = high + 2``       drops the early PREPARE; disarms if ``Q = E``;
+           and ``a = EA``                                      steps the abort count
 any        otherwise                                           unexpected: no state change, counted, kept
 =========  ==================================================  ==================================================
 
@@ -261,8 +269,12 @@ While pending, armed with ``Q = P`` and ``ack_sent = 0``, the controller sends
 ACK ``(2, CHIP_ID, P, A)`` and sets ``ack_sent``.
 
 Software loads the window with a write to ``WINDOW`` while no epoch is pending. After a core
-reset the window is not loaded. Arming writes ``ARM``. Both travel through the core channel
-after any earlier table write has drained.
+reset the window is not loaded. Arming writes ``ARM`` with the ready epoch and the abort
+count that software read from ``EPOCH_STATUS`` before it wrote that epoch's entries. An ARM
+whose count differs from the controller's ends with PSLVERR and does not arm, so an arm made
+before an ABORT never acknowledges the retry. An ARM that reaches the controller in the same
+cycle as a message is applied before the message. Both ``ARM`` and ``WINDOW`` travel through
+the core channel after any earlier table write has drained.
 
 A COMMIT captured at edge ``C`` changes the window held by all four slices after edge
 ``C + 3``. The window latency, measured at the ports, is ``R + 4 - C`` for the first request
@@ -274,8 +286,12 @@ Software rules
 * Before arming epoch ``E``, software invalidates or rewrites every adjacency entry whose
   version is ``E - 128`` (mod 256). An entry left alone for 128 epochs no longer trails the
   tag and forwards again.
-* After ``STATUS.lost`` is set, software rewrites, in order, the last completed write of each
-  group and every write whose ``TW_CMD`` access ended with PSLVERR, then clears the bit.
+* After ``STATUS.lost`` is set, software clears the bit, then rewrites, in order, the last
+  completed write of each group and every write whose ``TW_CMD`` access ended with PSLVERR.
+  ``TW_CMD`` ends with PSLVERR while ``STATUS.lost`` is set, so no write can slip in ahead of
+  the rewrites.
+* The controller holds one ready epoch. Software arms ``E + 1`` only after ``EPOCH_STATUS``
+  shows ``ack_sent`` for ``E``, or after ``E`` was committed or aborted.
 * Software writes the participant mask and chip ID before loading the window.
 
 Resets
@@ -326,13 +342,14 @@ Offset  Name                 Domain  Type   Fields
 0x020   ``TW_DATA0..3``      APB     RW     data bits 31:0 to 127:96 (0x020, 0x024, 0x028, 0x02C)
 0x030   ``TW_MASK0..3``      APB     RW     codeword XOR mask bits 31:0 to 127:96
 0x040   ``TW_CMD``           core    WO     any value issues the staged write
-0x044   ``ARM``              core    WO     7:0 ready epoch
+0x044   ``ARM``              core    WO     7:0 ready epoch, 11:8 abort count
 0x048   ``WINDOW``           core    WO     7:0 ``high``, 15:8 ``width`` (1 to 128)
 0x050   ``PARTICIPANTS``     core    RW     participant mask, bit ``n`` is chip ``n``
 0x054   ``CHIP_ID``          core    RW     4:0 this chip's ID
 0x060   ``WINDOW_STATUS``    core    RO     7:0 ``high``, 15:8 ``low``, 23:16 ``width``, 24 ``loaded``
 0x064   ``EPOCH_STATUS``     core    RO     7:0 ``P``, 11:8 ``A``, 12 pending, 13 ``ack_sent``, 14 armed,
-                                            23:16 ``Q``, 24 early PREPARE held, 28:25 ``EA``
+                                            15 early PREPARE held, 23:16 ``Q``, 27:24 ``EA``,
+                                            31:28 abort count
 0x068   ``ACK_SET``          core    RO     acknowledge set
 0x06C   ``UNEXPECTED_COUNT`` core    RO     unexpected messages, wraps at 2^32
 0x070   ``UNEXPECTED_LO``    core    RO     last unexpected message, bits 31:0
@@ -342,7 +359,7 @@ Offset  Name                 Domain  Type   Fields
 0x100   ``COUNT[s][k]``      core    RO     counter ``k`` of slice ``s`` at ``0x100 + 0x20 s + 4 k``
 ======  ===================  ======  =====  ================================================================
 
-``TW_CMD`` ends with PSLVERR without a transfer when the staged table is 3, the way is not below
+``TW_CMD`` ends with PSLVERR without a transfer while ``STATUS.lost`` is set, when the staged table is 3, the way is not below
 ``ADJ_WAYS`` for the adjacency, or the index is above 255 for the interface table. ``WINDOW``
 ends with PSLVERR and changes nothing while an epoch is pending or when ``width`` is 0 or above
 128. The staged index is the set for the adjacency and the entry for the other tables.

@@ -261,6 +261,7 @@ class EpochController:
         self.ready_epoch = 0            # Q
         self.early = False
         self.early_attempt = 0          # EA
+        self.abort_count = 0
         self.unexpected_count = 0
         self.unexpected_message = 0
         self.mismatch_count = 0
@@ -275,6 +276,10 @@ class EpochController:
         self.width = width
         self.low = window_low(high, width)
 
+    def arm(self, epoch):
+        self.armed = True
+        self.ready_epoch = epoch
+
     def ack_due(self):
         return self.pending and self.armed and self.ready_epoch == self.epoch and not self.ack_sent
 
@@ -287,11 +292,15 @@ class EpochController:
             self._unexpected(word)
             return
         next_epoch = (self.high + 1) & 0xFF
+        second_epoch = (self.high + 2) & 0xFF
         matches_pending = self.pending and epoch == self.epoch and attempt == self.attempt
+        ignored_ack = (trails(epoch, next_epoch)
+                       or (epoch == next_epoch and self.pending and attempt != self.attempt)
+                       or (epoch == second_epoch and self.pending))
 
         if type_ == MessageType.PREPARE and not self.pending and epoch == next_epoch:
             self._prepare(epoch, attempt)
-        elif type_ == MessageType.PREPARE and self.pending and epoch == (self.high + 2) & 0xFF and not self.early:
+        elif type_ == MessageType.PREPARE and self.pending and epoch == second_epoch and not self.early:
             self.early = True
             self.early_attempt = attempt
         elif type_ == MessageType.ACK and epoch == next_epoch and self.pending and attempt == self.attempt:
@@ -301,10 +310,15 @@ class EpochController:
                 self.ack_set = 0
             self.ack_set |= 1 << source
             self.ack_attempt = attempt
+        elif type_ == MessageType.ACK and ignored_ack:
+            pass
         elif type_ == MessageType.COMMIT and matches_pending and self.ack_sent:
             self._commit(epoch)
         elif type_ == MessageType.ABORT and matches_pending:
             self._abort(epoch)
+        elif (type_ == MessageType.ABORT and self.pending and self.early and epoch == second_epoch
+              and attempt == self.early_attempt):
+            self._abort_early(epoch)
         else:
             self._unexpected(word)
 
@@ -326,6 +340,7 @@ class EpochController:
             self.mismatch_set = self.ack_set
         self.ack_set = 0
         self.pending = False
+        self.ack_sent = False
         if self.ready_epoch == epoch:
             self.armed = False
         if self.early:
@@ -334,8 +349,16 @@ class EpochController:
 
     def _abort(self, epoch):
         self.pending = False
+        self.ack_sent = False
         self.ack_set = 0
         self.early = False
+        self.abort_count = (self.abort_count + 1) & 0xF
+        if self.ready_epoch == epoch:
+            self.armed = False
+
+    def _abort_early(self, epoch):
+        self.early = False
+        self.abort_count = (self.abort_count + 1) & 0xF
         if self.ready_epoch == epoch:
             self.armed = False
 
@@ -349,9 +372,10 @@ class EpochController:
                 | self.pending << 12
                 | self.ack_sent << 13
                 | self.armed << 14
+                | self.early << 15
                 | self.ready_epoch << 16
-                | self.early << 24
-                | self.early_attempt << 25)
+                | self.early_attempt << 24
+                | self.abort_count << 28)
 
     def window_status(self):
         return self.high | self.low << 8 | self.width << 16 | self.loaded << 24
@@ -638,6 +662,7 @@ class EorModel:
         self._out_valid = False
         self._out_data = 0
         self._table_write = None
+        self._arm = None
         for slice_ in self.slices:
             slice_.reset()
 
@@ -683,6 +708,7 @@ class EorModel:
         ack = None
         if self.epoch.ack_due() and (not self._out_valid or accepted):
             ack = self.epoch.ack_message()
+        self._apply_arm()
         message = self._message
         self._message = epoch_in_data & MASK64 if epoch_in_valid else None
         if message is not None:
@@ -692,7 +718,8 @@ class EorModel:
         if ack is not None:
             self._out_valid = True
             self._out_data = ack
-            self.epoch.ack_sent = True
+            # An ABORT handled at this edge ends the epoch, so ack_sent stays clear although the ACK goes out.
+            self.epoch.ack_sent = self.epoch.pending
 
         # slices
         for pipe, slice_ in enumerate(self.slices):
@@ -745,7 +772,8 @@ class EorModel:
 
         The transaction is atomic. An access to a core register acts as if the core side of the channel
         had handled it at the last edge, after that edge's own updates, so its effects show from the next
-        step on. A window reaches the slices two edges later. A table write loads the buffers at the edge
+        step on. An ARM is checked against the abort count at once and arms at the next edge, ahead of the
+        message handled there. A window reaches the slices two edges later. A table write loads the buffers at the edge
         where the first request captured after the access reads that table (edge R + 2 for the adjacency,
         R + 6 for the others). While a table write drains, a core access waits and is handled after the
         first step that leaves the channel free.
@@ -757,6 +785,8 @@ class EorModel:
         register = _REGISTERS.get(address)
         allowed = register is not None and (register.writable if write else register.readable)
         if not allowed:
+            access.finish(Resp.SLVERR)
+        elif register.name == "TW_CMD" and self._table_write_refused():
             access.finish(Resp.SLVERR)
         elif not register.core:
             self._serve_apb(access, register)
@@ -807,17 +837,25 @@ class EorModel:
             value = self.tw_mask[int(name[-1])]
         access.finish(Resp.OKAY, value)
 
+    def _apply_arm(self):
+        if self._arm is not None:
+            self.epoch.arm(self._arm)
+            self._arm = None
+
     def _serve_core(self, access, register):
         name = register.name
         epoch = self.epoch
+        self._apply_arm()
         if access.write:
             data = access.data
             if name == "TW_CMD":
                 access.finish(self._issue_table_write())
                 return
             if name == "ARM":
-                epoch.armed = True
-                epoch.ready_epoch = data & 0xFF
+                if data >> 8 & 0xF != epoch.abort_count:
+                    access.finish(Resp.SLVERR)
+                    return
+                self._arm = data & 0xFF
             elif name == "WINDOW":
                 width = data >> 8 & 0xFF
                 if epoch.pending or not 1 <= width <= 128:
@@ -849,16 +887,20 @@ class EorModel:
             }[name]
         access.finish(Resp.OKAY, value)
 
+    def _table_write_refused(self):
+        """TW_CMD is checked in the APB domain, before it waits for the core channel."""
+        table = self.tw_addr & 3
+        way = self.tw_addr >> 4 & 7
+        index = self.tw_addr >> 16 & 0x1FF
+        return (self.lost
+                or table == 3
+                or table == Table.ADJACENCY and way >= self.adj_ways
+                or table == Table.INTERFACE and index > 255)
+
     def _issue_table_write(self):
         table = self.tw_addr & 3
         way = self.tw_addr >> 4 & 7
         index = self.tw_addr >> 16 & 0x1FF
-        if table == 3:
-            return Resp.SLVERR
-        if table == Table.ADJACENCY and way >= self.adj_ways:
-            return Resp.SLVERR
-        if table == Table.INTERFACE and index > 255:
-            return Resp.SLVERR
         data = sum(word << 32 * position for position, word in enumerate(self.tw_data))
         mask = sum(word << 32 * position for position, word in enumerate(self.tw_mask))
         if table == Table.ADJACENCY:

@@ -123,6 +123,10 @@ module eor_apb_if #(
   assign stage_mask = {tw_mask_q[3], tw_mask_q[2], tw_mask_q[1], tw_mask_q[0]};
 
   // ACCESS CHECKS
+  // TW_CMD is refused while lost is set, so no new write can get ahead of the
+  // rewrites that recover the lost one.
+  logic lost_q;
+  logic command_bad;
   logic staged_bad;
   logic local_access;
   logic local_error;
@@ -132,16 +136,16 @@ module eor_apb_if #(
   assign staged_bad = (stage_table == TABLE_INVALID)
                     | ((stage_table == TABLE_ADJACENCY) & (32'(stage_way) >= ADJ_WAYS))
                     | ((stage_table == TABLE_INTERFACE) & stage_index[8]);
+  assign command_bad = staged_bad | lost_q;
 
   assign local_access = is_id | is_status | is_status_clear | is_tw_addr | is_tw_data | is_tw_mask;
   assign local_error = ((is_id | is_status) & pwrite) | (is_status_clear & !pwrite);
   assign core_access = is_core_write_only | is_core_read_write | is_core_read_only;
   assign core_error = (is_core_write_only & !pwrite)
                     | (is_core_read_only & pwrite)
-                    | (is_tw_cmd & staged_bad);
+                    | (is_tw_cmd & command_bad);
 
   // LOCAL READ DATA
-  logic        lost_q;
   logic        busy;
   logic [31:0] local_rdata;
 
@@ -266,7 +270,7 @@ module eor_apb_if #(
   logic   lost_clear;
 
   assign outstanding = tw_access_q | (drain_q != DRAIN_NONE);
-  assign command_start = (state_q == IDLE) & psel & is_tw_cmd & pwrite & !staged_bad;
+  assign command_start = (state_q == IDLE) & psel & is_tw_cmd & pwrite & !command_bad;
   assign command_acked = (state_q == WAIT_ACK) & ack_seen & tw_access_q;
   assign lost_clear = local_write & is_status_clear & pwdata[2];
 

@@ -23,6 +23,8 @@ module eor_core_regs (
   output logic [4:0]            chip_id,
   output logic                  arm_write,
   output logic [7:0]            arm_epoch,
+  output logic [3:0]            arm_count,
+  input  logic                  arm_accept,
   output logic                  window_write,
   output logic [7:0]            window_high,
   output logic [7:0]            window_width,
@@ -40,6 +42,7 @@ module eor_core_regs (
   input  logic [7:0]            ready_epoch,
   input  logic                  early,
   input  logic [3:0]            early_attempt,
+  input  logic [3:0]            abort_count,
   input  logic [31:0]           ack_set,
   input  logic [31:0]           unexpected_count,
   input  logic [63:0]           unexpected_message,
@@ -139,6 +142,7 @@ module eor_core_regs (
   assign tw_start = execute & write_q & is_tw_cmd;
   assign arm_write = execute & write_q & (addr_q == ADDR_ARM);
   assign arm_epoch = wdata_q[7:0];
+  assign arm_count = wdata_q[11:8];
   assign window_write = execute & write_q & (addr_q == ADDR_WINDOW);
   assign window_high = wdata_q[7:0];
   assign window_width = wdata_q[15:8];
@@ -169,7 +173,7 @@ module eor_core_regs (
       ADDR_PARTICIPANTS:     read_data = participants;
       ADDR_CHIP_ID:          read_data = {27'd0, chip_id};
       ADDR_WINDOW_STATUS:    read_data = {7'd0, loaded, width, low, high};
-      ADDR_EPOCH_STATUS:     read_data = {3'd0, early_attempt, early, ready_epoch, 1'b0, armed, ack_sent, pending, pending_attempt, pending_epoch};
+      ADDR_EPOCH_STATUS:     read_data = {abort_count, early_attempt, ready_epoch, early, armed, ack_sent, pending, pending_attempt, pending_epoch};
       ADDR_ACK_SET:          read_data = ack_set;
       ADDR_UNEXPECTED_COUNT: read_data = unexpected_count;
       ADDR_UNEXPECTED_LO:    read_data = unexpected_message[31:0];
@@ -195,7 +199,7 @@ module eor_core_regs (
   always_comb begin
     case (addr_q)
       ADDR_TW_CMD:       write_ok = 1'b1;
-      ADDR_ARM:          write_ok = 1'b1;
+      ADDR_ARM:          write_ok = arm_accept;
       ADDR_WINDOW:       write_ok = window_accept;
       ADDR_PARTICIPANTS: write_ok = 1'b1;
       ADDR_CHIP_ID:      write_ok = 1'b1;

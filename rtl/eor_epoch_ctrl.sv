@@ -16,6 +16,8 @@ module eor_epoch_ctrl (
   input  logic [4:0]  chip_id,
   input  logic        arm_write,
   input  logic [7:0]  arm_epoch,
+  input  logic [3:0]  arm_count,
+  output logic        arm_accept,
   input  logic        window_write,
   input  logic [7:0]  window_high,
   input  logic [7:0]  window_width,
@@ -36,6 +38,7 @@ module eor_epoch_ctrl (
   output logic [7:0]  ready_epoch,        // Q
   output logic        early,
   output logic [3:0]  early_attempt,      // EA
+  output logic [3:0]  abort_count,
   output logic [31:0] ack_set,
   output logic [31:0] unexpected_count,
   output logic [63:0] unexpected_message,
@@ -86,18 +89,24 @@ module eor_epoch_ctrl (
   logic known;
   logic is_next;
   logic is_after_next;
+  logic [7:0] behind_next;
+  logic trails_next;
   logic matches_pending;
   logic prepare_start;
   logic prepare_early;
   logic ack_while_pending;
   logic ack_while_idle;
+  logic ack_ignored;
   logic commit;
   logic abort;
+  logic abort_early;
   logic unexpected;
 
   assign known = message_valid_q & loaded & participants[message_source];
   assign is_next = message_epoch == next_epoch_q;
   assign is_after_next = message_epoch == second_epoch_q;
+  assign behind_next = next_epoch_q - message_epoch;
+  assign trails_next = (behind_next != 8'd0) & !behind_next[7];
   assign matches_pending = pending & (message_epoch == pending_epoch) & (message_attempt == pending_attempt);
 
   assign prepare_start = known & (message_type == TYPE_PREPARE) & !pending & is_next;
@@ -106,20 +115,29 @@ module eor_epoch_ctrl (
   assign ack_while_idle = known & (message_type == TYPE_ACK) & is_next & !pending;
   assign commit = known & (message_type == TYPE_COMMIT) & matches_pending & ack_sent;
   assign abort = known & (message_type == TYPE_ABORT) & matches_pending;
+  assign abort_early = known & (message_type == TYPE_ABORT) & pending & early & is_after_next & (message_attempt == early_attempt);
 
-  assign unexpected = message_valid_q & !(prepare_start | prepare_early | ack_while_pending | ack_while_idle | commit | abort);
+  // Late ACKs, ACKs of another attempt and ACKs that overtook a COMMIT come
+  // from a correct fabric, so they change nothing and are not counted.
+  assign ack_ignored = known & (message_type == TYPE_ACK)
+                     & (trails_next | (is_next & pending & (message_attempt != pending_attempt)) | (is_after_next & pending));
+
+  assign unexpected = message_valid_q & !(prepare_start | prepare_early | ack_while_pending | ack_while_idle | ack_ignored
+                                          | commit | abort | abort_early);
 
   // ARM AND WINDOW WRITES
   // An ARM written in the same cycle as a COMMIT or ABORT is taken as the older
-  // event, so the message can still disarm it.
+  // event, so the message can still disarm it and the ARM is checked against
+  // the abort count from before the message.
   logic       armed_now;
   logic [7:0] ready_now;
   logic       disarm;
   logic       width_ok;
 
-  assign armed_now = armed | arm_write;
-  assign ready_now = arm_write ? arm_epoch : ready_epoch;
-  assign disarm = (commit | abort) & (ready_now == message_epoch);
+  assign arm_accept = arm_write & (arm_count == abort_count);
+  assign armed_now = armed | arm_accept;
+  assign ready_now = arm_accept ? arm_epoch : ready_epoch;
+  assign disarm = (commit | abort | abort_early) & (ready_now == message_epoch);
 
   // A PREPARE taken in the same cycle makes the epoch pending first, so the
   // WINDOW write is refused rather than moving high under a pending epoch.
@@ -176,10 +194,12 @@ module eor_epoch_ctrl (
     end
   end
 
+  // An ABORT in the cycle that sends our ACK lets the ACK go out and still
+  // clears ack_sent, because the epoch is no longer pending.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_sent <= 1'b0;
-    end else if (prepare_start | (commit & early)) begin
+    end else if (prepare_start | commit | abort) begin
       ack_sent <= 1'b0;
     end else if (send_ack) begin
       ack_sent <= 1'b1;
@@ -194,8 +214,17 @@ module eor_epoch_ctrl (
     end else if (prepare_early) begin
       early <= 1'b1;
       early_attempt <= message_attempt;
-    end else if (commit | abort) begin
+    end else if (commit | abort | abort_early) begin
       early <= 1'b0;
+    end
+  end
+
+  // ABORT COUNT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_count <= '0;
+    end else if (abort | abort_early) begin
+      abort_count <= abort_count + 4'd1;
     end
   end
 

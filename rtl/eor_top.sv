@@ -303,6 +303,8 @@ module eor_top #(
   logic [4:0]            chip_id;
   logic                  arm_write;
   logic [7:0]            arm_epoch;
+  logic [3:0]            arm_count;
+  logic                  arm_accept;
   logic                  window_write;
   logic [7:0]            window_high;
   logic [7:0]            window_width;
@@ -320,6 +322,7 @@ module eor_top #(
   logic [7:0]            ready_epoch;
   logic                  early;
   logic [3:0]            early_attempt;
+  logic [3:0]            abort_count;
   logic [31:0]           ack_set;
   logic [31:0]           unexpected_count;
   logic [63:0]           unexpected_message;
@@ -346,6 +349,8 @@ module eor_top #(
     .chip_id            (chip_id),
     .arm_write          (arm_write),
     .arm_epoch          (arm_epoch),
+    .arm_count          (arm_count),
+    .arm_accept         (arm_accept),
     .window_write       (window_write),
     .window_high        (window_high),
     .window_width       (window_width),
@@ -362,6 +367,7 @@ module eor_top #(
     .ready_epoch        (ready_epoch),
     .early              (early),
     .early_attempt      (early_attempt),
+    .abort_count        (abort_count),
     .ack_set            (ack_set),
     .unexpected_count   (unexpected_count),
     .unexpected_message (unexpected_message),
@@ -405,6 +411,8 @@ module eor_top #(
     .chip_id            (chip_id),
     .arm_write          (arm_write),
     .arm_epoch          (arm_epoch),
+    .arm_count          (arm_count),
+    .arm_accept         (arm_accept),
     .window_write       (window_write),
     .window_high        (window_high),
     .window_width       (window_width),
@@ -421,6 +429,7 @@ module eor_top #(
     .ready_epoch        (ready_epoch),
     .early              (early),
     .early_attempt      (early_attempt),
+    .abort_count        (abort_count),
     .ack_set            (ack_set),
     .unexpected_count   (unexpected_count),
     .unexpected_message (unexpected_message),

@@ -438,7 +438,13 @@ def test_window_latency_after_commit():
 def epoch_status(bench):
     value = bench.read("EPOCH_STATUS")
     return {"P": value & 0xFF, "A": value >> 8 & 0xF, "pending": value >> 12 & 1, "ack_sent": value >> 13 & 1,
-            "armed": value >> 14 & 1, "Q": value >> 16 & 0xFF, "early": value >> 24 & 1, "EA": value >> 25 & 0xF}
+            "armed": value >> 14 & 1, "early": value >> 15 & 1, "Q": value >> 16 & 0xFF, "EA": value >> 24 & 0xF,
+            "aborts": value >> 28}
+
+
+def arm(bench, epoch):
+    """Arm with the abort count read from EPOCH_STATUS, as software does."""
+    return bench.model.register_write("ARM", epoch_status(bench)["aborts"] << 8 | epoch)
 
 
 def window_high(bench):
@@ -454,8 +460,8 @@ def test_ack_sent_once_and_held_until_ready():
     bench.send(MessageType.PREPARE, 1, HIGH + 1, 2)
     assert bench.acks() == []
     assert bench.model.register_write("ARM", HIGH + 1) == Resp.OKAY
-    sent = bench.edge + 1
-    for _ in range(5):
+    sent = bench.edge + 2
+    for _ in range(6):
         bench.step(out_ready=0)
     bench.step(out_ready=1)
     bench.idle(5)
@@ -532,14 +538,14 @@ def test_abort_disarms_and_retry_needs_new_arm():
     assert [data for _, data in bench.acks()][:1] == [ack(HIGH + 1, 1)]
     bench.send(MessageType.ABORT, 1, HIGH + 1, 1)
     status = epoch_status(bench)
-    assert (status["pending"], status["armed"]) == (0, 0)
+    assert (status["pending"], status["armed"], status["ack_sent"], status["aborts"]) == (0, 0, 0, 1)
     assert window_high(bench) == HIGH
     bench.send(MessageType.PREPARE, 1, HIGH + 1, 2)
     before = len(bench.out)
     bench.idle(20)
     assert not any(outputs.epoch_out_valid and outputs.epoch_out_data == ack(HIGH + 1, 2)
                    for _, outputs in bench.out[before:])
-    assert bench.model.register_write("ARM", HIGH + 1) == Resp.OKAY
+    assert bench.model.register_write("ARM", 1 << 8 | HIGH + 1) == Resp.OKAY
     bench.idle(2)
     assert bench.out[-1][1].epoch_out_data == ack(HIGH + 1, 2)
     bench.send(MessageType.COMMIT, 1, HIGH + 1, 2)
@@ -559,7 +565,7 @@ def test_ack_of_aborted_attempt_ignored_for_retry():
     assert bench.read("ACK_SET") == 0
     bench.send(MessageType.ACK, 2, HIGH + 1, 1)
     assert bench.read("ACK_SET") == 0
-    assert bench.read("UNEXPECTED_COUNT") == 1
+    assert bench.read("UNEXPECTED_COUNT") == 0
     bench.send(MessageType.ACK, 2, HIGH + 1, 2)
     assert bench.read("ACK_SET") == 0b100
 
@@ -661,8 +667,8 @@ def test_unexpected_cases_with_window_loaded():
         assert bench.read("UNEXPECTED_COUNT") == count
     bench.send(MessageType.PREPARE, 1, HIGH + 1, 2)
     bench.send(MessageType.PREPARE, 1, HIGH + 1, 3)
-    bench.send(MessageType.ACK, 2, HIGH + 1, 3)
     bench.send(MessageType.ABORT, 1, HIGH + 1, 3)
+    bench.send(MessageType.ABORT, 1, HIGH + 2, 3)
     assert bench.read("UNEXPECTED_COUNT") == len(cases) + 3
     status = epoch_status(bench)
     assert (status["pending"], status["A"]) == (1, 2)
@@ -683,6 +689,185 @@ def test_epoch_number_wraps():
     bench.idle(2)
     bench.send(MessageType.COMMIT, 1, 0, 0)
     assert bench.read("WINDOW_STATUS") == 1 << 24 | 128 << 16 | 129 << 8 | 0
+
+
+# LATE, EARLY AND CROSSING MESSAGES
+
+@pytest.mark.parametrize("case", load("ack.json"))
+def test_ack_rows(case):
+    bench = configured(window=False)
+    assert bench.model.register_write("WINDOW", WIDTH << 8 | case["high"]) == Resp.OKAY
+    bench.idle(2)
+    if case["pending"] is not None:
+        bench.send(MessageType.PREPARE, 1, (case["high"] + 1) & 0xFF, case["pending"])
+    status = bench.read("EPOCH_STATUS")
+    bench.send(MessageType.ACK, 2, case["epoch"], case["attempt"])
+    assert bench.read("ACK_SET") == (0b100 if case["outcome"] == "set" else 0)
+    assert bench.read("UNEXPECTED_COUNT") == (case["outcome"] == "unexpected")
+    assert bench.read("EPOCH_STATUS") == status
+
+
+def test_ignored_ack_rows_need_a_participant():
+    bench = configured()
+    bench.send(MessageType.ACK, 9, HIGH, 0)
+    bench.send(MessageType.PREPARE, 1, HIGH + 1, 2)
+    bench.send(MessageType.ACK, 9, HIGH + 1, 3)
+    bench.send(MessageType.ACK, 9, HIGH + 2, 0)
+    assert bench.read("UNEXPECTED_COUNT") == 3
+
+
+def test_fabric_reorderings_not_counted():
+    bench = configured()
+
+    # an ACK of another attempt overtakes the ABORT
+    bench.send(MessageType.PREPARE, 1, HIGH + 1, 0)
+    bench.send(MessageType.ACK, 2, HIGH + 1, 1)
+    bench.send(MessageType.ABORT, 1, HIGH + 1, 0)
+    bench.send(MessageType.PREPARE, 1, HIGH + 1, 1)
+    assert arm(bench, HIGH + 1) == Resp.OKAY
+    bench.idle(2)
+
+    # the COMMIT overtakes chip 2's ACK, and chip 3's ACK of the next epoch overtakes the COMMIT
+    bench.send(MessageType.ACK, 3, HIGH + 1, 1)
+    bench.send(MessageType.PREPARE, 3, HIGH + 2, 0)
+    bench.send(MessageType.ACK, 3, HIGH + 2, 0)
+    bench.send(MessageType.COMMIT, 1, HIGH + 1, 1)
+    bench.send(MessageType.ACK, 2, HIGH + 1, 1)
+    assert window_high(bench) == HIGH + 1
+    status = epoch_status(bench)
+    assert (status["pending"], status["P"], status["A"]) == (1, HIGH + 2, 0)
+    assert bench.read("ACK_SET") == 0
+    assert bench.read("MISMATCH_COUNT") == 1
+    assert bench.read("UNEXPECTED_COUNT") == 0
+
+
+def test_abort_of_held_early_prepare():
+    bench = configured()
+    bench.send(MessageType.PREPARE, 1, HIGH + 1, 1)
+    assert arm(bench, HIGH + 1) == Resp.OKAY
+    bench.idle(2)
+    bench.send(MessageType.ACK, 2, HIGH + 1, 1)
+    bench.send(MessageType.PREPARE, 2, HIGH + 2, 0)
+    bench.send(MessageType.ABORT, 2, HIGH + 2, 5)
+    assert bench.read("UNEXPECTED_COUNT") == 1
+    assert epoch_status(bench)["early"] == 1
+
+    # the pending epoch, our ACK, the set and an arm of another epoch stay
+    bench.send(MessageType.ABORT, 2, HIGH + 2, 0)
+    status = epoch_status(bench)
+    assert (status["pending"], status["P"], status["A"], status["ack_sent"]) == (1, HIGH + 1, 1, 1)
+    assert (status["early"], status["armed"], status["Q"], status["aborts"]) == (0, 1, HIGH + 1, 1)
+    assert bench.read("ACK_SET") == 0b100
+    assert bench.read("UNEXPECTED_COUNT") == 1
+
+    # the retry is held in its place and applied after the COMMIT
+    bench.send(MessageType.PREPARE, 2, HIGH + 2, 1)
+    bench.send(MessageType.COMMIT, 1, HIGH + 1, 1)
+    status = epoch_status(bench)
+    assert (status["pending"], status["P"], status["A"]) == (1, HIGH + 2, 1)
+    assert arm(bench, HIGH + 2) == Resp.OKAY
+    bench.idle(2)
+    assert bench.out[-1][1].epoch_out_data == ack(HIGH + 2, 1)
+    assert bench.read("UNEXPECTED_COUNT") == 1
+
+
+def test_abort_of_early_prepare_disarms_its_epoch():
+    bench = configured()
+    bench.send(MessageType.PREPARE, 1, HIGH + 1, 1)
+    bench.send(MessageType.ABORT, 2, HIGH + 2, 0)
+    assert bench.read("UNEXPECTED_COUNT") == 1
+    assert arm(bench, HIGH + 2) == Resp.OKAY
+    bench.send(MessageType.PREPARE, 2, HIGH + 2, 0)
+    bench.send(MessageType.ABORT, 2, HIGH + 2, 0)
+    status = epoch_status(bench)
+    assert (status["pending"], status["early"], status["armed"], status["Q"], status["aborts"]) == (1, 0, 0, HIGH + 2, 1)
+    bench.send(MessageType.ABORT, 1, HIGH + 1, 1)
+    bench.send(MessageType.ABORT, 2, HIGH + 2, 0)
+    assert bench.read("UNEXPECTED_COUNT") == 2
+    assert epoch_status(bench)["aborts"] == 2
+
+
+def test_abort_count_wraps_and_clears_on_core_reset():
+    bench = configured()
+    for step in range(1, 18):
+        bench.send(MessageType.PREPARE, 1, HIGH + 1, step & 0xF)
+        bench.send(MessageType.ABORT, 1, HIGH + 1, step & 0xF)
+        assert epoch_status(bench)["aborts"] == step & 0xF
+    assert bench.read("UNEXPECTED_COUNT") == 0
+    bench.model.core_reset()
+    bench.idle(3)
+    assert bench.read("EPOCH_STATUS") == 0
+
+
+def test_arm_made_before_an_abort_refused():
+    bench = configured()
+    count = epoch_status(bench)["aborts"]
+    bench.send(MessageType.PREPARE, 1, HIGH + 1, 0)
+    bench.send(MessageType.ABORT, 1, HIGH + 1, 0)
+    bench.send(MessageType.PREPARE, 1, HIGH + 1, 1)
+    assert bench.model.register_write("ARM", count << 8 | HIGH + 1) == Resp.SLVERR
+    assert bench.model.register_write("ARM", 2 << 8 | 0x77) == Resp.SLVERR
+    status = epoch_status(bench)
+    assert (status["armed"], status["Q"], status["aborts"]) == (0, 0, 1)
+    bench.idle(10)
+    assert bench.acks() == []
+
+    # bits above the count are ignored
+    assert bench.model.register_write("ARM", 0xFFFFF000 | 1 << 8 | HIGH + 1) == Resp.OKAY
+    bench.idle(2)
+    assert bench.acks()[-1][1] == ack(HIGH + 1, 1)
+
+
+def test_arm_older_than_message_of_its_cycle():
+    bench = configured()
+    bench.send(MessageType.PREPARE, 1, HIGH + 1, 0)
+
+    # the ABORT is handled at the edge where the ARM lands, after it
+    bench.step(message=eor.pack_message(MessageType.ABORT, 1, HIGH + 1, 0))
+    assert bench.model.register_write("ARM", HIGH + 1) == Resp.OKAY
+    bench.idle(3)
+    status = epoch_status(bench)
+    assert (status["armed"], status["Q"], status["aborts"]) == (0, HIGH + 1, 1)
+    assert bench.acks() == []
+
+    # an ARM with the count that the ABORT is about to make is refused
+    bench.send(MessageType.PREPARE, 1, HIGH + 1, 1)
+    bench.step(message=eor.pack_message(MessageType.ABORT, 1, HIGH + 1, 1))
+    assert bench.model.register_write("ARM", 2 << 8 | HIGH + 1) == Resp.SLVERR
+    bench.idle(1)
+    assert epoch_status(bench)["aborts"] == 2
+
+
+def test_commit_and_abort_clear_ack_sent():
+    bench = configured()
+    bench.send(MessageType.PREPARE, 1, HIGH + 1, 0)
+    assert arm(bench, HIGH + 1) == Resp.OKAY
+    bench.idle(2)
+    assert epoch_status(bench)["ack_sent"] == 1
+    bench.send(MessageType.COMMIT, 1, HIGH + 1, 0)
+    status = epoch_status(bench)
+    assert (status["pending"], status["ack_sent"]) == (0, 0)
+    bench.send(MessageType.PREPARE, 1, HIGH + 2, 3)
+    assert arm(bench, HIGH + 2) == Resp.OKAY
+    bench.idle(2)
+    assert epoch_status(bench)["ack_sent"] == 1
+    bench.send(MessageType.ABORT, 1, HIGH + 2, 3)
+    status = epoch_status(bench)
+    assert (status["pending"], status["ack_sent"]) == (0, 0)
+
+
+def test_abort_at_the_edge_of_our_ack():
+    bench = configured()
+    bench.send(MessageType.PREPARE, 1, HIGH + 1, 0)
+    assert arm(bench, HIGH + 1) == Resp.OKAY
+    bench.step(message=eor.pack_message(MessageType.ABORT, 1, HIGH + 1, 0))
+    assert bench.acks() == []
+    outputs = bench.step()
+    assert (outputs.epoch_out_valid, outputs.epoch_out_data) == (True, ack(HIGH + 1, 0))
+    status = epoch_status(bench)
+    assert (status["pending"], status["ack_sent"], status["armed"], status["aborts"]) == (0, 0, 0, 1)
+    bench.idle(5)
+    assert len(bench.acks()) == 1
 
 
 # TABLE WRITES
@@ -890,6 +1075,40 @@ def test_table_write_refused_cases():
     assert model.write_table(Table.ADJACENCY, 511, adjacency(), way=3) == Resp.OKAY
 
 
+def test_table_write_refused_while_lost():
+    bench = configured()
+    model = bench.model
+    assert model.write_table(Table.ADJACENCY, eor.hash(NHID), adjacency(ifindex=IFINDEX + 1)) == Resp.OKAY
+    model.core_reset()
+    bench.idle(3)
+    assert bench.read("STATUS") & 0b101 == 0b101
+    assert model.write_table(Table.INTERFACE, 3, interface()) == Resp.SLVERR
+    assert not model.busy
+    bench.idle(10)
+    assert [model.slices[pipe].macro_word(Table.INTERFACE, 3) for pipe in range(4)] == [0] * 4
+    assert model.register_write("PARTICIPANTS", PARTICIPANTS) == Resp.OKAY
+    assert bench.read("STATUS") >> 2 & 1 == 1
+
+    assert model.register_write("STATUS_CLEAR", 1 << 2) == Resp.OKAY
+    assert model.write_table(Table.INTERFACE, 3, interface()) == Resp.OKAY
+    bench.idle(10)
+    assert model.slices[0].macro_word(Table.INTERFACE, 3) == eor.secded_encode128(interface())
+
+
+def test_refused_table_write_does_not_wait_for_the_channel():
+    bench = configured()
+    model = bench.model
+    assert model.write_table(Table.ADJACENCY, eor.hash(NHID), adjacency()) == Resp.OKAY
+    assert model.busy
+    assert model.register_write("TW_ADDR", 3) == Resp.OKAY
+    access = model.apb_issue(True, eor.REGISTER_ADDRESS["TW_CMD"], 0)
+    assert access.done and access.resp == Resp.SLVERR
+    assert model.register_write("TW_ADDR", 256 << 16 | Table.INTERFACE) == Resp.OKAY
+    access = model.apb_issue(True, eor.REGISTER_ADDRESS["TW_CMD"], 0)
+    assert access.done and access.resp == Resp.SLVERR
+    assert model.busy
+
+
 def test_core_access_waits_for_drain():
     bench = configured()
     model = bench.model
@@ -1072,10 +1291,13 @@ def test_window_register_limits():
 
 def test_epoch_status_fields():
     bench = configured()
-    assert bench.model.register_write("ARM", 0x5C) == Resp.OKAY
+    for attempt in range(3):
+        bench.send(MessageType.PREPARE, 1, HIGH + 1, attempt)
+        bench.send(MessageType.ABORT, 1, HIGH + 1, attempt)
+    assert bench.model.register_write("ARM", 3 << 8 | 0x5C) == Resp.OKAY
     bench.send(MessageType.PREPARE, 1, HIGH + 1, 9)
     bench.send(MessageType.PREPARE, 1, HIGH + 2, 0xA)
-    assert bench.read("EPOCH_STATUS") == (HIGH + 1) | 9 << 8 | 1 << 12 | 1 << 14 | 0x5C << 16 | 1 << 24 | 0xA << 25
+    assert bench.read("EPOCH_STATUS") == (HIGH + 1) | 9 << 8 | 1 << 12 | 1 << 14 | 1 << 15 | 0x5C << 16 | 0xA << 24 | 3 << 28
 
 
 def test_slice_counters():

@@ -265,8 +265,11 @@ ABORT      pending, early PREPARE held, ``E = high + 2``       drops the early P
 any        otherwise                                           unexpected: no state change, counted, kept
 =========  ==================================================  ==================================================
 
-While pending, armed with ``Q = P`` and ``ack_sent = 0``, the controller sends
-ACK ``(2, CHIP_ID, P, A)`` and sets ``ack_sent``.
+While pending, armed with ``Q = P`` and ``ack_sent = 0``, the controller loads
+ACK ``(2, CHIP_ID, P, A)`` into ``epoch_out`` when it is empty and sets ``ack_sent`` at that
+edge. A held ACK stays in ``epoch_out`` until it is accepted, even if its epoch is then
+committed or aborted. A ``WINDOW`` load changes neither the acknowledge set nor the arm. The new window is in force in the slices before the ``WINDOW``
+access ends.
 
 Software loads the window with a write to ``WINDOW`` while no epoch is pending. After a core
 reset the window is not loaded. Arming writes ``ARM`` with the ready epoch and the abort
@@ -305,8 +308,8 @@ Core reset (``core_rst_n``):
 * Requests are ignored and ``res{p}_valid`` is low from the first edge of reset. Results of
   requests in flight are dropped.
 * ``epoch_in_ready`` and ``epoch_out_valid`` are low. A message held in ``epoch_out`` is dropped.
-* Write buffers, the window, the epoch state, the counters and the core channel are cleared.
-  Table contents are kept.
+* Write buffers, the window, the epoch state, the counters, ``PARTICIPANTS``, ``CHIP_ID`` and
+  the core channel are cleared. Table contents are kept.
 * An APB access to a core register ends with PSLVERR. If a table write had not finished
   draining, or a ``TW_CMD`` access was waiting, ``STATUS.lost`` is set.
 * After ``core_rst_n`` rises, the request captured at the fourth rising edge of ``core_clk`` is
@@ -318,7 +321,8 @@ APB reset (``apb_presetn``):
 
 * ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low during reset. An access that is
   under way ends when the reset is released and is then served.
-* APB registers return to their reset values. The staging registers (``TW_*``) have no reset.
+* APB registers return to their reset values (``STATUS.lost`` to 0). The staging registers
+  (``TW_*``) have no reset.
 * A core access under way when the APB reset arrives either takes effect once, exactly as
   issued, or not at all. The core side keeps running.
 * An access whose setup phase is in the second ``apb_pclk`` cycle after ``apb_presetn`` rises,
@@ -327,37 +331,39 @@ APB reset (``apb_presetn``):
 APB registers
 -------------
 
-Registers marked APB are served in the APB domain in one wait-free access. Registers marked
+Undefined bits of a register read as 0, and fields of the epoch state that do not apply
+(``P`` and ``A`` while not pending, ``Q`` while not armed, ``EA`` with no early PREPARE) read
+as their last value. Registers marked APB are served in the APB domain in one wait-free access. Registers marked
 core cross to the core domain through the core channel, with ``apb_pready`` low until the core
 answers. Accesses to an unmapped address, writes to a read-only register and reads of a
 write-only one end with PSLVERR.
 
-======  ===================  ======  =====  ================================================================
-Offset  Name                 Domain  Type   Fields
-======  ===================  ======  =====  ================================================================
-0x000   ``ID``               APB     RO     0x454F5231
-0x004   ``STATUS``           APB     RO     0 ``core_ready``, 1 ``busy``, 2 ``lost``
-0x008   ``STATUS_CLEAR``     APB     WO     bit 2 clears ``lost``
-0x010   ``TW_ADDR``          APB     RW     1:0 table (0 adjacency, 1 interface, 2 encap), 6:4 way, 24:16 index
-0x020   ``TW_DATA0..3``      APB     RW     data bits 31:0 to 127:96 (0x020, 0x024, 0x028, 0x02C)
-0x030   ``TW_MASK0..3``      APB     RW     codeword XOR mask bits 31:0 to 127:96
-0x040   ``TW_CMD``           core    WO     any value issues the staged write
-0x044   ``ARM``              core    WO     7:0 ready epoch, 11:8 abort count
-0x048   ``WINDOW``           core    WO     7:0 ``high``, 15:8 ``width`` (1 to 128)
-0x050   ``PARTICIPANTS``     core    RW     participant mask, bit ``n`` is chip ``n``
-0x054   ``CHIP_ID``          core    RW     4:0 this chip's ID
-0x060   ``WINDOW_STATUS``    core    RO     7:0 ``high``, 15:8 ``low``, 23:16 ``width``, 24 ``loaded``
-0x064   ``EPOCH_STATUS``     core    RO     7:0 ``P``, 11:8 ``A``, 12 pending, 13 ``ack_sent``, 14 armed,
-                                            15 early PREPARE held, 23:16 ``Q``, 27:24 ``EA``,
-                                            31:28 abort count
-0x068   ``ACK_SET``          core    RO     acknowledge set
-0x06C   ``UNEXPECTED_COUNT`` core    RO     unexpected messages, wraps at 2^32
-0x070   ``UNEXPECTED_LO``    core    RO     last unexpected message, bits 31:0
-0x074   ``UNEXPECTED_HI``    core    RO     last unexpected message, bits 63:32
-0x078   ``MISMATCH_COUNT``   core    RO     commits applied with an incomplete acknowledge set
-0x07C   ``MISMATCH_SET``     core    RO     acknowledge set at the last such commit
-0x100   ``COUNT[s][k]``      core    RO     counter ``k`` of slice ``s`` at ``0x100 + 0x20 s + 4 k``
-======  ===================  ======  =====  ================================================================
+======  ====================  ======  =====  ================================================================
+Offset  Name                  Domain  Type   Fields
+======  ====================  ======  =====  ================================================================
+0x000   ``ID``                APB     RO     0x454F5231
+0x004   ``STATUS``            APB     RO     0 ``core_ready``, 1 ``busy``, 2 ``lost``
+0x008   ``STATUS_CLEAR``      APB     WO     bit 2 clears ``lost``
+0x010   ``TW_ADDR``           APB     RW     1:0 table (0 adjacency, 1 interface, 2 encap), 6:4 way, 24:16 index
+0x020   ``TW_DATA0..3``       APB     RW     data bits 31:0 to 127:96 (0x020, 0x024, 0x028, 0x02C)
+0x030   ``TW_MASK0..3``       APB     RW     codeword XOR mask bits 31:0 to 127:96
+0x040   ``TW_CMD``            core    WO     any value issues the staged write
+0x044   ``ARM``               core    WO     7:0 ready epoch, 11:8 abort count
+0x048   ``WINDOW``            core    WO     7:0 ``high``, 15:8 ``width`` (1 to 128)
+0x050   ``PARTICIPANTS``      core    RW     participant mask, bit ``n`` is chip ``n``
+0x054   ``CHIP_ID``           core    RW     4:0 this chip's ID
+0x060   ``WINDOW_STATUS``     core    RO     7:0 ``high``, 15:8 ``low``, 23:16 ``width``, 24 ``loaded``
+0x064   ``EPOCH_STATUS``      core    RO     7:0 ``P``, 11:8 ``A``, 12 pending, 13 ``ack_sent``, 14 armed,
+                                             15 early PREPARE held, 23:16 ``Q``, 27:24 ``EA``,
+                                             31:28 abort count
+0x068   ``ACK_SET``           core    RO     acknowledge set
+0x06C   ``UNEXPECTED_COUNT``  core    RO     unexpected messages, wraps at 2^32
+0x070   ``UNEXPECTED_LO``     core    RO     last unexpected message, bits 31:0
+0x074   ``UNEXPECTED_HI``     core    RO     last unexpected message, bits 63:32
+0x078   ``MISMATCH_COUNT``    core    RO     commits applied with an incomplete acknowledge set
+0x07C   ``MISMATCH_SET``      core    RO     acknowledge set at the last such commit
+0x100   ``COUNT[s][k]``       core    RO     counter ``k`` of slice ``s`` at ``0x100 + 0x20 s + 4 k``
+======  ====================  ======  =====  ================================================================
 
 ``TW_CMD`` ends with PSLVERR without a transfer while ``STATUS.lost`` is set, when the staged table is 3, the way is not below
 ``ADJ_WAYS`` for the adjacency, or the index is above 255 for the interface table. ``WINDOW``
@@ -374,8 +380,10 @@ k    Name             Counts
 2    ``recirculate``  RECIRCULATE results
 3    ``miss``         MISS results
 4    ``error``        ERROR results
-5    ``taken``        lookups that lost their read to a write
-6    ``corrected``    lookups that corrected a single error in a word they used
+5    ``taken``        lookups that lost their read to a write, whatever rule decided them
+6    ``corrected``    lookups that corrected a single error in a word they used: any of the
+                      adjacency words of the set (unless that read was taken), and the
+                      interface and encapsulation words when the lookup reached rule 8
 ===  ===============  ==========================================
 
 Slice ports

@@ -1,5 +1,6 @@
 // Sabalan-EOR top level with the spine, the port registers and four slices.
 module eor_top #(
+  // The slices are hardened at their own default way count, which must equal this one.
   parameter int ADJ_WAYS = 4
 ) (
   input  logic         core_clk,
@@ -108,9 +109,7 @@ module eor_top #(
   logic [8:0]        tw_index;
   logic [127:0]      tw_data;
 
-  eor_slice #(
-    .ADJ_WAYS (ADJ_WAYS)
-  ) u_slice0 (
+  eor_slice u_slice0 (
     .core_clk   (core_clk),
     .core_rst_n (slice_rst_n_q),
     .req_valid  (req_valid_q[0]),
@@ -132,9 +131,7 @@ module eor_top #(
     .scan_out   (scan_out[3:0])
   );
 
-  eor_slice #(
-    .ADJ_WAYS (ADJ_WAYS)
-  ) u_slice1 (
+  eor_slice u_slice1 (
     .core_clk   (core_clk),
     .core_rst_n (slice_rst_n_q),
     .req_valid  (req_valid_q[1]),
@@ -156,9 +153,7 @@ module eor_top #(
     .scan_out   (scan_out[7:4])
   );
 
-  eor_slice #(
-    .ADJ_WAYS (ADJ_WAYS)
-  ) u_slice2 (
+  eor_slice u_slice2 (
     .core_clk   (core_clk),
     .core_rst_n (slice_rst_n_q),
     .req_valid  (req_valid_q[2]),
@@ -180,9 +175,7 @@ module eor_top #(
     .scan_out   (scan_out[11:8])
   );
 
-  eor_slice #(
-    .ADJ_WAYS (ADJ_WAYS)
-  ) u_slice3 (
+  eor_slice u_slice3 (
     .core_clk   (core_clk),
     .core_rst_n (slice_rst_n_q),
     .req_valid  (req_valid_q[3]),

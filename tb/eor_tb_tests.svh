@@ -1,0 +1,1560 @@
+  // STANDARD TABLES
+  typedef struct {
+    logic [19:0] nhid;
+    int way;
+    bit valid;
+    logic [7:0] version;
+    logic [7:0] ifidx;
+    logic [8:0] encptr;
+  } route_t;
+
+  route_t routes [$];
+  logic [19:0] miss_ids [$];
+  int ifc_list [$];
+  int enc_list [$];
+  logic [119:0] ifc_now [256];
+  logic [119:0] enc_now [512];
+
+  localparam logic [31:0] MASK = 32'h0000_022E;   // chips 1, 2, 3, 5 and 9
+  localparam logic [4:0] CHIP = 5'd3;
+
+  task automatic cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  function automatic logic [8:0] std_set(int bank, int i);
+    return 9'(bank * 256 + 16 + 29 * i);
+  endfunction
+
+  function automatic logic [119:0] route_data(route_t r);
+    return adj_entry(r.valid, r.nhid, r.version, r.ifidx, r.encptr);
+  endfunction
+
+  function automatic route_t make_route(logic [8:0] set, int way, logic [10:0] upper, logic [7:0] version,
+                                        logic [7:0] ifidx, logic [8:0] encptr);
+    route_t r;
+    r.nhid = nhid_in_set(set, upper);
+    r.way = way;
+    r.valid = 1;
+    r.version = version;
+    r.ifidx = ifidx;
+    r.encptr = encptr;
+    return r;
+  endfunction
+
+  function automatic void add_route(route_t r);
+    plan_route(r.nhid, r.way, r.version, r.ifidx, r.encptr);
+    routes.push_back(r);
+  endfunction
+
+  task automatic build_standard(int sets_per_bank, int per_set, logic [7:0] version_even, logic [7:0] version_odd);
+    int k;
+    k = 0;
+    for (int i = 0; i < 8; i++) ifc_list.push_back(3 + 11 * i);
+    for (int i = 0; i < 6; i++) enc_list.push_back(5 + 7 * i);
+    for (int i = 0; i < 6; i++) enc_list.push_back(265 + 13 * i);
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < sets_per_bank; i++) begin
+        logic [8:0] set;
+        set = std_set(b, i);
+        for (int w = 0; w < per_set && w < adj_ways; w++) begin
+          add_route(make_route(set, w, {2'(k), 9'(64 + k)}, k % 2 == 1 ? version_odd : version_even,
+                               8'(ifc_list[k % 8]), 9'(enc_list[(k * 5) % 12])));
+          k++;
+        end
+        plan_empty_set(set);
+        miss_ids.push_back(nhid_in_set(set, 11'(1024 + 64 * b + i)));
+      end
+    end
+    write_planned_sets();
+    foreach (ifc_list[i]) begin
+      ifc_now[ifc_list[i]] = random_ifc();
+      write_ifc(ifc_list[i], ifc_now[ifc_list[i]]);
+    end
+    foreach (enc_list[i]) begin
+      enc_now[enc_list[i]] = random_enc();
+      write_enc(enc_list[i], enc_now[enc_list[i]]);
+    end
+  endtask
+
+  task automatic rewrite_route(int k, route_t r);
+    routes[k] = r;
+    write_adj(r.nhid, r.way, route_data(r));
+  endtask
+
+  // FORWARD for every tag of the current window
+  function automatic bit forwards_all(route_t r);
+    if (!r.valid) return 0;
+    for (int i = 0; i < int'(ep.width); i++) begin
+      if (trails(r.version, ep.high - 8'(i))) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void pool_clear();
+    for (int p = 0; p < 4; p++) pool[p].delete();
+  endfunction
+
+  function automatic void pool_all(int dens, bit misses);
+    pool_clear();
+    for (int p = 0; p < 4; p++) begin
+      foreach (routes[i]) pool[p].push_back(routes[i].nhid);
+      if (misses) foreach (miss_ids[i]) pool[p].push_back(miss_ids[i]);
+      density[p] = dens;
+    end
+  endfunction
+
+  function automatic void lookup_all(logic [19:0] nhid, logic [7:0] tag, int count = 3);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < count; i++) directed[p].push_back({1'b1, make_request(p, nhid, tag)});
+    end
+  endfunction
+
+  task automatic settle(int extra = 16);
+    int guard;
+    guard = 0;
+    while (directed[0].size() + directed[1].size() + directed[2].size() + directed[3].size() > 0 && guard < 20000) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    cycles(extra);
+  endtask
+
+  function automatic int count_takes();
+    int total;
+    total = 0;
+    for (int p = 0; p < 4; p++) total += takes_definite[p];
+    return total;
+  endfunction
+
+  task automatic expect_takes(int prior, int want, string what);
+    cycles(20);
+    if (count_takes() - prior != want)
+      fail($sformatf("%s: %0d lookups lost their read to the write, expected %0d (per pipe %0d %0d %0d %0d, possible %0d %0d %0d %0d)",
+                     what, count_takes() - prior, want, takes_definite[0], takes_definite[1], takes_definite[2], takes_definite[3],
+                     takes_possible[0], takes_possible[1], takes_possible[2], takes_possible[3]));
+  endtask
+
+  task automatic ack_all(logic [7:0] e, logic [3:0] a, logic [4:0] except = 5'd31);
+    for (int c = 0; c < 32; c++) begin
+      if (MASK[c] && c != int'(CHIP) && c != int'(except)) send(ACK, 5'(c), e, a);
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int prior;
+    int x;
+    int y;
+    int target;
+    int wl;
+    real rate;
+    route_t r;
+
+    set_participants(MASK, CHIP);
+    build_standard(4, 3, 8'd100, 8'd110);
+    set_window(8'd100, 8'd64);
+    pool_all(100, 1);
+    tag_mode = 1;
+    rate_on = 1;
+    cycles(150);
+
+    // writes to entries under lookup, drained in the gaps of mixed traffic
+    for (int i = 0; i < 3; i++) begin
+      x = ifc_list[i * 3];
+      ifc_now[x] = random_ifc();
+      write_ifc(x, ifc_now[x]);
+      wait_drained("interface write");
+      cycles(30);
+    end
+    for (int i = 0; i < 3; i++) begin
+      y = enc_list[i * 5];
+      enc_now[y] = random_enc();
+      write_enc(y, enc_now[y]);
+      wait_drained("encap write");
+      cycles(30);
+    end
+    for (int i = 0; i < 5; i++) begin
+      target = (i * 7) % routes.size();
+      r = routes[target];
+      case (i)
+        0: r.ifidx = 8'(ifc_list[(i + 5) % 8]);
+        1: r.encptr = 9'(enc_list[(i + 7) % 12]);
+        2: r.version = 8'd90;
+        3: r.valid = 0;
+        default: r.version = 8'd110;
+      endcase
+      rewrite_route(target, r);
+      wait_drained("adjacency write");
+      cycles(30);
+    end
+
+    // interface write that cannot drain, as every lookup forwards through another entry
+    x = ifc_list[1];
+    pool_clear();
+    for (int p = 0; p < 4; p++) foreach (routes[i]) if (forwards_all(routes[i]) && routes[i].ifidx != 8'(x)) pool[p].push_back(routes[i].nhid);
+    tag_mode = 0;
+    cycles(70);
+    prior = count_takes();
+    ifc_now[x] = random_ifc();
+    write_ifc(x, ifc_now[x]);
+    wait_drained("interface write under full traffic");
+    expect_takes(prior, 4, "interface write under full traffic");
+
+    // adjacency write that cannot drain, as every lookup reads bank 0 away from the written set.
+    // None of them would recirculate anyway, so each taken lookup shows.
+    target = 0;
+    r = routes[target];
+    pool_clear();
+    for (int p = 0; p < 4; p++) begin
+      foreach (routes[i]) if (set_of(routes[i].nhid) != set_of(r.nhid) && !set_of(routes[i].nhid)[8] && forwards_all(routes[i])) pool[p].push_back(routes[i].nhid);
+      foreach (miss_ids[i]) if (set_of(miss_ids[i]) != set_of(r.nhid) && !set_of(miss_ids[i])[8]) pool[p].push_back(miss_ids[i]);
+    end
+    tag_mode = 0;
+    cycles(70);
+    prior = count_takes();
+    r.encptr = 9'(enc_list[3]);
+    rewrite_route(target, r);
+    wait_drained("adjacency write under full traffic");
+    expect_takes(prior, 4, "adjacency write under full traffic");
+
+    // encap write that cannot drain, as every lookup forwards through another bank 1 entry
+    y = enc_list[8];
+    pool_clear();
+    for (int p = 0; p < 4; p++) foreach (routes[i]) if (forwards_all(routes[i]) && routes[i].encptr[8] && routes[i].encptr != 9'(y)) pool[p].push_back(routes[i].nhid);
+    if (pool[0].size() == 0) bench_bug("no route for the encap take");
+    tag_mode = 0;
+    cycles(70);
+    prior = count_takes();
+    enc_now[y] = random_enc();
+    write_enc(y, enc_now[y]);
+    wait_drained("encap write under full traffic");
+    expect_takes(prior, 4, "encap write under full traffic");
+
+    // epoch 101, one ACK ahead of the PREPARE
+    pool_all(100, 1);
+    tag_mode = 1;
+    cycles(40);
+    send(ACK, 5'd2, 8'd101, 4'd1);
+    send(PREPARE, 5'd1, 8'd101, 4'd1);
+    send(ACK, 5'd5, 8'd101, 4'd1);
+    flush_messages(2);
+    prior = acks_seen;
+    arm(8'd101);
+    wait_ack(prior, "epoch 101");
+    send(ACK, 5'd9, 8'd101, 4'd1);
+    send(ACK, 5'd1, 8'd101, 4'd1);
+    flush_messages(2);
+
+    // window latency, with every pipe asking for tag 101 in every cycle while the COMMIT arrives
+    probe_tag = 8'd101;
+    for (int p = 0; p < 4; p++) begin
+      probe_first_forward[p] = NEVER;
+      probe_last_recirculate[p] = NEVER;
+    end
+    probe_on = 1;
+    for (int p = 0; p < 4; p++) begin
+      int k;
+      k = 0;
+      for (int i = 0; i < 80; i++) begin
+        while (!(routes[k % routes.size()].valid && routes[k % routes.size()].version == 8'd110)) k++;
+        directed[p].push_back({1'b1, make_request(p, routes[k % routes.size()].nhid, 8'd101)});
+        k++;
+      end
+    end
+    send(COMMIT, 5'd1, 8'd101, 4'd1, 30);
+    flush_messages(0);
+    settle(20);
+    probe_on = 0;
+    expect_model(ep.high == 8'd101, "commit of epoch 101");
+    wl = int'(probe_first_forward[0]) + 4 - int'(last_commit_edge);
+    for (int p = 0; p < 4; p++) begin
+      if (probe_first_forward[p] == NEVER) fail($sformatf("pipe %0d never forwarded tag 101 after the COMMIT", p));
+      else if (probe_first_forward[p] != probe_first_forward[0])
+        fail($sformatf("pipe %0d switched to the new window at edge %0d, pipe 0 at edge %0d", p, probe_first_forward[p], probe_first_forward[0]));
+      if (probe_last_recirculate[p] != NEVER && probe_last_recirculate[p] > probe_first_forward[p])
+        fail($sformatf("pipe %0d returned to the old window at edge %0d", p, probe_last_recirculate[p]));
+    end
+    note($sformatf("COMMIT captured at edge %0d, first request on the new window at edge %0d", last_commit_edge, probe_first_forward[0]));
+
+    pool_all(100, 1);
+    tag_mode = 1;
+    cycles(400);
+    for (int p = 0; p < 4; p++) density[p] = 0;
+    cycles(20);
+    rate_on = 0;
+    rate = rate_last > rate_first ? real'(rate_count) / real'(rate_last - rate_first + 1) : 0.0;
+    check_counters("workload");
+
+    $display("FIGURE resolutions_per_cycle %0.4f", rate);
+    $display("FIGURE resolve_latency_cycles %0d", max_latency);
+    $display("FIGURE window_latency_cycles %0d", wl);
+    note($sformatf("%0d results from edge %0d to %0d", rate_count, rate_first, rate_last));
+    if (rate < 4.0) fail($sformatf("%0.4f results per cycle under full traffic, expected 4", rate));
+    if (max_latency > 12) fail($sformatf("resolve latency %0d cycles, limit 12", max_latency));
+    if (wl > 4) fail($sformatf("window latency %0d cycles, limit 4", wl));
+    if (wl != 3) fail($sformatf("window latency %0d cycles; a COMMIT at edge C changes the window after edge C + 3", wl));
+  endtask
+
+  // ECC
+  task automatic test_ecc();
+    route_t r;
+    route_t other;
+    route_t old_route;
+    int x;
+    int y;
+    int positions64 [16] = '{0, 1, 2, 3, 4, 5, 7, 8, 15, 16, 31, 32, 33, 47, 62, 63};
+    int positions128 [12] = '{0, 1, 2, 3, 8, 16, 63, 64, 65, 100, 119, 127};
+    logic [127:0] m;
+
+    set_participants(MASK, CHIP);
+    build_standard(2, 3, 8'd30, 8'd30);
+    r = routes[0];
+    other = routes[1];
+    x = int'(r.ifidx);
+    y = int'(r.encptr);
+    // a route using the same entries whose version trails every tag of the window
+    old_route = make_route(std_set(0, 5), 0, 11'd900, 8'd10, r.ifidx, r.encptr);
+    add_route(old_route);
+    write_planned_sets();
+    tag_mode = 0;
+
+    // double error before the window is loaded, where rule 1 comes first
+    write_adj(r.nhid, r.way, route_data(r), 128'h0000_0208);
+    wait_drained("double error");
+    lookup_all(r.nhid, 8'd30, 2);
+    lookup_all(r.nhid, 8'd0, 1);
+    settle();
+
+    set_window(8'd30, 8'd16);
+    // rule 3 ahead of the window, the key and every other way
+    lookup_all(r.nhid, 8'd30, 2);
+    lookup_all(r.nhid, 8'd100, 2);
+    lookup_all(other.nhid, 8'd25, 2);
+    lookup_all(miss_ids[0], 8'd25, 1);
+    settle();
+    foreach (positions64[i]) begin
+      write_adj(r.nhid, r.way, route_data(r), 128'd1 << positions64[i]);
+      wait_drained("single error, adjacency");
+      lookup_all(r.nhid, 8'd30 - 8'(i % 5), 2);
+      lookup_all(other.nhid, 8'd29, 1);
+      settle(4);
+    end
+    foreach (positions64[i]) begin
+      if (i % 2 == 0) continue;
+      m = (128'd1 << positions64[i]) | (128'd1 << positions64[(i + 5) % 16]);
+      write_adj(r.nhid, r.way, route_data(r), m);
+      wait_drained("double error, adjacency");
+      lookup_all(r.nhid, 8'd28, 1);
+      lookup_all(other.nhid, 8'd28, 1);
+      settle(4);
+    end
+    write_adj(r.nhid, r.way, route_data(r));
+    // errors in a way that does not hit
+    write_adj(other.nhid, other.way, route_data(other), 128'd1 << 40);
+    wait_drained("single error, other way");
+    lookup_all(r.nhid, 8'd30, 2);
+    settle(4);
+    write_adj(other.nhid, other.way, route_data(other), 128'h3);
+    wait_drained("double error, other way");
+    lookup_all(r.nhid, 8'd30, 2);
+    settle(4);
+    write_adj(other.nhid, other.way, route_data(other));
+    if (adj_ways > 3) begin
+      write_adj(nhid_in_set(set_of(r.nhid), 11'd2000), adj_ways - 1, adj_entry(0, nhid_in_set(set_of(r.nhid), 11'd2000), 8'd0, 8'd0, 9'd0), 128'h30);
+      wait_drained("double error, last way");
+      lookup_all(r.nhid, 8'd30, 2);
+      settle(4);
+      write_adj(nhid_in_set(set_of(r.nhid), 11'd2000), adj_ways - 1, adj_entry(0, nhid_in_set(set_of(r.nhid), 11'd2000), 8'd0, 8'd0, 9'd0));
+    end
+
+    // interface word
+    foreach (positions128[i]) begin
+      write_ifc(x, ifc_now[x], 128'd1 << positions128[i]);
+      wait_drained("single error, interface");
+      lookup_all(r.nhid, 8'd30, 2);
+      settle(4);
+    end
+    write_ifc(x, ifc_now[x], (128'd1 << 5) | (128'd1 << 70));
+    wait_drained("double error, interface");
+    lookup_all(r.nhid, 8'd30, 2);
+    lookup_all(r.nhid, 8'd60, 1);
+    lookup_all(old_route.nhid, 8'd29, 1);
+    lookup_all(miss_ids[1], 8'd29, 1);
+    settle();
+
+    // encap word, and both at once
+    foreach (positions128[i]) begin
+      write_enc(y, enc_now[y], 128'd1 << positions128[i]);
+      wait_drained("single error, encap");
+      lookup_all(r.nhid, 8'd27, 2);
+      settle(4);
+    end
+    write_enc(y, enc_now[y], (128'd1 << 127) | (128'd1 << 0));
+    wait_drained("double error, encap");
+    lookup_all(r.nhid, 8'd30, 2);
+    lookup_all(r.nhid, 8'd200, 1);
+    lookup_all(old_route.nhid, 8'd29, 1);
+    settle();
+    write_ifc(x, ifc_now[x], 128'd1 << 9);
+    wait_drained("single error, interface, with encap double");
+    lookup_all(r.nhid, 8'd30, 2);
+    settle();
+    write_ifc(x, ifc_now[x]);
+    write_enc(y, enc_now[y], 128'd1 << 77);
+    wait_drained("single errors in both");
+    write_adj(r.nhid, r.way, route_data(r), 128'd1 << 13);
+    wait_drained("single errors in all three");
+    lookup_all(r.nhid, 8'd30, 2);
+    settle();
+    write_enc(y, enc_now[y]);
+    write_adj(r.nhid, r.way, route_data(r));
+    wait_drained("restore");
+
+    // the same with traffic on every pipe
+    pool_all(100, 1);
+    tag_mode = 1;
+    write_ifc(x, ifc_now[x], 128'd1 << 33);
+    wait_drained("single error under traffic");
+    cycles(100);
+    write_enc(y, enc_now[y], 128'h81);
+    wait_drained("double error under traffic");
+    cycles(100);
+    check_counters("ecc");
+  endtask
+
+  // EPOCH PROTOCOL
+  task automatic send_every_kind(logic [4:0] source, logic [7:0] e, logic [3:0] a);
+    logic [3:0] kinds [8] = '{4'd0, PREPARE, ACK, COMMIT, ABORT, 4'd5, 4'd8, 4'd15};
+    foreach (kinds[i]) send(kinds[i], source, e, a);
+  endtask
+
+  task automatic random_epoch_phase(int steps);
+    for (int i = 0; i < steps; i++) begin
+      int roll;
+      roll = $urandom_range(99);
+      if (roll < 62) begin
+        logic [3:0] kind;
+        logic [4:0] source;
+        logic [7:0] e;
+        logic [3:0] a;
+        int pick;
+        pick = $urandom_range(99);
+        kind = pick < 25 ? PREPARE : pick < 60 ? ACK : pick < 78 ? COMMIT : pick < 93 ? ABORT : 4'($urandom_range(15, 5));
+        pick = $urandom_range(99);
+        if (pick < 78) begin
+          do source = 5'($urandom); while (!MASK[source] || source == CHIP);
+        end else begin
+          source = 5'($urandom);
+        end
+        pick = $urandom_range(99);
+        e = pick < 45 ? ep.high + 8'd1 : pick < 60 ? ep.high + 8'd2 : pick < 80 ? ep.p : pick < 90 ? ep.high : 8'($urandom);
+        pick = $urandom_range(99);
+        a = pick < 50 ? ep.a : pick < 70 ? ep.aa : 4'($urandom);
+        send(kind, source, e, a);
+        if ($urandom_range(3) == 0) flush_messages(0);
+      end else if (roll < 72) begin
+        int pick;
+        pick = $urandom_range(3);
+        arm(pick == 0 ? ep.high + 8'd1 : pick == 1 ? ep.high + 8'd2 : pick == 2 ? ep.p : 8'($urandom));
+      end else if (roll < 80) begin
+        flush_messages(2);
+        if (!ep.pending) begin
+          epoch_round(5'd1 + 5'($urandom_range(1)), 4'($urandom));
+        end else if (ep.armed && ep.q == ep.p) begin
+          wait_ack(ep.ack_sent ? acks_seen - 1 : acks_seen, "random phase");
+          ack_all(ep.p, ep.a);
+          send(COMMIT, 5'd2, ep.p, ep.a);
+        end else begin
+          send(ABORT, 5'd5, ep.p, ep.a);
+        end
+      end else if (roll < 85) begin
+        // the interface does not say what a reload does to a non-empty acknowledge set
+        flush_messages(2);
+        if (ep.ackset == 0) set_window(ep.high + 8'($urandom_range(3)), 8'($urandom_range(128, 1)));
+      end else if (roll < 90) begin
+        check_epoch_regs("random phase");
+      end else if (roll < 95) begin
+        ready_mode = $urandom_range(2);
+        ready_low_until = cyc + $urandom_range(80, 5);
+      end else begin
+        cycles($urandom_range(20));
+      end
+    end
+    ready_mode = 0;
+    flush_messages(8);
+  endtask
+
+  task automatic test_epoch();
+    int unsigned prior;
+    int unsigned transfers;
+
+    build_standard(2, 2, 8'd20, 8'd40);
+    pool_all(30, 1);
+    tag_mode = 1;
+
+    // window not loaded
+    set_participants(MASK, CHIP);
+    send_every_kind(5'd1, 8'd1, 4'd0);
+    send_every_kind(5'd4, 8'd1, 4'd0);
+    check_epoch_regs("window not loaded");
+    expect_model(ep.unexpected_count == 16, "16 unexpected messages");
+
+    // loaded and idle
+    set_window(8'd20, 8'd16);
+    send_check(PREPARE, 5'd1, 8'd22, 4'd0);
+    send_check(PREPARE, 5'd1, 8'd20, 4'd0);
+    send_check(COMMIT, 5'd1, 8'd21, 4'd0);
+    send_check(ABORT, 5'd1, 8'd21, 4'd0);
+    send_check(ACK, 5'd2, 8'd22, 4'd0);
+    send_check(ACK, 5'd2, 8'd20, 4'd0);
+    send_check(4'd0, 5'd1, 8'd21, 4'd0);
+    send_check(4'd7, 5'd1, 8'd21, 4'd0);
+    send_check(PREPARE, 5'd4, 8'd21, 4'd0);
+    send_check(ACK, 5'd7, 8'd21, 4'd0);
+    send_check(COMMIT, 5'd31, 8'd21, 4'd0);
+    check_epoch_regs("idle, unexpected messages");
+    send_check(ACK, 5'd1, 8'd21, 4'd3);
+    send_check(ACK, 5'd9, 8'd21, 4'd3);
+    check_epoch_regs("idle, ACKs ahead of the PREPARE");
+    send_check(ACK, 5'd2, 8'd21, 4'd4);
+    check_epoch_regs("idle, ACK of another attempt");
+    expect_model(ep.ackset == 32'h4, "acknowledge set restarted");
+    send_check(PREPARE, 5'd1, 8'd21, 4'd4);
+    check_epoch_regs("PREPARE keeps the set of its attempt");
+    expect_model(ep.pending && ep.ackset == 32'h4, "pending with the early ACK kept");
+
+    // pending, not armed
+    send_check(PREPARE, 5'd1, 8'd21, 4'd4);
+    send_check(COMMIT, 5'd1, 8'd21, 4'd4);
+    send_check(ACK, 5'd5, 8'd21, 4'd5);
+    send_check(ABORT, 5'd1, 8'd21, 4'd5);
+    send_check(ABORT, 5'd1, 8'd22, 4'd4);
+    send_check(COMMIT, 5'd1, 8'd20, 4'd4);
+    send_check(ACK, 5'd4, 8'd21, 4'd4);
+    send_check(4'd6, 5'd2, 8'd21, 4'd4);
+    send_check(ACK, 5'd5, 8'd21, 4'd4);
+    check_epoch_regs("pending, not armed");
+    expect_model(ep.pending && !ep.ack_sent && ep.ackset == 32'h24, "pending, not armed");
+
+    // armed, so our ACK goes out
+    prior = acks_seen;
+    arm(8'd21);
+    wait_ack(prior, "pending and armed");
+    check_epoch_regs("pending, ACK sent");
+    send_check(PREPARE, 5'd2, 8'd21, 4'd4);
+    send_check(ACK, 5'd9, 8'd21, 4'd5);
+    send_check(COMMIT, 5'd1, 8'd21, 4'd5);
+    send_check(COMMIT, 5'd1, 8'd22, 4'd4);
+    send_check(ABORT, 5'd1, 8'd21, 4'd3);
+    send_check(COMMIT, 5'd7, 8'd21, 4'd4);
+    send_check(4'd9, 5'd1, 8'd21, 4'd4);
+    send_check(ACK, 5'd9, 8'd21, 4'd4);
+    check_epoch_regs("pending, ACK sent, more messages");
+
+    // early PREPARE held
+    send_check(PREPARE, 5'd2, 8'd22, 4'd7);
+    check_epoch_regs("early PREPARE held");
+    expect_model(ep.early && ep.ea == 4'd7, "early PREPARE held");
+    send_check(PREPARE, 5'd5, 8'd22, 4'd8);
+    send_check(PREPARE, 5'd1, 8'd23, 4'd7);
+    send_check(ACK, 5'd2, 8'd22, 4'd7);
+    send_check(COMMIT, 5'd2, 8'd22, 4'd7);
+    send_check(ABORT, 5'd2, 8'd22, 4'd7);
+    send_check(PREPARE, 5'd4, 8'd22, 4'd7);
+    send_check(4'd0, 5'd9, 8'd22, 4'd7);
+    check_epoch_regs("early PREPARE held, more messages");
+
+    // epoch 22 armed before COMMIT(21), and the held PREPARE(22) applied and acknowledged after it
+    arm(8'd22);
+    prior = acks_seen;
+    send_check(COMMIT, 5'd1, 8'd21, 4'd4);
+    wait_ack(prior, "early PREPARE applied after COMMIT");
+    check_epoch_regs("COMMIT with an incomplete set, early PREPARE applied");
+    expect_model(ep.high == 8'd21 && ep.pending && ep.p == 8'd22 && ep.ack_sent && ep.mismatch_count == 1, "early PREPARE applied");
+    ack_all(8'd22, 4'd7);
+    send_check(COMMIT, 5'd2, 8'd22, 4'd7);
+    check_epoch_regs("COMMIT 22");
+
+    // epoch 24 armed together with COMMIT(23)
+    send_check(PREPARE, 5'd1, 8'd23, 4'd1);
+    flush_messages(2);
+    prior = acks_seen;
+    arm(8'd23);
+    wait_ack(prior, "epoch 23");
+    ack_all(8'd23, 4'd1);
+    flush_messages(2);
+    allow_concurrent = 1;
+    fork
+      arm(8'd24);
+      begin
+        wait (apb_psel && apb_penable && apb_paddr == A_ARM);
+        send(COMMIT, 5'd1, 8'd23, 4'd1);
+      end
+    join
+    flush_messages(2);
+    allow_concurrent = 0;
+    expect_model(ep.high == 8'd23 && ep.armed && ep.q == 8'd24, "armed for 24 after COMMIT 23");
+    check_epoch_regs("ARM together with COMMIT");
+    prior = acks_seen;
+    send_check(PREPARE, 5'd5, 8'd24, 4'd2);
+    wait_ack(prior, "epoch 24 armed together with COMMIT 23");
+
+    // epoch 25 armed just after COMMIT(24)
+    ack_all(8'd24, 4'd2);
+    send_check(COMMIT, 5'd5, 8'd24, 4'd2);
+    flush_messages(0);
+    arm(8'd25);
+    prior = acks_seen;
+    send_check(PREPARE, 5'd9, 8'd25, 4'd0);
+    wait_ack(prior, "epoch 25 armed after COMMIT 24");
+    send_check(ABORT, 5'd9, 8'd25, 4'd0);
+    check_epoch_regs("ABORT after our ACK");
+    expect_model(!ep.pending && !ep.armed, "ABORT disarms");
+
+    // ACK from an aborted attempt, with high = 4
+    set_window(8'd4, 8'd16);
+    send_check(PREPARE, 5'd1, 8'd5, 4'd0);
+    flush_messages(2);
+    prior = acks_seen;
+    arm(8'd5);
+    wait_ack(prior, "epoch 5 attempt 0");
+    send_check(ABORT, 5'd1, 8'd5, 4'd0);
+    send_check(PREPARE, 5'd1, 8'd5, 4'd1);
+    flush_messages(2);
+    prior = acks_seen;
+    cycles(150);
+    if (acks_seen != prior) fail("ACK for attempt 1 sent before the epoch was armed again");
+    send_check(COMMIT, 5'd1, 8'd5, 4'd1);
+    check_epoch_regs("COMMIT without our ACK");
+    expect_model(ep.pending && ep.unexpected_last == epoch_msg(COMMIT, 5'd1, 8'd5, 4'd1), "COMMIT without our ACK is unexpected");
+    arm(8'd5);
+    wait_ack(prior, "epoch 5 attempt 1 after the arm");
+    ack_all(8'd5, 4'd1);
+    send_check(COMMIT, 5'd1, 8'd5, 4'd1);
+    check_epoch_regs("COMMIT of attempt 1");
+    expect_model(ep.high == 8'd5 && !ep.pending, "epoch 5 committed");
+
+    // early PREPARE dropped on ABORT
+    send_check(PREPARE, 5'd2, 8'd6, 4'd3);
+    send_check(PREPARE, 5'd5, 8'd7, 4'd4);
+    check_epoch_regs("early PREPARE before ABORT");
+    send_check(ABORT, 5'd2, 8'd6, 4'd3);
+    send_check(PREPARE, 5'd5, 8'd7, 4'd4);
+    check_epoch_regs("early PREPARE dropped on ABORT");
+    expect_model(!ep.pending && !ep.early, "early PREPARE dropped");
+
+    // WINDOW while pending, and epoch_out backpressure
+    send_check(PREPARE, 5'd2, 8'd6, 4'd5);
+    flush_messages(2);
+    set_window(8'd100, 8'd8, 1);
+    ready_mode = 1;
+    prior = acks_seen;
+    transfers = out_transfers;
+    arm(8'd6);
+    wait_ack(prior, "epoch 6 with epoch_out held");
+    cycles(60);
+    if (!epoch_out_valid) fail("epoch_out_valid not held while epoch_out_ready is low");
+    if (out_transfers != transfers) fail("epoch_out transfer while epoch_out_ready is low");
+    ready_mode = 0;
+    cycles(6);
+    if (out_transfers != transfers + 1) fail($sformatf("%0d epoch_out transfers after epoch_out_ready rose, expected 1", out_transfers - transfers));
+    if (epoch_out_valid) fail("epoch_out_valid still high after the transfer");
+    ack_all(8'd6, 4'd5);
+    send_check(COMMIT, 5'd2, 8'd6, 4'd5);
+    check_epoch_regs("commit 6");
+
+    // any order across sources
+    random_epoch_phase(260);
+    check_epoch_regs("end of the epoch run");
+    check_counters("epoch");
+  endtask
+
+  // MODEL CHECKER COUNTEREXAMPLES
+  task automatic test_model_cex();
+    int unsigned prior;
+    build_standard(2, 2, 8'd70, 8'd80);
+    set_participants(MASK, CHIP);
+    set_window(8'd70, 8'd32);
+    pool_all(40, 1);
+    tag_mode = 1;
+
+    // ACK overtaking PREPARE
+    send_check(ACK, 5'd2, 8'd71, 4'd1);
+    send_check(ACK, 5'd9, 8'd71, 4'd1);
+    send_check(PREPARE, 5'd1, 8'd71, 4'd1);
+    check_epoch_regs("ACK overtaking PREPARE");
+    expect_model(ep.pending && ep.ackset == 32'h204, "ACKs kept by the PREPARE");
+    prior = acks_seen;
+    arm(8'd71);
+    wait_ack(prior, "epoch 71");
+    send_check(ACK, 5'd1, 8'd71, 4'd1);
+    send_check(ACK, 5'd5, 8'd71, 4'd1);
+    send_check(COMMIT, 5'd1, 8'd71, 4'd1);
+    check_epoch_regs("COMMIT with every ACK");
+    expect_model(ep.high == 8'd71 && ep.mismatch_count == 0, "epoch 71 committed");
+
+    // COMMIT before the last ACK
+    send_check(PREPARE, 5'd5, 8'd72, 4'd2);
+    flush_messages(2);
+    prior = acks_seen;
+    arm(8'd72);
+    wait_ack(prior, "epoch 72");
+    send_check(ACK, 5'd1, 8'd72, 4'd2);
+    send_check(COMMIT, 5'd5, 8'd72, 4'd2);
+    send_check(ACK, 5'd2, 8'd72, 4'd2);
+    send_check(ACK, 5'd9, 8'd72, 4'd2);
+    check_epoch_regs("COMMIT before the last ACK");
+    expect_model(ep.high == 8'd72 && ep.mismatch_count == 1 && ep.mismatch_set == 32'h2, "mismatch counted");
+
+    // early PREPARE then ABORT
+    send_check(PREPARE, 5'd1, 8'd73, 4'd0);
+    send_check(PREPARE, 5'd2, 8'd74, 4'd0);
+    send_check(ABORT, 5'd1, 8'd73, 4'd0);
+    check_epoch_regs("early PREPARE then ABORT");
+    expect_model(!ep.pending && !ep.early, "early PREPARE dropped");
+    epoch_round(5'd1, 4'd1);
+
+    // stale ACK after ABORT
+    send_check(PREPARE, 5'd1, 8'd74, 4'd5);
+    flush_messages(2);
+    prior = acks_seen;
+    arm(8'd74);
+    wait_ack(prior, "epoch 74 attempt 5");
+    send_check(ACK, 5'd2, 8'd74, 4'd5);
+    send_check(ABORT, 5'd1, 8'd74, 4'd5);
+    send_check(ACK, 5'd5, 8'd74, 4'd5);
+    check_epoch_regs("stale ACK while idle");
+    send_check(PREPARE, 5'd1, 8'd74, 4'd6);
+    send_check(ACK, 5'd9, 8'd74, 4'd5);
+    check_epoch_regs("stale ACK after the retry's PREPARE");
+    expect_model(ep.pending && ep.ackset == 0 && ep.a == 4'd6, "stale ACKs dropped");
+    prior = acks_seen;
+    cycles(120);
+    if (acks_seen != prior) fail("ACK for the retry sent before the epoch was armed again");
+    arm(8'd74);
+    wait_ack(prior, "epoch 74 attempt 6");
+    ack_all(8'd74, 4'd6);
+    send_check(COMMIT, 5'd1, 8'd74, 4'd6);
+    check_epoch_regs("retry committed");
+    expect_model(ep.high == 8'd74 && ep.mismatch_count == 1, "retry committed");
+
+    // ready epoch behind a queued table write
+    pool_clear();
+    for (int p = 0; p < 4; p++) foreach (routes[i]) if (!set_of(routes[i].nhid)[8] && set_of(routes[i].nhid) != set_of(routes[0].nhid) && forwards_all(routes[i])) pool[p].push_back(routes[i].nhid);
+    for (int p = 0; p < 4; p++) density[p] = 100;
+    tag_mode = 0;
+    send(PREPARE, 5'd2, 8'd75, 4'd0);
+    flush_messages(2);
+    cycles(70);
+    prior = acks_seen;
+    begin
+      route_t r;
+      int takes;
+      r = routes[0];
+      r.version = 8'd90;
+      takes = count_takes();
+      for (int p = 0; p < 4; p++) last_take_edge[p] = NEVER;
+      rewrite_route(0, r);
+      arm(8'd75);
+      wait_ack(prior, "epoch 75 behind a table write");
+      cycles(14);
+      if (count_takes() - takes != 4) fail($sformatf("%0d taken lookups, expected 4", count_takes() - takes));
+      for (int p = 0; p < 4; p++) begin
+        if (last_take_edge[p] == NEVER || last_take_edge[p] >= ack_edge)
+          fail($sformatf("ACK at edge %0d overtook the table write still draining in pipe %0d", ack_edge, p));
+      end
+    end
+    pool_all(40, 1);
+    ack_all(8'd75, 4'd0);
+    send(COMMIT, 5'd2, 8'd75, 4'd0);
+    check_epoch_regs("end");
+    check_counters("model_cex");
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    int unsigned prior;
+    route_t zero_route;
+    route_t r1;
+    logic [119:0] w2_data;
+    logic [31:0] v;
+    bit err;
+    bit refused;
+
+    set_participants(MASK, CHIP);
+    build_standard(3, 2, 8'd50, 8'd50);
+    zero_route = make_route(std_set(1, 6), 0, 11'd700, 8'd0, routes[0].ifidx, routes[0].encptr);
+    add_route(zero_route);
+    write_planned_sets();
+    set_window(8'd50, 8'd32);
+    pool_all(100, 1);
+    tag_mode = 1;
+    cycles(100);
+
+    // epoch 51 pending, our ACK held in epoch_out
+    send(PREPARE, 5'd1, 8'd51, 4'd2);
+    flush_messages(2);
+    ready_mode = 1;
+    prior = acks_seen;
+    arm(8'd51);
+    wait_ack(prior, "epoch 51");
+
+    // One write drains and another waits in the adjacency group. The second carries the same data
+    // to the next way, so only TW_ADDR is staged between them.
+    r1 = routes[0];
+    pool_clear();
+    for (int p = 0; p < 4; p++) foreach (routes[i]) if (!set_of(routes[i].nhid)[8] && set_of(routes[i].nhid) != set_of(r1.nhid)) pool[p].push_back(routes[i].nhid);
+    cycles(70);
+    r1.encptr = 9'(enc_list[7]);
+    rewrite_route(0, r1);
+    w2_data = route_data(r1);
+    fork
+      begin
+        bit e2;
+        table_write(ADJ, int'(set_of(r1.nhid)), 1, w2_data, '0, 1, e2);
+      end
+    join_none
+    wait (apb_psel && apb_penable && apb_paddr == A_TW_CMD);
+    cycles(6);
+    if (last_write_end + 50.0 < $realtime) bench_bug("the first write may have drained before the core reset");
+    core_reset_assert();
+    wait (!apb_busy);
+    reg_expect(A_STATUS, 32'h4, 32'h5, "STATUS during core reset");
+    reg_read(A_WINDOW_STATUS, v, 1);
+    reg_read(A_EPOCH_STATUS, v, 1);
+    reg_read(count_addr(2, 0), v, 1);
+    reg_read(A_PARTICIPANTS, v, 1);
+    reg_write(A_ARM, 32'd52, 1);
+    reg_write(A_WINDOW, 32'h0000_1034, 1);
+    reg_write(A_TW_CMD, 32'd0, 1);
+    reg_expect(A_ID, ID_VALUE, '1, "ID during core reset");
+    reg_expect(A_TW_ADDR, stage_value[0], 32'h01FF_0073, "TW_ADDR during core reset");
+    ready_mode = 0;
+    cycles(30);
+
+    // requests at the first six edges after the release, of which the fourth and later count
+    pool_clear();
+    for (int p = 0; p < 4; p++) begin
+      density[p] = 0;
+      for (int i = 0; i < 6; i++) directed[p].push_back({1'b1, make_request(p, routes[i].nhid, 8'(40 + i))});
+    end
+    core_reset_release();
+    settle(20);
+    wait_core_ready();
+    check_counters("after core reset");
+    for (int s = 0; s < 4; s++) begin
+      if (accepted[s] != 3) fail($sformatf("pipe %0d: %0d requests accepted after the release, expected 3", s, accepted[s]));
+    end
+    check_epoch_regs("after core reset");
+    reg_expect(A_STATUS, 32'h5, 32'h5, "STATUS after core reset");
+
+    // every tag recirculates before the window is loaded, tag 0 on a version 0 entry too
+    for (int t = 0; t < 256; t++) directed[t % 4].push_back({1'b1, make_request(t % 4, zero_route.nhid, 8'(t))});
+    for (int p = 0; p < 4; p++) directed[p].push_back({1'b1, make_request(p, zero_route.nhid, 8'd0)});
+    settle();
+    send(PREPARE, 5'd1, 8'd52, 4'd0);
+    send(ACK, 5'd2, 8'd52, 4'd0);
+    check_epoch_regs("PREPARE before the window is loaded");
+
+    // software rules, then rejoin at the fabric's epoch
+    set_participants(MASK, CHIP);
+    refused = 0;
+    for (int g = 0; g < 3; g++) begin
+      if (last_done[g].valid) table_write(g, last_done[g].index, last_done[g].way, last_done[g].data, last_done[g].mask, 0, err);
+      refused |= err;
+    end
+    table_write(ADJ, int'(set_of(r1.nhid)), 1, w2_data, '0, 0, err);
+    refused |= err;
+    wait_drained("rewrite after core reset");
+    if (refused) begin
+      // Diagnosis only. Try once more with STATUS.lost cleared, so the rest of the run can go on.
+      reg_write(A_STATUS_CLEAR, 32'h4);
+      for (int g = 0; g < 3; g++) begin
+        if (last_done[g].valid) table_write(g, last_done[g].index, last_done[g].way, last_done[g].data, last_done[g].mask, -1, err);
+      end
+      table_write(ADJ, int'(set_of(r1.nhid)), 1, w2_data, '0, -1, err);
+      note($sformatf("rewrites refused while STATUS.lost was set; with it cleared, the last one ended with PSLVERR %0d", err));
+      wait_drained("second rewrite after core reset");
+    end
+    if (!refused) reg_expect(A_STATUS, 32'h5, 32'h5, "STATUS before the clear");
+    reg_write(A_STATUS_CLEAR, 32'h4);
+    reg_expect(A_STATUS, 32'h1, 32'h7, "STATUS after the clear");
+    set_window(8'd51, 8'd32);
+    pool_all(100, 1);
+    for (int i = 0; i < 20; i++) begin
+      lookup_all(r1.nhid, 8'd51 - 8'(i), 1);
+      lookup_all(routes[1].nhid, 8'd50 - 8'(i), 1);
+    end
+    cycles(100);
+    epoch_round(5'd1, 4'd0);
+    cycles(100);
+    check_epoch_regs("rejoined");
+    check_counters("rejoined");
+  endtask
+
+  // APB RESET
+  task automatic apb_reset_pulse(int edges);
+    @(posedge apb_pclk);
+    #1.7;
+    apb_presetn = 1'b0;
+    repeat (edges) @(posedge apb_pclk);
+    #2.9;
+    apb_presetn = 1'b1;
+  endtask
+
+  task automatic settle_optional(int id, logic [19:0] nhid, string what);
+    int k;
+    for (int i = 0; i < 8; i++) lookup_all(nhid, ep.high - 8'(i), 1);
+    settle();
+    k = change_index(id);
+    if (k < 0) return;
+    changes[k].optional = 0;
+    if (changes[k].seen_new) begin
+      note($sformatf("%s took effect", what));
+    end else begin
+      note($sformatf("%s did not take effect", what));
+      drop_change(id, what);
+    end
+  endtask
+
+  task automatic test_apb_reset();
+    int unsigned prior;
+    route_t r;
+    logic [31:0] rdata;
+    bit err;
+    int w5_id;
+    int results_before;
+
+    set_participants(MASK, CHIP);
+    build_standard(3, 2, 8'd60, 8'd60);
+    set_window(8'd60, 8'd32);
+    pool_all(100, 1);
+    tag_mode = 1;
+    cycles(60);
+
+    // set STATUS.lost with a core reset over a draining write, then rejoin
+    r = routes[0];
+    pool_clear();
+    for (int p = 0; p < 4; p++) foreach (routes[i]) if (!set_of(routes[i].nhid)[8] && set_of(routes[i].nhid) != set_of(r.nhid)) pool[p].push_back(routes[i].nhid);
+    cycles(70);
+    r.ifidx = 8'(ifc_list[6]);
+    rewrite_route(0, r);
+    cycles(20);
+    core_reset_assert();
+    cycles(20);
+    core_reset_release();
+    wait_core_ready();
+    reg_expect(A_STATUS, 32'h5, 32'h7, "STATUS after a core reset over a draining write");
+
+    // APB reset with the bus idle. STATUS.lost returns to 0, the staging registers keep their
+    // values, and an access in the second apb_pclk cycle after the release is served.
+    for (int k = 0; k < 9; k++) stage(k, $urandom);
+    apb_reset_pulse(5);
+    @(posedge apb_pclk);
+    reg_expect(A_TW_ADDR, stage_value[0], 32'h01FF_0073, "TW_ADDR read in the second cycle after APB reset");
+    for (int k = 1; k < 9; k++) reg_expect(stage_addr(k), stage_value[k], '1, $sformatf("staging register %h after APB reset", stage_addr(k)));
+    reg_expect(A_ID, ID_VALUE, '1, "ID after APB reset");
+    reg_expect(A_STATUS, 32'h1, 32'h7, "STATUS after APB reset");
+
+    // rejoin
+    set_participants(MASK, CHIP);
+    table_write(ADJ, last_done[ADJ].index, last_done[ADJ].way, last_done[ADJ].data, '0, 0, err);
+    wait_drained("rewrite");
+    set_window(8'd60, 8'd32);
+    pool_all(100, 1);
+    cycles(40);
+
+    // epoch 61 acknowledged by us; its COMMIT will arrive during an APB reset
+    send(PREPARE, 5'd1, 8'd61, 4'd3);
+    flush_messages(2);
+    prior = acks_seen;
+    arm(8'd61);
+    wait_ack(prior, "epoch 61");
+    ack_all(8'd61, 4'd3);
+    flush_messages(2);
+
+    // APB reset while a TW_CMD waits behind a draining write. As above, the second write copies the
+    // first into the next way, which holds another route.
+    r = routes[2];
+    pool_clear();
+    for (int p = 0; p < 4; p++) foreach (routes[i]) if (!set_of(routes[i].nhid)[8] && set_of(routes[i].nhid) != set_of(r.nhid)) pool[p].push_back(routes[i].nhid);
+    cycles(70);
+    r.encptr = 9'(enc_list[1]);
+    rewrite_route(2, r);
+    fork
+      begin
+        bit e5;
+        table_write(ADJ, int'(set_of(r.nhid)), 1, route_data(r), '0, -1, e5, 1);
+      end
+    join_none
+    wait (apb_psel && apb_penable && apb_paddr == A_TW_CMD);
+    w5_id = last_change_id;
+    results_before = results_checked;
+    fork
+      apb_reset_pulse(12);
+      begin
+        cycles(15);
+        send(COMMIT, 5'd1, 8'd61, 4'd3);
+      end
+    join
+    wait (!apb_busy);
+    if (results_checked - results_before < 4 * 50) fail("the core stopped resolving during the APB reset");
+    expect_model(ep.high == 8'd61, "COMMIT during APB reset");
+    settle_optional(w5_id, routes[3].nhid, "TW_CMD under way at the APB reset");
+    table_write(ADJ, int'(set_of(r.nhid)), 1, route_data(r), '0, 0, err);
+    wait_drained("rewrite after the APB reset");
+    pool_all(100, 1);
+
+    // APB reset in the access phase of an APB register read, which ends after the release
+    wait (!apb_busy);
+    apb_busy = 1;
+    @(posedge apb_pclk);
+    #0.3;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = A_ID;
+    @(posedge apb_pclk);
+    #0.3;
+    apb_penable = 1'b1;
+    #0.4;
+    apb_presetn = 1'b0;
+    repeat (6) @(posedge apb_pclk);
+    #2.2;
+    apb_presetn = 1'b1;
+    begin
+      int waits;
+      waits = 0;
+      @(posedge apb_pclk);
+      #0.3;
+      forever begin
+        #4.4;
+        if (apb_pready === 1'b1) break;
+        waits++;
+        if (waits > 200) begin
+          fail("read under way at the APB reset never ends");
+          break;
+        end
+        @(posedge apb_pclk);
+        #0.3;
+      end
+      rdata = apb_prdata;
+      err = apb_pslverr;
+      @(posedge apb_pclk);
+      #0.3;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+    apb_busy = 0;
+    if (err || rdata != ID_VALUE) fail($sformatf("read under way at the APB reset ended with PSLVERR %0d data %h", err, rdata));
+
+    // core state survived
+    epoch_round(5'd2, 4'd0);
+    cycles(50);
+    check_epoch_regs("after APB resets");
+    check_counters("after APB resets");
+  endtask
+
+  // REGISTERS
+  task automatic test_regs();
+    logic [11:0] unmapped [16] = '{12'h00C, 12'h014, 12'h018, 12'h01C, 12'h04C, 12'h058, 12'h05C, 12'h080,
+                                   12'h0FC, 12'h11C, 12'h13C, 12'h15C, 12'h17C, 12'h180, 12'h200, 12'hFFC};
+    logic [11:0] read_only [11] = '{A_ID, A_STATUS, A_WINDOW_STATUS, A_EPOCH_STATUS, A_ACK_SET, A_UNEXPECTED_COUNT,
+                                    A_UNEXPECTED_LO, A_UNEXPECTED_HI, A_MISMATCH_COUNT, A_MISMATCH_SET, 12'h160};
+    logic [11:0] write_only [4] = '{A_STATUS_CLEAR, A_TW_CMD, A_ARM, A_WINDOW};
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h1357_9BDF};
+    logic [31:0] v;
+    bit err;
+    route_t bad;
+    route_t fix;
+    int prior;
+
+    reg_expect(A_ID, ID_VALUE, '1, "ID");
+    reg_expect(A_ID | 12'h3, ID_VALUE, '1, "ID with address bits 1:0 set");
+    reg_expect(A_STATUS, 32'h1, 32'h7, "STATUS after bring-up");
+
+    // read and write registers
+    for (int k = 0; k < 9; k++) begin
+      foreach (patterns[i]) begin
+        logic [31:0] want;
+        want = patterns[i] ^ 32'(k * 32'h0101_0101);
+        reg_write(stage_addr(k), want);
+        stage_value[k] = want;
+        stage_known[k] = 1;
+        reg_expect(stage_addr(k), want, k == 0 ? 32'h01FF_0073 : '1, $sformatf("staging register %h", stage_addr(k)));
+      end
+    end
+    foreach (patterns[i]) begin
+      reg_write(A_PARTICIPANTS, patterns[i]);
+      reg_expect(A_PARTICIPANTS, patterns[i], '1, "PARTICIPANTS");
+      reg_write(A_CHIP_ID, patterns[i]);
+      reg_expect(A_CHIP_ID, patterns[i], 32'h1F, "CHIP_ID");
+    end
+    set_participants(MASK, CHIP);
+    reg_expect(A_PARTICIPANTS, MASK, '1, "PARTICIPANTS");
+    reg_expect(A_CHIP_ID, CHIP, 32'h1F, "CHIP_ID");
+
+    // tables and window for the counters
+    build_standard(2, 2, 8'd90, 8'd90);
+    check_epoch_regs("before the window is loaded");
+    set_window(8'd90, 8'd0, 1);
+    set_window(8'd90, 8'd129, 1);
+    set_window(8'd90, 8'd255, 1);
+    check_epoch_regs("after rejected WINDOW writes");
+    set_window(8'd90, 8'd1);
+    check_epoch_regs("width 1");
+    set_window(8'd90, 8'd128);
+    check_epoch_regs("width 128");
+    set_window(8'd90, 8'd40);
+    check_epoch_regs("width 40");
+
+    // PSLVERR cases
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], v, 1);
+      reg_write(unmapped[i], 32'hFFFF_FFFF, 1);
+    end
+    foreach (read_only[i]) reg_write(read_only[i], 32'hFFFF_FFFF, 1);
+    foreach (write_only[i]) reg_read(write_only[i], v, 1);
+    reg_expect(A_ID, ID_VALUE, '1, "ID after a write");
+    check_epoch_regs("after writes to read-only registers");
+    table_write(3, 5, 0, 120'h123, '0, 1, err);
+    for (int w = adj_ways; w < 8; w++) table_write(ADJ, int'(set_of(routes[0].nhid)), w, adj_entry(1, routes[1].nhid, 8'd90, 8'd0, 9'd0), '0, 1, err);
+    table_write(IFC, 256, 0, random_ifc(), '0, 1, err);
+    table_write(IFC, 511, 0, random_ifc(), '0, 1, err);
+    ifc_now[200] = random_ifc();
+    table_write(IFC, 200, 7, ifc_now[200], '0, 0, err);
+    enc_now[511] = random_enc();
+    table_write(ENC, 511, 5, enc_now[511], '0, 0, err);
+    wait_drained("entries at the top of their tables");
+    send(PREPARE, 5'd1, 8'd91, 4'd0);
+    flush_messages(2);
+    set_window(8'd50, 8'd20, 1);
+    check_epoch_regs("WINDOW while pending");
+    reg_write(A_STATUS_CLEAR, 32'hFFFF_FFFF);
+    reg_expect(A_STATUS, 32'h1, 32'h7, "STATUS after STATUS_CLEAR");
+
+    // ARM and the epoch registers
+    prior = acks_seen;
+    arm(8'd91);
+    wait_ack(prior, "epoch 91");
+    check_epoch_regs("armed");
+    ack_all(8'd91, 4'd0, 5'd5);
+    send(COMMIT, 5'd1, 8'd91, 4'd0);
+    send(4'd12, 5'd17, 8'd3, 4'd9);
+    check_epoch_regs("after the commit");
+
+    // counters of every slice, with a mix of its own on each pipe
+    bad = make_route(std_set(0, 6), 0, 11'd800, 8'd91, routes[0].ifidx, routes[0].encptr);
+    add_route(bad);
+    fix = make_route(std_set(1, 6), 0, 11'd801, 8'd91, routes[1].ifidx, routes[1].encptr);
+    add_route(fix);
+    write_planned_sets();
+    write_adj(bad.nhid, 0, route_data(bad), 128'h0000_0006);
+    write_adj(fix.nhid, 0, route_data(fix), 128'h0001_0000);
+    wait_drained("counter entries");
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < p + 1; i++) directed[p].push_back({1'b1, make_request(p, routes[i].nhid, 8'd91)});
+      for (int i = 0; i < 2 * p + 2; i++) directed[p].push_back({1'b1, make_request(p, routes[i].nhid, 8'd92)});
+      for (int i = 0; i < 3 * p + 1; i++) directed[p].push_back({1'b1, make_request(p, miss_ids[i % miss_ids.size()], 8'd90)});
+      for (int i = 0; i < p + 2; i++) directed[p].push_back({1'b1, make_request(p, bad.nhid, 8'd91)});
+      for (int i = 0; i < 4 - p; i++) directed[p].push_back({1'b0, 64'd0});
+      for (int i = 0; i < 2 * p + 1; i++) directed[p].push_back({1'b1, make_request(p, fix.nhid, 8'd89)});
+    end
+    settle();
+    // a write that cannot drain in slices 0 and 2, with slices 1 and 3 idle
+    pool_clear();
+    foreach (routes[i]) begin
+      if (!set_of(routes[i].nhid)[8] && set_of(routes[i].nhid) != set_of(routes[0].nhid) && routes[i].nhid != bad.nhid) begin
+        pool[0].push_back(routes[i].nhid);
+        pool[2].push_back(routes[i].nhid);
+      end
+    end
+    density[0] = 100;
+    density[2] = 100;
+    tag_mode = 0;
+    cycles(70);
+    prior = count_takes();
+    write_adj(routes[0].nhid, routes[0].way, route_data(routes[0]));
+    wait_drained("write against slices 0 and 2");
+    expect_takes(prior, 2, "write against slices 0 and 2");
+    if (takes_definite[1] != 0 || takes_definite[3] != 0) fail("idle slices lost a read to the write");
+    check_counters("regs");
+  endtask
+
+  // TABLE WRITES AGAINST LOOKUPS
+  task automatic writes_case(int k, route_t r, string what);
+    rewrite_route(k, r);
+    wait_drained(what);
+    cycles(20);
+  endtask
+
+  task automatic test_writes();
+    int unsigned pipe_takes [4];
+    route_t r;
+    route_t keep;
+    int k;
+    int x;
+    int y;
+    int prior;
+    logic [31:0] v;
+    logic [8:0] set;
+
+    set_participants(MASK, CHIP);
+    build_standard(3, 2, 8'd40, 8'd40);
+    set_window(8'd40, 8'd32);
+    tag_mode = 0;
+
+    // one route looked up on every pipe in every cycle, with its neighbours
+    k = 0;
+    keep = routes[k];
+    set = set_of(keep.nhid);
+    pool_clear();
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 4; i++) pool[p].push_back(keep.nhid);
+      foreach (routes[i]) if (set_of(routes[i].nhid) == set || set_of(routes[i].nhid) == set + 9'd256) pool[p].push_back(routes[i].nhid);
+      density[p] = 100;
+    end
+    cycles(30);
+    r = keep;
+    r.ifidx = 8'(ifc_list[5]);
+    writes_case(k, r, "interface index");
+    r.encptr = 9'(enc_list[9]);
+    writes_case(k, r, "encap pointer");
+    r.version = 8'd15;
+    writes_case(k, r, "trailing version");
+    r.version = 8'd40;
+    r.valid = 0;
+    writes_case(k, r, "invalidated");
+    r.valid = 1;
+    writes_case(k, r, "valid again");
+    x = int'(r.ifidx);
+    ifc_now[x] = random_ifc();
+    write_ifc(x, ifc_now[x]);
+    wait_drained("interface entry under lookup");
+    y = int'(r.encptr);
+    enc_now[y] = random_enc();
+    write_enc(y, enc_now[y]);
+    wait_drained("encap entry under lookup");
+    cycles(20);
+
+    // the same with only every fourth cycle busy, and requests on one pipe at a time
+    for (int p = 0; p < 4; p++) density[p] = 25;
+    r.version = 8'd41;
+    writes_case(k, r, "sparse traffic");
+    for (int p = 0; p < 4; p++) density[p] = p == 2 ? 100 : 0;
+    r.version = 8'd40;
+    writes_case(k, r, "one pipe");
+
+    // adjacency take: every lookup reads bank 0 away from the written set
+    pool_clear();
+    for (int p = 0; p < 4; p++) begin
+      foreach (routes[i]) if (!set_of(routes[i].nhid)[8] && set_of(routes[i].nhid) != set && forwards_all(routes[i])) pool[p].push_back(routes[i].nhid);
+      foreach (miss_ids[i]) if (!set_of(miss_ids[i])[8] && set_of(miss_ids[i]) != set) pool[p].push_back(miss_ids[i]);
+      density[p] = 100;
+    end
+    cycles(70);
+    prior = count_takes();
+    for (int p = 0; p < 4; p++) last_take_edge[p] = NEVER;
+    r.encptr = 9'(enc_list[2]);
+    rewrite_route(k, r);
+    reg_read(A_STATUS, v);
+    if (!v[1]) fail("STATUS.busy clear right after a write that cannot drain");
+    reg_read(A_WINDOW_STATUS, v);
+    cycles(14);
+    for (int p = 0; p < 4; p++) begin
+      if (last_take_edge[p] == NEVER || edge_time[(last_take_edge[p] + 2) % 1024] > apb_t_end)
+        fail($sformatf("WINDOW_STATUS access ended before the write had drained in pipe %0d", p));
+    end
+    wait_drained("adjacency write under full traffic");
+    expect_takes(prior, 4, "adjacency write under full traffic");
+
+    // A WINDOW load right behind a write that cannot drain takes effect after the write. Pipes 0
+    // and 1 ask for tags inside both windows, so their taken lookups show, and pipes 2 and 3 for
+    // tags that only the wider window holds.
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 320; i++) begin
+        logic [7:0] tag;
+        tag = p < 2 ? ep.high - 8'($urandom_range(15)) : ep.high - 8'd16 - 8'($urandom_range(15));
+        directed[p].push_back({1'b1, make_request(p, pool[p][$urandom_range(pool[p].size() - 1)], tag)});
+      end
+    end
+    cycles(70);
+    for (int p = 0; p < 4; p++) last_take_edge[p] = NEVER;
+    r.encptr = 9'(enc_list[4]);
+    rewrite_route(k, r);
+    set_window(ep.high, 8'd16);
+    cycles(20);
+    begin
+      int w;
+      w = change_index(last_window_change);
+      if (w < 0 || !changes[w].seen_new) begin
+        bench_bug("no request showed the narrower window");
+      end else begin
+        for (int p = 0; p < 2; p++) begin
+          if (last_take_edge[p] == NEVER) fail($sformatf("pipe %0d: no taken lookup before the WINDOW load", p));
+          else if (changes[w].new_from + 4 < last_take_edge[p])
+            fail($sformatf("WINDOW took effect for requests from edge %0d, before the write drained in pipe %0d", changes[w].new_from, p));
+        end
+      end
+    end
+    settle(4);
+    set_window(ep.high, 8'd32);
+
+    // drains on the other bank, the buffered address and empty slots
+    pool_clear();
+    for (int p = 0; p < 4; p++) foreach (routes[i]) if (set_of(routes[i].nhid)[8]) pool[p].push_back(routes[i].nhid);
+    cycles(70);
+    prior = count_takes();
+    r.ifidx = 8'(ifc_list[2]);
+    writes_case(k, r, "reads of the other bank");
+    expect_takes(prior, 0, "reads of the other bank");
+    pool_clear();
+    for (int p = 0; p < 4; p++) begin
+      foreach (routes[i]) if (!set_of(routes[i].nhid)[8] && set_of(routes[i].nhid) != set) pool[p].push_back(routes[i].nhid);
+      pool[p].push_back(keep.nhid);
+    end
+    cycles(70);
+    prior = count_takes();
+    r.ifidx = 8'(ifc_list[3]);
+    writes_case(k, r, "reads of the buffered address");
+    expect_takes(prior, 0, "reads of the buffered address");
+    pool_clear();
+    for (int p = 0; p < 4; p++) begin
+      foreach (routes[i]) if (!set_of(routes[i].nhid)[8] && set_of(routes[i].nhid) != set) pool[p].push_back(routes[i].nhid);
+      density[p] = 92;
+    end
+    cycles(70);
+    prior = count_takes();
+    r.ifidx = 8'(ifc_list[4]);
+    writes_case(k, r, "empty slots");
+    expect_takes(prior, 0, "empty slots");
+    // one empty slot after the write on pipes 0 and 3 only, so only slices 1 and 2 take
+    for (int p = 0; p < 4; p++) density[p] = 100;
+    cycles(70);
+    prior = count_takes();
+    for (int p = 0; p < 4; p++) pipe_takes[p] = takes_definite[p];
+    r.ifidx = 8'(ifc_list[5]);
+    rewrite_route(k, r);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 12; i++) directed[p].push_back({1'b1, make_request(p, pool[p][$urandom_range(pool[p].size() - 1)], ep.high)});
+      if (p == 0 || p == 3) directed[p].push_back({1'b0, 64'd0});
+    end
+    wait_drained("one empty slot");
+    expect_takes(prior, 2, "one empty slot on pipes 0 and 3");
+    for (int p = 0; p < 4; p++) begin
+      if (takes_definite[p] - pipe_takes[p] != (p == 0 || p == 3 ? 0 : 1))
+        fail($sformatf("pipe %0d: %0d taken lookups with one empty slot on pipes 0 and 3", p, takes_definite[p] - pipe_takes[p]));
+    end
+
+    // interface take, then drains on non-FORWARD outcomes
+    x = ifc_list[6];
+    pool_clear();
+    for (int p = 0; p < 4; p++) foreach (routes[i]) if (forwards_all(routes[i]) && routes[i].ifidx != 8'(x)) pool[p].push_back(routes[i].nhid);
+    tag_mode = 0;
+    cycles(70);
+    prior = count_takes();
+    ifc_now[x] = random_ifc();
+    write_ifc(x, ifc_now[x]);
+    wait_drained("interface write under full traffic");
+    expect_takes(prior, 4, "interface write under full traffic");
+    for (int p = 0; p < 4; p++) foreach (miss_ids[i]) pool[p].push_back(miss_ids[i]);
+    cycles(70);
+    prior = count_takes();
+    ifc_now[x] = random_ifc();
+    write_ifc(x, ifc_now[x]);
+    wait_drained("interface write with misses");
+    expect_takes(prior, 0, "interface write with misses");
+    tag_mode = 3;
+    tag_fixed = 8'd200;
+    pool_clear();
+    for (int p = 0; p < 4; p++) foreach (routes[i]) if (routes[i].ifidx != 8'(x)) pool[p].push_back(routes[i].nhid);
+    cycles(70);
+    prior = count_takes();
+    ifc_now[x] = random_ifc();
+    write_ifc(x, ifc_now[x]);
+    wait_drained("interface write with tags outside the window");
+    expect_takes(prior, 0, "interface write with tags outside the window");
+
+    // encap take, then drains on the other bank and the buffered address
+    y = enc_list[7];
+    tag_mode = 0;
+    pool_clear();
+    for (int p = 0; p < 4; p++) foreach (routes[i]) if (forwards_all(routes[i]) && routes[i].encptr[8] && routes[i].encptr != 9'(y)) pool[p].push_back(routes[i].nhid);
+    if (pool[0].size() == 0) bench_bug("no route for the encap take");
+    cycles(70);
+    prior = count_takes();
+    enc_now[y] = random_enc();
+    write_enc(y, enc_now[y]);
+    wait_drained("encap write under full traffic");
+    expect_takes(prior, 4, "encap write under full traffic");
+    pool_clear();
+    for (int p = 0; p < 4; p++) foreach (routes[i]) if (forwards_all(routes[i]) && !routes[i].encptr[8]) pool[p].push_back(routes[i].nhid);
+    cycles(70);
+    prior = count_takes();
+    enc_now[y] = random_enc();
+    write_enc(y, enc_now[y]);
+    wait_drained("encap write, other bank");
+    expect_takes(prior, 0, "encap write, other bank");
+    for (int p = 0; p < 4; p++) foreach (routes[i]) if (routes[i].encptr == 9'(y) && forwards_all(routes[i])) pool[p].push_back(routes[i].nhid);
+    cycles(70);
+    prior = count_takes();
+    enc_now[y] = random_enc();
+    write_enc(y, enc_now[y]);
+    wait_drained("encap write, buffered address");
+
+    // back to back writes to one entry under lookup on every pipe
+    pool_clear();
+    for (int p = 0; p < 4; p++) begin
+      pool[p].push_back(keep.nhid);
+      density[p] = 100;
+    end
+    tag_mode = 0;
+    for (int i = 0; i < 6; i++) begin
+      r.encptr = 9'(enc_list[i]);
+      r.ifidx = 8'(ifc_list[i]);
+      rewrite_route(k, r);
+    end
+    wait_drained("back to back writes");
+    cycles(30);
+    check_counters("writes");
+  endtask
+
+  // REWRITE STRINGS AND OUTCOMES
+  task automatic test_rewrite();
+    route_t r;
+    route_t stale;
+    logic [8:0] dup_set;
+    logic [19:0] dup;
+    int prior;
+
+    set_participants(MASK, CHIP);
+    for (int i = 0; i < 8; i++) ifc_list.push_back(10 + 31 * i);
+    for (int i = 0; i < 8; i++) enc_list.push_back(i < 4 ? 20 + 3 * i : 300 + 5 * i);
+    // every shape, VLAN on and off with 0 to 3 labels
+    foreach (ifc_list[i]) begin
+      ifc_now[ifc_list[i]] = ifc_entry({$urandom, 16'($urandom)}, 12'($urandom), i % 2 == 1);
+      write_ifc(ifc_list[i], ifc_now[ifc_list[i]]);
+    end
+    foreach (enc_list[i]) begin
+      enc_now[enc_list[i]] = enc_entry({$urandom, 16'($urandom)}, 2'(i % 4), 20'($urandom), 20'($urandom), 20'($urandom));
+      write_enc(enc_list[i], enc_now[enc_list[i]]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      add_route(make_route(std_set(i % 2, i / 2), 0, {2'(i / 3), 9'(100 + i)}, i < 12 ? 8'd2 : 8'd250,
+                           8'(ifc_list[i % 8]), 9'(enc_list[(i + i / 8) % 8])));
+      miss_ids.push_back(nhid_in_set(std_set(i % 2, i / 2), 11'(1200 + i)));
+    end
+    // the same key in several ways, where the lowest valid way is the hit
+    dup_set = std_set(1, 9);
+    dup = nhid_in_set(dup_set, 11'd333);
+    plan_adj[dup_set][0] = adj_entry(0, dup, 8'd2, 8'(ifc_list[0]), 9'(enc_list[0]));
+    plan_adj_on[dup_set][0] = 1;
+    plan_adj[dup_set][1] = adj_entry(1, dup, 8'd2, 8'(ifc_list[1]), 9'(enc_list[3]));
+    plan_adj_on[dup_set][1] = 1;
+    plan_set[dup_set] = 1;
+    if (adj_ways > 2) begin
+      plan_adj[dup_set][2] = adj_entry(1, dup, 8'd2, 8'(ifc_list[2]), 9'(enc_list[5]));
+      plan_adj_on[dup_set][2] = 1;
+    end
+    write_planned_sets();
+    pool_all(100, 1);
+    for (int p = 0; p < 4; p++) pool[p].push_back(dup);
+
+    set_window(8'd250, 8'd10);
+    tag_mode = 1;
+    cycles(200);
+    // TTL and traffic class extremes
+    foreach (routes[i]) begin
+      for (int p = 0; p < 4; p++) begin
+        logic [63:0] w;
+        w = make_request(p, routes[i].nhid, 8'd248 + 8'(p));
+        w[35:28] = p % 2 == 0 ? 8'd0 : 8'd255;
+        w[38:36] = p < 2 ? 3'd0 : 3'd7;
+        directed[p].push_back({1'b1, w});
+      end
+    end
+    settle(4);
+    // window wraps from 255 to 0
+    for (int i = 0; i < 9; i++) begin
+      epoch_round(5'd1 + 5'(i % 2), 4'(i));
+      cycles(60);
+    end
+    expect_model(ep.high == 8'd3, "window wrapped");
+    // widths 1 and 128
+    set_window(8'd3, 8'd1);
+    cycles(150);
+    tag_mode = 2;
+    cycles(150);
+    set_window(8'd130, 8'd128);
+    tag_mode = 1;
+    cycles(150);
+    tag_mode = 2;
+    cycles(150);
+    // an entry left alone for 128 epochs no longer trails the tag and forwards again
+    stale = make_route(std_set(0, 8), 0, 11'd901, 8'd10, 8'(ifc_list[0]), 9'(enc_list[1]));
+    add_route(stale);
+    write_planned_sets();
+    set_window(8'd137, 8'd16);
+    probe_tag = 8'd137;
+    for (int p = 0; p < 4; p++) begin
+      probe_first_forward[p] = NEVER;
+      probe_last_recirculate[p] = NEVER;
+    end
+    probe_on = 1;
+    lookup_all(stale.nhid, 8'd137, 2);
+    settle();
+    for (int p = 0; p < 4; p++) begin
+      if (probe_last_recirculate[p] == NEVER || probe_first_forward[p] != NEVER)
+        fail($sformatf("pipe %0d: tag 137 on a version 10 entry did not recirculate", p));
+    end
+    set_window(8'd138, 8'd16);
+    probe_tag = 8'd138;
+    lookup_all(stale.nhid, 8'd138, 2);
+    settle();
+    probe_on = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (probe_first_forward[p] == NEVER) fail($sformatf("pipe %0d: tag 138 on a version 10 entry did not forward", p));
+    end
+
+    // a new version in place
+    set_window(8'd3, 8'd12);
+    tag_mode = 1;
+    r = routes[0];
+    r.version = 8'd255;
+    rewrite_route(0, r);
+    wait_drained("version 255");
+    cycles(100);
+    check_counters("rewrite");
+  endtask
+
+  // SOAK
+  task automatic test_random();
+    route_t r;
+    int k;
+    set_participants(MASK, CHIP);
+    build_standard(3, 3, 8'd120, 8'd125);
+    set_window(8'd120, 8'($urandom_range(100, 20)));
+    pool_all(80, 1);
+    tag_mode = 1;
+    for (int i = 0; i < 6; i++) begin
+      random_epoch_phase(40);
+      k = $urandom_range(routes.size() - 1);
+      r = routes[k];
+      case ($urandom_range(3))
+        0: r.version = ep.high + 8'($urandom_range(8));
+        1: r.ifidx = 8'(ifc_list[$urandom_range(7)]);
+        2: r.encptr = 9'(enc_list[$urandom_range(11)]);
+        default: begin
+          int x;
+          x = ifc_list[$urandom_range(7)];
+          ifc_now[x] = random_ifc();
+          write_ifc(x, ifc_now[x]);
+        end
+      endcase
+      rewrite_route(k, r);
+      wait_drained("random write");
+    end
+    check_epoch_regs("end of soak");
+    check_counters("soak");
+  endtask

@@ -306,7 +306,8 @@ own clock. A reset of one domain leaves the other running.
 Core reset (``core_rst_n``):
 
 * Requests are ignored and ``res{p}_valid`` is low from the first edge of reset. Results of
-  requests in flight are dropped.
+  requests in flight are dropped. ``res{p}_data`` reads zero from the second edge of reset
+  until the first result after it.
 * ``epoch_in_ready`` and ``epoch_out_valid`` are low. A message held in ``epoch_out`` is dropped.
 * Write buffers, the window, the epoch state, the counters, ``PARTICIPANTS``, ``CHIP_ID`` and
   the core channel are cleared. Table contents are kept.

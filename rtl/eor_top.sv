@@ -202,11 +202,18 @@ module eor_top #(
 
   // RESULT REGISTERS
   // The data register is also cleared while the slices are held in reset,
-  // because a pipe's result reads zero after a core reset. The registered
-  // slice reset drives the gate enable, so the asynchronous assertion of the
-  // reset never reaches a clock gate.
+  // because a pipe's result reads zero after a core reset. The clear comes
+  // from its own register, placed in the north strip, because the reset
+  // synchronizer cannot reach 1,152 flops across the strip in one cycle. It
+  // also drives the gate enable, so the asynchronous assertion of the reset
+  // never reaches a clock gate.
+  logic              result_run_q;
   logic [3:0]        res_valid_q;
   logic [3:0][287:0] res_data_q;
+
+  always_ff @(posedge core_clk) begin
+    result_run_q <= slices_run;
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
@@ -221,13 +228,13 @@ module eor_top #(
 
     eor_clock_gate u_result_gate (
       .clk         (core_clk),
-      .enable      (slice_res_valid[p] | !slice_rst_n_q),
+      .enable      (slice_res_valid[p] | !result_run_q),
       .test_enable (scan_en),
       .gated_clk   (result_clk)
     );
 
     always_ff @(posedge result_clk) begin
-      if (!slices_run) begin
+      if (!result_run_q) begin
         res_data_q[p] <= '0;
       end else begin
         res_data_q[p] <= slice_res_data[p];

@@ -12,3 +12,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 utl::info FLW 941 "eor_release_blockages.tcl: $released partial blockages released"
+
+# Buffers from timing repair and the port buffers arrive after the power grid,
+# so their supply pins are tied here, before the placed database is saved.
+global_connect

@@ -1,0 +1,67 @@
+export PLATFORM         = asap7
+export DESIGN_NAME      = eor_top
+export DESIGN_NICKNAME  = eor_top
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW     := $(PROJECT_ROOT)/flow/eor_top
+
+export WORK_HOME ?= $(PROJECT_ROOT)/build/eor_top
+export NUM_CORES ?= 4
+
+# SLICE ABSTRACT
+# One LEF serves all four placements. The Liberty views are the slice flow's, one per corner.
+SLICE_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/eor_slice/results/asap7/eor_slice/base
+SLICE_LEF          ?= $(SLICE_ABSTRACT_DIR)/eor_slice.lef
+SLICE_LIB_SLOW     ?= $(SLICE_ABSTRACT_DIR)/eor_slice_slow.lib
+SLICE_LIB_FAST     ?= $(SLICE_ABSTRACT_DIR)/eor_slice_fast.lib
+
+export ADDITIONAL_LEFS += $(SLICE_LEF)
+export ADDITIONAL_LIBS += $(SLICE_LIB_SLOW)
+
+# SYNTHESIS
+# eor_slice is a black box read from its Liberty. Its RTL stays out of the list, because slang
+# still looks for the SRAM macros inside a blackboxed module.
+TOP_MODULES = eor_top eor_apb_if eor_core_regs eor_epoch_ctrl eor_table_writer eor_slice_counters \
+              eor_secded_enc64 eor_secded_enc128 eor_sync eor_reset_sync eor_clock_gate
+export VERILOG_FILES      ?= $(foreach module,$(TOP_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = $(TOP_FLOW)/func.sdc
+export EOR_SCAN_EN_FREE    = 1
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CORNER              = WC
+export ASAP7_USE_VT        = LVT RVT
+
+# The stock adder map builds the 32-bit counters as ripple chains of HAxp5, 315 ps over the
+# period before any wire. Left to ABC, they close with margin.
+export ADDER_MAP_FILE     :=
+
+# The platform assigns DONT_USE_CELLS after this file is read, so it is overridden here.
+# DFFHQx4 has no scan twin. ICG cells stay usable as instances, which the clock gate wrappers keep.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# CORNERS
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
+
+# FLOORPLAN
+# The outline follows the abstract: two slices and a 50 um spine across, with a 1.08 um core
+# margin, and a 20 um north strip, two slices, a 12 um channel and a 15 um south strip down.
+# Until the abstract exists, the planned slice of 142 x 174 um stands in.
+SLICE_SIZE := $(or $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_LEF) 2>/dev/null),142 174)
+export DIE_AREA  := $(shell echo $(SLICE_SIZE) | awk '{printf "0 0 %.3f %.3f", 2 * 1.08 + 2 * $$1 + 50, 20 + 2 * $$2 + 12 + 15}')
+export CORE_AREA := $(shell echo $(DIE_AREA) | awk '{printf "1.08 1.08 %.3f %.3f", $$3 - 1.08, $$4 - 1.08}')
+
+# Rows stop 2 um short of the slices, which keeps cells off their pin faces.
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export IO_CONSTRAINTS      = $(TOP_FLOW)/io.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60

@@ -76,7 +76,8 @@
   "model": "model/eor_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "eor_slice"
   ],
   "platform": "asap7",
   "flow": {

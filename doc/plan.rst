@@ -509,24 +509,43 @@ change capacity, not throughput. Each way costs two macros per slice. A slice ho
 cells at the first synthesis and set ``ADJ_WAYS`` to the value that brings the placed design
 nearest both 108,000 cells and 44 macros.
 
-The table is filled in with the measured figures at first synthesis.
+The first synthesis of the slice (the flow's Yosys step with ``CORNER = WC``, commit 72b4a15)
+gave these counts for each legal value. Cells are standard cells plus macros.
 
-.. list-table:: Cells at first synthesis
+.. list-table:: Slice cells at first synthesis
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 16 16 16 16 16
 
-   * - Level
-     - ``ADJ_WAYS`` = 3
-     - ``ADJ_WAYS`` = 4
-     - ``ADJ_WAYS`` = 5
-   * - ``eor_slice``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - ``eor_top``
-     - not yet measured
-     - not yet measured
-     - not yet measured
+   * - ``ADJ_WAYS``
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Cells
+     - 7,503
+     - 8,265
+     - 9,068
+     - 9,837
+     - 10,746
+   * - Macros per slice
+     - 7
+     - 9
+     - 11
+     - 13
+     - 15
+   * - Macros in the block
+     - 28
+     - 36
+     - 44
+     - 52
+     - 60
+
+Each way adds about 800 cells and two macros, so no legal value comes near 23,000 cells a
+slice. The estimate of the requirements was about 2.5 times what the function needs, and we
+add no logic to reach a size. We keep ``ADJ_WAYS`` = 4, which gives exactly 44 macros and is
+the nearest value by macros with cells far short at every value. The block then has about
+36,000 slice cells and the top's own logic (see the run records), well under 108,000.
 
 Verification
 ------------

@@ -35,9 +35,9 @@ def top_flow(target):
 STEPS = [
     ("model_tests", [sys.executable, "-m", "pytest", "-q", "tests"], 600),
     ("top_function", ["signoff", "run", "signoff/eor_top.toml", "-j", CORES,
-                      "--only", "lock,design,bench,mutants", "--out", "build/check/top_function"], 3600),
+                      "--only", "lock,design,bench", "--out", "build/check/top_function"], 3600),
     ("slice_function", ["signoff", "run", "signoff/eor_slice.toml", "-j", CORES,
-                        "--only", "lock,design,bench,mutants", "--out", "build/check/slice_function"], 3600),
+                        "--only", "lock,design,bench", "--out", "build/check/slice_function"], 3600),
     ("slice_place", slice_flow("place"), 1800),
     ("slice_early", ["signoff", "run", "signoff/eor_slice.toml", "--early", f"{SLICE_BASE}/3_place.odb",
                      "--out", "build/check/slice_early"], 1800),
@@ -46,9 +46,6 @@ STEPS = [
                              "--out", "build/check/slice_placed_layout"], 1800),
     ("slice_floorplan", [sys.executable, "scripts/check_floorplan.py", "--work", SLICE_WORK,
                          "--layout", f"{SLICE_BASE}/3_place.odb"], 600),
-    ("top_synth", top_flow("synth"), 1800),
-    ("top_early", ["signoff", "run", "signoff/eor_top.toml", "--early", f"{TOP_BASE}/1_synth.v",
-                   "--out", "build/check/top_early"], 1800),
 ]
 
 

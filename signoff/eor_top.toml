@@ -1,5 +1,7 @@
-include = "signoff/eor_top.limits.toml"
+# The feed points under each bump's pad come from the flow's grid script, which places the bumps.
+include = ["signoff/eor_top.limits.toml", "$results/power_sources.toml"]
 design = "design.json"
+patience = 3
 
 [vars]
 results = "build/eor_top/results/asap7/eor_top/base"
@@ -16,6 +18,7 @@ sdc = ["flow/eor_top/shift.sdc"]
 [[macro]]
 name = "eor_slice"
 lef = "$slice/eor_slice.lef"
+gds = "$slice/6_final.gds"
 lib = { slow = "$slice/eor_slice_slow.lib", typical = "$slice/eor_slice_typical.lib", fast = "$slice/eor_slice_fast.lib" }
 
 [[macro]]
@@ -31,6 +34,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis, which rewires scan_in and scan_out"
+
+# CROSSINGS
+# The APB and core clocks are asynchronous. Requests, acknowledges and the core's ready flag
+# cross through two-flop synchronizers. Everything else that crosses is held stable by the
+# handshake that a synchronizer qualifies.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_if.chan_req", "u_core_regs.chan_ack", "u_core_regs.core_ready"]
+reason = "request, acknowledge and ready flags, each through its own eor_sync on the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+reason = "each reset port is asserted asynchronously and released through a two-stage eor_reset_sync on its own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_if.chan_addr", "u_apb_if.chan_wdata", "u_apb_if.chan_write", "u_apb_if.stage_table", "u_apb_if.stage_way", "u_apb_if.stage_index", "u_apb_if.tw_data_q", "u_apb_if.tw_mask_q"]
+reason = "APB command and staged table write, held from before the request rises until its acknowledge returns. The core samples them only after the synchronized request, the table write through the command clock gate."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.chan_rdata", "u_core_regs.chan_error"]
+reason = "read data and error, held by the core until the request drops. The APB side samples them only after the synchronized acknowledge."
 
 [files]
 synth = "$results/1_2_yosys.v"

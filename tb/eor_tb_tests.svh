@@ -141,6 +141,59 @@
     end
   endtask
 
+  // LOST WRITES
+  write_t refused_writes [$];
+  int refused_groups [$];
+
+  // Pipe 0 idle, pipes 1 to 3 reading another set of the same bank in every cycle, so only
+  // slice 0 can drain a write to this set before its take.
+  function automatic void hold_off_slices(logic [8:0] set);
+    pool_clear();
+    for (int p = 0; p < 4; p++) density[p] = p == 0 ? 0 : 100;
+    for (int p = 1; p < 4; p++) begin
+      foreach (routes[i]) if (set_of(routes[i].nhid)[8] == set[8] && set_of(routes[i].nhid) != set) pool[p].push_back(routes[i].nhid);
+      foreach (miss_ids[i]) if (set_of(miss_ids[i])[8] == set[8] && set_of(miss_ids[i]) != set) pool[p].push_back(miss_ids[i]);
+    end
+    tag_mode = 0;
+  endfunction
+
+  task automatic core_reset_pulse(int hold = 10);
+    core_reset_assert();
+    pool_clear();
+    cycles(hold);
+    core_reset_release();
+    wait_core_ready();
+  endtask
+
+  // software rule after STATUS.lost: clear it, then rewrite the last completed write of each
+  // group and every write that ended with PSLVERR
+  task automatic recover_lost(string what);
+    bit err;
+    reg_write(A_STATUS_CLEAR, 32'h4);
+    reg_expect(A_STATUS, 32'h1, '1, {what, ": STATUS after the clear"});
+    for (int g = 0; g < 3; g++) begin
+      if (last_done[g].valid) table_write(g, last_done[g].index, last_done[g].way, last_done[g].data, last_done[g].mask, 0, err);
+    end
+    foreach (refused_writes[i])
+      table_write(refused_groups[i], refused_writes[i].index, refused_writes[i].way, refused_writes[i].data, refused_writes[i].mask, 0, err);
+    refused_writes.delete();
+    refused_groups.delete();
+    wait_drained({what, ": rewrites"});
+  endtask
+
+  task automatic rejoin(logic [7:0] high);
+    set_participants(MASK, CHIP);
+    set_window(high, 8'd32);
+  endtask
+
+  // every pipe asks for the route a few times, so all four copies are compared
+  task automatic probe_route(route_t r);
+    pool_clear();
+    for (int p = 0; p < 4; p++) density[p] = 0;
+    lookup_all(r.nhid, ep.high, 3);
+    settle(4);
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     int prior;
@@ -297,6 +350,48 @@
   endtask
 
   // ECC
+  // Every used data bit of the hit entries is 1, so a wrong repair at any position shows. Tags
+  // 254 and 255 between them show a change in any bit of version 255, and the entries that a
+  // changed ifindex or encap pointer would reach hold other data.
+  task automatic sweep_positions();
+    logic [19:0] key;
+    logic [8:0] set;
+    logic [119:0] hit;
+    bit err;
+    key = 20'hFFFFF;
+    set = set_of(key);
+    hit = adj_entry(1, key, 8'hFF, 8'hFF, 9'h1FF);
+    ifc_now[255] = ifc_entry(48'hFFFF_FFFF_FFFF, 12'hFFF, 1);
+    write_ifc(255, ifc_now[255]);
+    enc_now[511] = enc_entry(48'hFFFF_FFFF_FFFF, 2'd3, 20'hFFFFF, 20'hFFFFF, 20'hFFFFF);
+    write_enc(511, enc_now[511]);
+    for (int b = 0; b < 9; b++) begin
+      if (b < 8) write_ifc(255 - (1 << b), random_ifc());
+      write_enc(511 - (1 << b), random_enc());
+    end
+    set_window(8'd255, 8'd16);
+    for (int w = 0; w < adj_ways; w++) begin
+      for (int v = 0; v < adj_ways; v++) begin
+        if (v != w) table_write(ADJ, int'(set), v, adj_entry(0, nhid_in_set(set, 11'(v + 1)), 8'hFF, 8'hFF, 9'h1FF), '0, 0, err);
+      end
+      for (int pos = 0; pos <= 64; pos++) begin
+        table_write(ADJ, int'(set), w, hit, pos < 64 ? 128'd1 << pos : '0, 0, err);
+        lookup_all(key, 8'd254, 1);
+        lookup_all(key, 8'd255, 1);
+        settle(1);
+      end
+    end
+    for (int g = IFC; g <= ENC; g++) begin
+      for (int pos = 0; pos <= 128; pos++) begin
+        if (g == IFC) table_write(IFC, 255, 0, ifc_now[255], pos < 128 ? 128'd1 << pos : '0, 0, err);
+        else table_write(ENC, 511, 0, enc_now[511], pos < 128 ? 128'd1 << pos : '0, 0, err);
+        lookup_all(key, 8'd255, 1);
+        settle(1);
+      end
+    end
+    wait_drained("single errors at every position");
+  endtask
+
   task automatic test_ecc();
     route_t r;
     route_t other;
@@ -420,6 +515,8 @@
     write_enc(y, enc_now[y], 128'h81);
     wait_drained("double error under traffic");
     cycles(100);
+    pool_clear();
+    sweep_positions();
     check_counters("ecc");
   endtask
 
@@ -455,8 +552,15 @@
         if ($urandom_range(3) == 0) flush_messages(0);
       end else if (roll < 72) begin
         int pick;
+        logic [7:0] e;
         pick = $urandom_range(3);
-        arm(pick == 0 ? ep.high + 8'd1 : pick == 1 ? ep.high + 8'd2 : pick == 2 ? ep.p : 8'($urandom));
+        e = pick == 0 ? ep.high + 8'd1 : pick == 1 ? ep.high + 8'd2 : pick == 2 ? ep.p : 8'($urandom);
+        if ($urandom_range(4) == 0) begin
+          flush_messages(0);
+          arm(e, int'(ep.aborts + 4'($urandom_range(15, 1))));
+        end else begin
+          arm(e);
+        end
       end else if (roll < 80) begin
         flush_messages(2);
         if (!ep.pending) begin
@@ -469,9 +573,8 @@
           send(ABORT, 5'd5, ep.p, ep.a);
         end
       end else if (roll < 85) begin
-        // the interface does not say what a reload does to a non-empty acknowledge set
         flush_messages(2);
-        if (ep.ackset == 0) set_window(ep.high + 8'($urandom_range(3)), 8'($urandom_range(128, 1)));
+        set_window(ep.high + 8'($urandom_range(3)), 8'($urandom_range(128, 1)));
       end else if (roll < 90) begin
         check_epoch_regs("random phase");
       end else if (roll < 95) begin
@@ -560,7 +663,8 @@
     send_check(PREPARE, 5'd1, 8'd23, 4'd7);
     send_check(ACK, 5'd2, 8'd22, 4'd7);
     send_check(COMMIT, 5'd2, 8'd22, 4'd7);
-    send_check(ABORT, 5'd2, 8'd22, 4'd7);
+    send_check(ABORT, 5'd2, 8'd22, 4'd8);
+    send_check(ABORT, 5'd2, 8'd23, 4'd7);
     send_check(PREPARE, 5'd4, 8'd22, 4'd7);
     send_check(4'd0, 5'd9, 8'd22, 4'd7);
     check_epoch_regs("early PREPARE held, more messages");
@@ -635,20 +739,33 @@
     check_epoch_regs("COMMIT of attempt 1");
     expect_model(ep.high == 8'd5 && !ep.pending, "epoch 5 committed");
 
-    // early PREPARE dropped on ABORT
+    // early PREPARE dropped with the pending epoch's ABORT
     send_check(PREPARE, 5'd2, 8'd6, 4'd3);
     send_check(PREPARE, 5'd5, 8'd7, 4'd4);
     check_epoch_regs("early PREPARE before ABORT");
     send_check(ABORT, 5'd2, 8'd6, 4'd3);
     send_check(PREPARE, 5'd5, 8'd7, 4'd4);
     check_epoch_regs("early PREPARE dropped on ABORT");
-    expect_model(!ep.pending && !ep.early, "early PREPARE dropped");
+    expect_model(!ep.pending && !ep.early && ep.aborts == 4'd3, "early PREPARE dropped");
+
+    // early PREPARE dropped by its own ABORT, which disarms 7 and leaves 6 pending
+    send_check(PREPARE, 5'd2, 8'd6, 4'd5);
+    send_check(PREPARE, 5'd5, 8'd7, 4'd4);
+    arm(8'd7);
+    send_check(ABORT, 5'd5, 8'd7, 4'd3);
+    send_check(ABORT, 5'd5, 8'd8, 4'd4);
+    send_check(ABORT, 5'd5, 8'd7, 4'd4);
+    check_epoch_regs("early PREPARE dropped by its ABORT");
+    expect_model(ep.pending && ep.p == 8'd6 && !ep.early && !ep.armed && ep.aborts == 4'd4, "early PREPARE aborted");
+    send_check(ABORT, 5'd5, 8'd7, 4'd4);
+    send_check(PREPARE, 5'd5, 8'd7, 4'd6);
+    expect_model(ep.early && ep.ea == 4'd6, "retried early PREPARE held");
 
     // WINDOW while pending, and epoch_out backpressure
-    send_check(PREPARE, 5'd2, 8'd6, 4'd5);
     flush_messages(2);
     set_window(8'd100, 8'd8, 1);
     ready_mode = 1;
+    ready_low_until = NEVER;
     prior = acks_seen;
     transfers = out_transfers;
     arm(8'd6);
@@ -656,13 +773,82 @@
     cycles(60);
     if (!epoch_out_valid) fail("epoch_out_valid not held while epoch_out_ready is low");
     if (out_transfers != transfers) fail("epoch_out transfer while epoch_out_ready is low");
-    ready_mode = 0;
-    cycles(6);
-    if (out_transfers != transfers + 1) fail($sformatf("%0d epoch_out transfers after epoch_out_ready rose, expected 1", out_transfers - transfers));
-    if (epoch_out_valid) fail("epoch_out_valid still high after the transfer");
+
+    // The held ACK(6) outlives the COMMIT of 6, and ACK(7) from the early PREPARE waits behind it
+    // with ack_sent clear.
+    arm(8'd7);
     ack_all(8'd6, 4'd5);
     send_check(COMMIT, 5'd2, 8'd6, 4'd5);
-    check_epoch_regs("commit 6");
+    expect_model(ep.high == 8'd6 && ep.pending && ep.p == 8'd7 && ep.a == 4'd6 && ep.armed && !ep.ack_sent, "ACK(7) due behind ACK(6)");
+    if (!epoch_out_valid || epoch_out_data != epoch_msg(ACK, CHIP, 8'd6, 4'd5))
+      fail($sformatf("epoch_out %0d %h no longer holds ACK(6, 5) after COMMIT(6)", epoch_out_valid, epoch_out_data));
+    if (out_transfers != transfers) fail("epoch_out transfer while epoch_out_ready is low");
+    prior = acks_seen;
+    ready_mode = 0;
+    wait_ack(prior, "ACK(7) once ACK(6) is taken");
+    cycles(6);
+    if (out_transfers != transfers + 2) fail($sformatf("%0d epoch_out transfers after epoch_out_ready rose, expected 2", out_transfers - transfers));
+    if (epoch_out_valid) fail("epoch_out_valid still high after the transfers");
+    check_epoch_regs("ACK(7) sent after ACK(6)");
+
+    // a held ACK also outlives an ABORT of its epoch, and the retry waits for a new arm
+    ack_all(8'd7, 4'd6);
+    send_check(COMMIT, 5'd2, 8'd7, 4'd6);
+    send(PREPARE, 5'd9, 8'd8, 4'd2);
+    flush_messages(2);
+    ready_mode = 1;
+    ready_low_until = NEVER;
+    prior = acks_seen;
+    transfers = out_transfers;
+    arm(8'd8);
+    wait_ack(prior, "epoch 8 with epoch_out held");
+    send_check(ABORT, 5'd9, 8'd8, 4'd2);
+    expect_model(!ep.pending && !ep.armed && !ep.ack_sent && ep.aborts == 4'd5, "ABORT(8) with its ACK held");
+    if (!epoch_out_valid || epoch_out_data != epoch_msg(ACK, CHIP, 8'd8, 4'd2))
+      fail($sformatf("epoch_out %0d %h no longer holds ACK(8, 2) after ABORT(8)", epoch_out_valid, epoch_out_data));
+    ready_mode = 0;
+    send_check(PREPARE, 5'd9, 8'd8, 4'd3);
+    cycles(80);
+    if (out_transfers != transfers + 1) fail($sformatf("%0d epoch_out transfers after ABORT(8), expected 1", out_transfers - transfers));
+    if (acks_seen != prior + 1) fail("ACK for the retry of 8 sent before the epoch was armed again");
+    arm(8'd8, int'(ep.aborts - 4'd1));
+    check_epoch_regs("ARM with the count from before ABORT(8)");
+    prior = acks_seen;
+    arm(8'd8);
+    wait_ack(prior, "epoch 8 attempt 3");
+    ack_all(8'd8, 4'd3);
+    send_check(COMMIT, 5'd9, 8'd8, 4'd3);
+    check_epoch_regs("commit 8");
+
+    // a WINDOW load keeps the acknowledge set and the arm
+    send_check(ACK, 5'd5, 8'd9, 4'd1);
+    send_check(ACK, 5'd2, 8'd9, 4'd1);
+    arm(8'd9);
+    set_window(8'd8, 8'd20);
+    check_epoch_regs("WINDOW load with ACKs held and 9 armed");
+    expect_model(ep.ackset == 32'h24 && ep.armed && ep.q == 8'd9, "set and arm kept over the WINDOW load");
+    prior = acks_seen;
+    send_check(PREPARE, 5'd1, 8'd9, 4'd1);
+    wait_ack(prior, "epoch 9 armed before the WINDOW load");
+    ack_all(8'd9, 4'd1);
+    send_check(COMMIT, 5'd1, 8'd9, 4'd1);
+    expect_model(ep.mismatch_count == 1, "epoch 9 committed with every ACK");
+
+    // the abort count wraps after 16 ABORTs, and an ARM must carry the count of the moment
+    for (int i = 0; i < 17; i++) begin
+      send(PREPARE, 5'd2, 8'd10, 4'(i));
+      send(ABORT, 5'd2, 8'd10, 4'(i));
+      if (i == 2 || i == 10) check_epoch_regs($sformatf("%0d ABORTs of epoch 10", i + 1));
+    end
+    check_epoch_regs("17 ABORTs of epoch 10");
+    arm(8'd10, int'(ep.aborts + 4'd8));
+    arm(8'd10, int'(ep.aborts ^ 4'd4));
+    arm(8'd10);
+    prior = acks_seen;
+    send_check(PREPARE, 5'd2, 8'd10, 4'd1);
+    wait_ack(prior, "epoch 10 after 17 ABORTs");
+    ack_all(8'd10, 4'd1);
+    send_check(COMMIT, 5'd2, 8'd10, 4'd1);
 
     // any order across sources
     random_epoch_phase(260);
@@ -673,6 +859,12 @@
   // MODEL CHECKER COUNTEREXAMPLES
   task automatic test_model_cex();
     int unsigned prior;
+    logic [31:0] v;
+    logic [3:0] count;
+    bit err;
+    route_t r;
+    route_t other;
+
     build_standard(2, 2, 8'd70, 8'd80);
     set_participants(MASK, CHIP);
     set_window(8'd70, 8'd32);
@@ -683,7 +875,6 @@
     send_check(ACK, 5'd2, 8'd71, 4'd1);
     send_check(ACK, 5'd9, 8'd71, 4'd1);
     send_check(PREPARE, 5'd1, 8'd71, 4'd1);
-    check_epoch_regs("ACK overtaking PREPARE");
     expect_model(ep.pending && ep.ackset == 32'h204, "ACKs kept by the PREPARE");
     prior = acks_seen;
     arm(8'd71);
@@ -691,73 +882,124 @@
     send_check(ACK, 5'd1, 8'd71, 4'd1);
     send_check(ACK, 5'd5, 8'd71, 4'd1);
     send_check(COMMIT, 5'd1, 8'd71, 4'd1);
-    check_epoch_regs("COMMIT with every ACK");
     expect_model(ep.high == 8'd71 && ep.mismatch_count == 0, "epoch 71 committed");
 
-    // COMMIT before the last ACK
-    send_check(PREPARE, 5'd5, 8'd72, 4'd2);
-    flush_messages(2);
+    // E1: ACKs that a correct fabric sends and the table ignores, none of them unexpected.
+    // COMMIT(72) from chip 1 overtakes ACK(72) from chip 2.
+    send_check(PREPARE, 5'd1, 8'd72, 4'd2);
     prior = acks_seen;
     arm(8'd72);
     wait_ack(prior, "epoch 72");
     send_check(ACK, 5'd1, 8'd72, 4'd2);
-    send_check(COMMIT, 5'd5, 8'd72, 4'd2);
-    send_check(ACK, 5'd2, 8'd72, 4'd2);
+    send_check(ACK, 5'd5, 8'd72, 4'd2);
     send_check(ACK, 5'd9, 8'd72, 4'd2);
-    check_epoch_regs("COMMIT before the last ACK");
-    expect_model(ep.high == 8'd72 && ep.mismatch_count == 1 && ep.mismatch_set == 32'h2, "mismatch counted");
-
-    // early PREPARE then ABORT
+    send_check(COMMIT, 5'd1, 8'd72, 4'd2);
+    send_check(ACK, 5'd2, 8'd72, 4'd2);
+    expect_model(ep.high == 8'd72 && ep.mismatch_count == 1 && ep.mismatch_set == 32'h222, "COMMIT(72) ahead of the last ACK");
+    // chip 2 starts 74 at once, and its ACK(74) overtakes chip 1's COMMIT(73)
     send_check(PREPARE, 5'd1, 8'd73, 4'd0);
-    send_check(PREPARE, 5'd2, 8'd74, 4'd0);
-    send_check(ABORT, 5'd1, 8'd73, 4'd0);
-    check_epoch_regs("early PREPARE then ABORT");
-    expect_model(!ep.pending && !ep.early, "early PREPARE dropped");
-    epoch_round(5'd1, 4'd1);
-
-    // stale ACK after ABORT
-    send_check(PREPARE, 5'd1, 8'd74, 4'd5);
-    flush_messages(2);
+    prior = acks_seen;
+    arm(8'd73);
+    wait_ack(prior, "epoch 73");
+    ack_all(8'd73, 4'd0);
+    send_check(ACK, 5'd2, 8'd74, 4'd0);
+    send_check(COMMIT, 5'd1, 8'd73, 4'd0);
+    send_check(ACK, 5'd2, 8'd72, 4'd2);
+    expect_model(ep.high == 8'd73 && ep.ackset == 0, "ACK(74) ahead of COMMIT(73) ignored");
+    // ACK(74, 1) from chip 2 overtakes ABORT(74, 0) from chip 1, and ACK(74, 0) from chip 5
+    // comes after the retry's PREPARE
+    send_check(PREPARE, 5'd1, 8'd74, 4'd0);
     prior = acks_seen;
     arm(8'd74);
-    wait_ack(prior, "epoch 74 attempt 5");
-    send_check(ACK, 5'd2, 8'd74, 4'd5);
-    send_check(ABORT, 5'd1, 8'd74, 4'd5);
-    send_check(ACK, 5'd5, 8'd74, 4'd5);
-    check_epoch_regs("stale ACK while idle");
-    send_check(PREPARE, 5'd1, 8'd74, 4'd6);
-    send_check(ACK, 5'd9, 8'd74, 4'd5);
-    check_epoch_regs("stale ACK after the retry's PREPARE");
-    expect_model(ep.pending && ep.ackset == 0 && ep.a == 4'd6, "stale ACKs dropped");
+    wait_ack(prior, "epoch 74 attempt 0");
+    send_check(ACK, 5'd2, 8'd74, 4'd1);
+    send_check(ABORT, 5'd1, 8'd74, 4'd0);
+    send_check(PREPARE, 5'd1, 8'd74, 4'd1);
+    send_check(ACK, 5'd5, 8'd74, 4'd0);
+    expect_model(ep.pending && ep.a == 4'd1 && ep.ackset == 0, "ACKs of the other attempt ignored");
     prior = acks_seen;
     cycles(120);
-    if (acks_seen != prior) fail("ACK for the retry sent before the epoch was armed again");
+    if (acks_seen != prior) fail("ACK(74, 1) sent before 74 was armed again");
     arm(8'd74);
-    wait_ack(prior, "epoch 74 attempt 6");
-    ack_all(8'd74, 4'd6);
-    send_check(COMMIT, 5'd1, 8'd74, 4'd6);
-    check_epoch_regs("retry committed");
-    expect_model(ep.high == 8'd74 && ep.mismatch_count == 1, "retry committed");
+    wait_ack(prior, "epoch 74 attempt 1");
+    ack_all(8'd74, 4'd1);
+    send_check(COMMIT, 5'd1, 8'd74, 4'd1);
+    expect_model(ep.high == 8'd74 && ep.unexpected_count == 0 && ignored_total == 5, "E1 replayed with nothing unexpected");
+
+    // E2: pending 75 with our ACK sent and 76 armed. Chip 2 sends PREPARE(76, 0), ABORT(76, 0)
+    // and PREPARE(76, 1) before chip 1's COMMIT(75) arrives.
+    send_check(PREPARE, 5'd1, 8'd75, 4'd0);
+    prior = acks_seen;
+    arm(8'd75);
+    wait_ack(prior, "epoch 75");
+    ack_all(8'd75, 4'd0);
+    reg_read(A_EPOCH_STATUS, v);
+    count = v[31:28];
+    arm(8'd76, int'(count));
+    send_check(PREPARE, 5'd2, 8'd76, 4'd0);
+    send_check(ABORT, 5'd2, 8'd76, 4'd0);
+    expect_model(ep.pending && !ep.early && !ep.armed && ep.aborts == count + 4'd1, "ABORT(76, 0) drops the early PREPARE and disarms 76");
+    send_check(PREPARE, 5'd2, 8'd76, 4'd1);
+    prior = acks_seen;
+    send_check(COMMIT, 5'd1, 8'd75, 4'd0);
+    expect_model(ep.high == 8'd75 && ep.pending && ep.p == 8'd76 && ep.a == 4'd1 && !ep.armed, "76 pending with attempt 1");
+    cycles(100);
+    if (acks_seen != prior) fail("ACK(76) sent on an arm that ABORT(76, 0) cleared");
+    arm(8'd76, int'(count));
+    arm(8'd76);
+    wait_ack(prior, "epoch 76 attempt 1");
+    ack_all(8'd76, 4'd1);
+    send_check(COMMIT, 5'd2, 8'd76, 4'd1);
+    expect_model(ep.high == 8'd76 && ep.unexpected_count == 0, "E2 replayed with nothing unexpected");
+
+    // E3: ARM(77) with the count read before PREPARE(77, 0), ABORT(77, 0) and PREPARE(77, 1),
+    // which all arrive while the ARM crosses to the core
+    reg_read(A_EPOCH_STATUS, v);
+    count = v[31:28];
+    prior = acks_seen;
+    allow_concurrent = 1;
+    fork
+      arm(8'd77, int'(count), -1);
+      begin
+        wait (apb_psel && apb_paddr == A_ARM);
+        send(PREPARE, 5'd1, 8'd77, 4'd0, 0, 0);
+        send(ABORT, 5'd1, 8'd77, 4'd0, 0, 0);
+        send(PREPARE, 5'd1, 8'd77, 4'd1, 0, 0);
+      end
+    join
+    flush_messages(2);
+    allow_concurrent = 0;
+    if (!arm_err) begin
+      if (acks_seen != prior) bench_bug("ARM(77) landed before ABORT(77, 0), so the crossing did not span the messages");
+      else fail("ARM(77) with the abort count from before ABORT(77, 0) ended with OKAY");
+    end
+    cycles(100);
+    if (acks_seen != prior) fail("ACK sent for 77 on an ARM that crossed ABORT(77, 0)");
+    check_epoch_regs("E3, ARM refused");
+    expect_model(ep.pending && ep.p == 8'd77 && ep.a == 4'd1 && !ep.armed && ep.aborts == count + 4'd1, "E3 state");
+    arm(8'd77);
+    wait_ack(prior, "epoch 77 armed again");
+    ack_all(8'd77, 4'd1);
+    send_check(COMMIT, 5'd1, 8'd77, 4'd1);
 
     // ready epoch behind a queued table write
     pool_clear();
     for (int p = 0; p < 4; p++) foreach (routes[i]) if (!set_of(routes[i].nhid)[8] && set_of(routes[i].nhid) != set_of(routes[0].nhid) && forwards_all(routes[i])) pool[p].push_back(routes[i].nhid);
     for (int p = 0; p < 4; p++) density[p] = 100;
     tag_mode = 0;
-    send(PREPARE, 5'd2, 8'd75, 4'd0);
+    send(PREPARE, 5'd2, 8'd78, 4'd0);
     flush_messages(2);
     cycles(70);
     prior = acks_seen;
     begin
-      route_t r;
       int takes;
       r = routes[0];
       r.version = 8'd90;
       takes = count_takes();
       for (int p = 0; p < 4; p++) last_take_edge[p] = NEVER;
       rewrite_route(0, r);
-      arm(8'd75);
-      wait_ack(prior, "epoch 75 behind a table write");
+      arm(8'd78);
+      wait_ack(prior, "epoch 78 behind a table write");
       cycles(14);
       if (count_takes() - takes != 4) fail($sformatf("%0d taken lookups, expected 4", count_takes() - takes));
       for (int p = 0; p < 4; p++) begin
@@ -766,10 +1008,122 @@
       end
     end
     pool_all(40, 1);
-    ack_all(8'd75, 4'd0);
-    send(COMMIT, 5'd2, 8'd75, 4'd0);
-    check_epoch_regs("end");
-    check_counters("model_cex");
+    ack_all(8'd78, 4'd0);
+    send(COMMIT, 5'd2, 8'd78, 4'd0);
+    check_epoch_regs("end of the epoch cases");
+    check_counters("model_cex epoch cases");
+
+    // T1: W0 drains in slice 0 only before a core reset. W1 to another set, issued before the
+    // rewrite, ends with PSLVERR, and after the rewrite rule every pipe returns W0.
+    r = routes[0];
+    other = routes[2];
+    r.version = 8'd150;
+    rewrite_route(0, r);
+    wait_drained("T1 setup");
+    hold_off_slices(set_of(r.nhid));
+    cycles(70);
+    r.ifidx = 8'(ifc_list[5]);
+    r.encptr = 9'(enc_list[9]);
+    rewrite_route(0, r);
+    cycles(20);
+    core_reset_pulse();
+    other.version = 8'd150;
+    routes[2] = other;
+    table_write(ADJ, int'(set_of(other.nhid)), other.way, route_data(other), '0, 1, err);
+    refused_writes.push_back('{valid: 1, index: int'(set_of(other.nhid)), way: other.way, data: route_data(other), mask: '0});
+    refused_groups.push_back(ADJ);
+    reg_expect(A_STATUS, 32'h5, '1, "T1: STATUS after the core reset");
+    recover_lost("T1");
+    rejoin(8'd150);
+    probe_route(r);
+    probe_route(other);
+    check_counters("T1");
+
+    // T2: one core reset per pass, at every core edge from the start of a TW_CMD access until
+    // STATUS.busy has read 0
+    t2_sweep(r);
+  endtask
+
+  task automatic t2_sweep(route_t r);
+    int k;
+    int quiet;
+    int first_clear;
+    int lost_runs;
+    int err_runs;
+    k = 0;
+    quiet = 0;
+    first_clear = -1;
+    lost_runs = 0;
+    err_runs = 0;
+    while (quiet < 2 && k < 200) begin
+      bit err;
+      bit busy_low;
+      bit lost;
+      int unsigned start;
+      realtime access_end;
+      logic [31:0] v;
+      hold_off_slices(set_of(r.nhid));
+      cycles(70);
+      r.ifidx = 8'(ifc_list[k % 8]);
+      r.encptr = 9'(enc_list[(k * 5 + 1) % 12]);
+      routes[0] = r;
+      busy_low = 0;
+      start = 0;
+      fork
+        begin
+          table_write(ADJ, int'(set_of(r.nhid)), r.way, route_data(r), '0, -1, err);
+          access_end = apb_t_end;
+          while (!in_core_reset && !err) begin
+            reg_read(A_STATUS, v);
+            if (in_core_reset) break;
+            if (!v[1]) begin
+              busy_low = 1;
+              break;
+            end
+          end
+        end
+        begin
+          wait (apb_psel && apb_paddr == A_TW_CMD);
+          start = cyc;
+          while (cyc < start + k) @(negedge core_clk);
+          core_reset_assert();
+        end
+      join
+      pool_clear();
+      cycles(6);
+      core_reset_release();
+      wait_core_ready();
+      reg_read(A_STATUS, v);
+      lost = v[2];
+      if (v != (lost ? 32'h5 : 32'h1)) fail($sformatf("T2 pass %0d: STATUS %h after the core reset", k, v));
+      if (busy_low && lost)
+        fail($sformatf("T2 pass %0d: STATUS.lost set by a core reset after STATUS.busy had read 0", k));
+      // Slices 1 to 3 cannot drain before the take, 64 cycles after a load that follows the
+      // start of the access.
+      if (!lost && (err || k < 60))
+        fail($sformatf("T2 pass %0d: core reset %0d edges into the TW_CMD access (ended at %0.3f ns with PSLVERR %0d), before slices 1 to 3 could drain, left STATUS.lost clear",
+                       k, k, access_end, err));
+      if (lost) lost_runs++;
+      if (err) err_runs++;
+      if (!lost && first_clear < 0) first_clear = k;
+      // with STATUS.lost clear, every slice must already hold the new word
+      if (!lost) settle_entry(ADJ, int'(set_of(r.nhid)), r.way);
+      if (lost) begin
+        if (err) begin
+          refused_writes.push_back(cut_write);
+          refused_groups.push_back(cut_group);
+        end
+        recover_lost($sformatf("T2 pass %0d", k));
+      end
+      rejoin(8'd150);
+      probe_route(r);
+      if (busy_low) quiet++;
+      k++;
+    end
+    note($sformatf("T2: %0d passes, STATUS.lost set in %0d, TW_CMD ended with PSLVERR in %0d, first pass with lost clear %0d",
+                   k, lost_runs, err_runs, first_clear));
+    if (first_clear < 0) fail("T2: no pass reached a drained write");
+    check_counters("T2");
   endtask
 
   // CORE RESET
@@ -780,7 +1134,6 @@
     logic [119:0] w2_data;
     logic [31:0] v;
     bit err;
-    bit refused;
 
     set_participants(MASK, CHIP);
     build_standard(3, 2, 8'd50, 8'd50);
@@ -813,6 +1166,8 @@
       begin
         bit e2;
         table_write(ADJ, int'(set_of(r1.nhid)), 1, w2_data, '0, 1, e2);
+        refused_writes.push_back('{valid: 1, index: int'(set_of(r1.nhid)), way: 1, data: w2_data, mask: '0});
+        refused_groups.push_back(ADJ);
       end
     join_none
     wait (apb_psel && apb_penable && apb_paddr == A_TW_CMD);
@@ -820,7 +1175,7 @@
     if (last_write_end + 50.0 < $realtime) bench_bug("the first write may have drained before the core reset");
     core_reset_assert();
     wait (!apb_busy);
-    reg_expect(A_STATUS, 32'h4, 32'h5, "STATUS during core reset");
+    reg_expect(A_STATUS, 32'h4, 32'hFFFF_FFFD, "STATUS during core reset");
     reg_read(A_WINDOW_STATUS, v, 1);
     reg_read(A_EPOCH_STATUS, v, 1);
     reg_read(count_addr(2, 0), v, 1);
@@ -829,7 +1184,7 @@
     reg_write(A_WINDOW, 32'h0000_1034, 1);
     reg_write(A_TW_CMD, 32'd0, 1);
     reg_expect(A_ID, ID_VALUE, '1, "ID during core reset");
-    reg_expect(A_TW_ADDR, stage_value[0], 32'h01FF_0073, "TW_ADDR during core reset");
+    reg_expect(A_TW_ADDR, stage_value[0] & 32'h01FF_0073, '1, "TW_ADDR during core reset");
     ready_mode = 0;
     cycles(30);
 
@@ -847,7 +1202,9 @@
       if (accepted[s] != 3) fail($sformatf("pipe %0d: %0d requests accepted after the release, expected 3", s, accepted[s]));
     end
     check_epoch_regs("after core reset");
-    reg_expect(A_STATUS, 32'h5, 32'h5, "STATUS after core reset");
+    reg_expect(A_STATUS, 32'h5, '1, "STATUS after core reset");
+    reg_expect(A_PARTICIPANTS, 32'd0, '1, "PARTICIPANTS after core reset");
+    reg_expect(A_CHIP_ID, 32'd0, '1, "CHIP_ID after core reset");
 
     // every tag recirculates before the window is loaded, tag 0 on a version 0 entry too
     for (int t = 0; t < 256; t++) directed[t % 4].push_back({1'b1, make_request(t % 4, zero_route.nhid, 8'(t))});
@@ -857,29 +1214,14 @@
     send(ACK, 5'd2, 8'd52, 4'd0);
     check_epoch_regs("PREPARE before the window is loaded");
 
-    // software rules, then rejoin at the fabric's epoch
+    // TW_CMD is refused while STATUS.lost is set, then the software rule and a rejoin at the
+    // fabric's epoch
     set_participants(MASK, CHIP);
-    refused = 0;
-    for (int g = 0; g < 3; g++) begin
-      if (last_done[g].valid) table_write(g, last_done[g].index, last_done[g].way, last_done[g].data, last_done[g].mask, 0, err);
-      refused |= err;
-    end
-    table_write(ADJ, int'(set_of(r1.nhid)), 1, w2_data, '0, 0, err);
-    refused |= err;
-    wait_drained("rewrite after core reset");
-    if (refused) begin
-      // Diagnosis only. Try once more with STATUS.lost cleared, so the rest of the run can go on.
-      reg_write(A_STATUS_CLEAR, 32'h4);
-      for (int g = 0; g < 3; g++) begin
-        if (last_done[g].valid) table_write(g, last_done[g].index, last_done[g].way, last_done[g].data, last_done[g].mask, -1, err);
-      end
-      table_write(ADJ, int'(set_of(r1.nhid)), 1, w2_data, '0, -1, err);
-      note($sformatf("rewrites refused while STATUS.lost was set; with it cleared, the last one ended with PSLVERR %0d", err));
-      wait_drained("second rewrite after core reset");
-    end
-    if (!refused) reg_expect(A_STATUS, 32'h5, 32'h5, "STATUS before the clear");
-    reg_write(A_STATUS_CLEAR, 32'h4);
-    reg_expect(A_STATUS, 32'h1, 32'h7, "STATUS after the clear");
+    table_write(ENC, last_done[ENC].index, 0, last_done[ENC].data, last_done[ENC].mask, 1, err);
+    refused_writes.push_back(last_done[ENC]);
+    refused_groups.push_back(ENC);
+    reg_expect(A_STATUS, 32'h5, '1, "STATUS after a refused TW_CMD");
+    recover_lost("after core reset");
     set_window(8'd51, 8'd32);
     pool_all(100, 1);
     for (int i = 0; i < 20; i++) begin
@@ -918,6 +1260,59 @@
     end
   endtask
 
+  // The reset falls in the setup phase (before the edge that samples it) or in the access phase.
+  task automatic apb_reset_in_read(bit access_phase);
+    logic [31:0] rdata;
+    bit err;
+    int waits;
+    wait (!apb_busy);
+    apb_busy = 1;
+    @(posedge apb_pclk);
+    #0.3;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = A_ID;
+    if (!access_phase) begin
+      #0.7;
+      apb_presetn = 1'b0;
+    end
+    @(posedge apb_pclk);
+    #0.3;
+    apb_penable = 1'b1;
+    if (access_phase) begin
+      #0.4;
+      apb_presetn = 1'b0;
+    end
+    repeat (6) @(posedge apb_pclk);
+    #2.2;
+    apb_presetn = 1'b1;
+    waits = 0;
+    @(posedge apb_pclk);
+    #0.3;
+    forever begin
+      #4.4;
+      if (apb_pready === 1'b1) break;
+      waits++;
+      if (waits > 200) begin
+        fail("read under way at the APB reset never ends");
+        break;
+      end
+      @(posedge apb_pclk);
+      #0.3;
+    end
+    rdata = apb_prdata;
+    err = apb_pslverr;
+    @(posedge apb_pclk);
+    #0.3;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 0;
+    if (err || rdata != ID_VALUE)
+      fail($sformatf("read under way at an APB reset in its %s phase ended with PSLVERR %0d data %h",
+                     access_phase ? "access" : "setup", err, rdata));
+  endtask
+
   task automatic test_apb_reset();
     int unsigned prior;
     route_t r;
@@ -945,17 +1340,19 @@
     cycles(20);
     core_reset_release();
     wait_core_ready();
-    reg_expect(A_STATUS, 32'h5, 32'h7, "STATUS after a core reset over a draining write");
+    reg_expect(A_STATUS, 32'h5, '1, "STATUS after a core reset over a draining write");
+    table_write(ADJ, last_done[ADJ].index, last_done[ADJ].way, last_done[ADJ].data, '0, 1, err);
+    reg_expect(A_STATUS, 32'h5, '1, "STATUS after a TW_CMD refused for STATUS.lost");
 
     // APB reset with the bus idle. STATUS.lost returns to 0, the staging registers keep their
     // values, and an access in the second apb_pclk cycle after the release is served.
     for (int k = 0; k < 9; k++) stage(k, $urandom);
     apb_reset_pulse(5);
     @(posedge apb_pclk);
-    reg_expect(A_TW_ADDR, stage_value[0], 32'h01FF_0073, "TW_ADDR read in the second cycle after APB reset");
+    reg_expect(A_TW_ADDR, stage_value[0] & 32'h01FF_0073, '1, "TW_ADDR read in the second cycle after APB reset");
     for (int k = 1; k < 9; k++) reg_expect(stage_addr(k), stage_value[k], '1, $sformatf("staging register %h after APB reset", stage_addr(k)));
     reg_expect(A_ID, ID_VALUE, '1, "ID after APB reset");
-    reg_expect(A_STATUS, 32'h1, 32'h7, "STATUS after APB reset");
+    reg_expect(A_STATUS, 32'h1, '1, "STATUS after APB reset");
 
     // rejoin
     set_participants(MASK, CHIP);
@@ -1006,48 +1403,9 @@
     wait_drained("rewrite after the APB reset");
     pool_all(100, 1);
 
-    // APB reset in the access phase of an APB register read, which ends after the release
-    wait (!apb_busy);
-    apb_busy = 1;
-    @(posedge apb_pclk);
-    #0.3;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = A_ID;
-    @(posedge apb_pclk);
-    #0.3;
-    apb_penable = 1'b1;
-    #0.4;
-    apb_presetn = 1'b0;
-    repeat (6) @(posedge apb_pclk);
-    #2.2;
-    apb_presetn = 1'b1;
-    begin
-      int waits;
-      waits = 0;
-      @(posedge apb_pclk);
-      #0.3;
-      forever begin
-        #4.4;
-        if (apb_pready === 1'b1) break;
-        waits++;
-        if (waits > 200) begin
-          fail("read under way at the APB reset never ends");
-          break;
-        end
-        @(posedge apb_pclk);
-        #0.3;
-      end
-      rdata = apb_prdata;
-      err = apb_pslverr;
-      @(posedge apb_pclk);
-      #0.3;
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
-    end
-    apb_busy = 0;
-    if (err || rdata != ID_VALUE) fail($sformatf("read under way at the APB reset ended with PSLVERR %0d data %h", err, rdata));
+    // APB reset in each phase of an APB register read, which ends after the release
+    apb_reset_in_read(0);
+    apb_reset_in_read(1);
 
     // core state survived
     epoch_round(5'd2, 4'd0);
@@ -1072,7 +1430,7 @@
 
     reg_expect(A_ID, ID_VALUE, '1, "ID");
     reg_expect(A_ID | 12'h3, ID_VALUE, '1, "ID with address bits 1:0 set");
-    reg_expect(A_STATUS, 32'h1, 32'h7, "STATUS after bring-up");
+    reg_expect(A_STATUS, 32'h1, '1, "STATUS after bring-up");
 
     // read and write registers
     for (int k = 0; k < 9; k++) begin
@@ -1082,18 +1440,18 @@
         reg_write(stage_addr(k), want);
         stage_value[k] = want;
         stage_known[k] = 1;
-        reg_expect(stage_addr(k), want, k == 0 ? 32'h01FF_0073 : '1, $sformatf("staging register %h", stage_addr(k)));
+        reg_expect(stage_addr(k), k == 0 ? want & 32'h01FF_0073 : want, '1, $sformatf("staging register %h", stage_addr(k)));
       end
     end
     foreach (patterns[i]) begin
       reg_write(A_PARTICIPANTS, patterns[i]);
       reg_expect(A_PARTICIPANTS, patterns[i], '1, "PARTICIPANTS");
       reg_write(A_CHIP_ID, patterns[i]);
-      reg_expect(A_CHIP_ID, patterns[i], 32'h1F, "CHIP_ID");
+      reg_expect(A_CHIP_ID, patterns[i] & 32'h1F, '1, "CHIP_ID");
     end
     set_participants(MASK, CHIP);
     reg_expect(A_PARTICIPANTS, MASK, '1, "PARTICIPANTS");
-    reg_expect(A_CHIP_ID, CHIP, 32'h1F, "CHIP_ID");
+    reg_expect(A_CHIP_ID, {27'd0, CHIP}, '1, "CHIP_ID");
 
     // tables and window for the counters
     build_standard(2, 2, 8'd90, 8'd90);
@@ -1132,9 +1490,12 @@
     set_window(8'd50, 8'd20, 1);
     check_epoch_regs("WINDOW while pending");
     reg_write(A_STATUS_CLEAR, 32'hFFFF_FFFF);
-    reg_expect(A_STATUS, 32'h1, 32'h7, "STATUS after STATUS_CLEAR");
+    reg_expect(A_STATUS, 32'h1, '1, "STATUS after STATUS_CLEAR");
 
     // ARM and the epoch registers
+    arm(8'd91, 1);
+    arm(8'd91, 15);
+    check_epoch_regs("ARM with a stale abort count");
     prior = acks_seen;
     arm(8'd91);
     wait_ack(prior, "epoch 91");
@@ -1187,6 +1548,44 @@
     rewrite_route(k, r);
     wait_drained(what);
     cycles(20);
+  endtask
+
+  // Each way of a fresh set in each bank: a write held by reads of its own bank and then read
+  // through the buffer right after its access, and a write drained under reads of the other bank.
+  task automatic every_way();
+    int first;
+    route_t r;
+    first = routes.size();
+    for (int b = 0; b < 2; b++) begin
+      for (int w = 0; w < adj_ways; w++)
+        add_route(make_route(std_set(b, 5), w, 11'(1500 + 8 * b + w), ep.high, 8'(ifc_list[w]), 9'(enc_list[(3 * w + b) % 12])));
+    end
+    write_planned_sets();
+    wait_drained("every way, setup");
+    for (int k = first; k < routes.size(); k++) begin
+      logic [8:0] set;
+      r = routes[k];
+      set = set_of(r.nhid);
+      pool_clear();
+      for (int p = 0; p < 4; p++) begin
+        foreach (routes[i]) if (set_of(routes[i].nhid)[8] == set[8] && set_of(routes[i].nhid) != set) pool[p].push_back(routes[i].nhid);
+        foreach (miss_ids[i]) if (set_of(miss_ids[i])[8] == set[8] && set_of(miss_ids[i]) != set) pool[p].push_back(miss_ids[i]);
+        density[p] = 100;
+      end
+      cycles(6);
+      r.ifidx = 8'(ifc_list[(k + 3) % 8]);
+      rewrite_route(k, r);
+      lookup_all(r.nhid, ep.high, 2);
+      settle(4);
+      pool_clear();
+      for (int p = 0; p < 4; p++) foreach (routes[i]) if (set_of(routes[i].nhid)[8] != set[8]) pool[p].push_back(routes[i].nhid);
+      cycles(6);
+      r.encptr = 9'(enc_list[(k + 5) % 12]);
+      rewrite_route(k, r);
+      wait_drained("every way, other bank");
+      lookup_all(r.nhid, ep.high, 2);
+      settle(4);
+    end
   endtask
 
   task automatic test_writes();
@@ -1417,6 +1816,39 @@
     end
     wait_drained("back to back writes");
     cycles(30);
+
+    // buffered-address reads alone, in each group, drain without a take
+    pool_clear();
+    for (int p = 0; p < 4; p++) pool[p].push_back(keep.nhid);
+    cycles(70);
+    prior = count_takes();
+    r.version = 8'd39;
+    writes_case(k, r, "adjacency write, only its own set read");
+    expect_takes(prior, 0, "adjacency write, only its own set read");
+    x = int'(r.ifidx);
+    ifc_now[x] = random_ifc();
+    write_ifc(x, ifc_now[x]);
+    wait_drained("interface write, only its own entry read");
+    expect_takes(prior, 0, "interface write, only its own entry read");
+    y = int'(r.encptr);
+    enc_now[y] = random_enc();
+    write_enc(y, enc_now[y]);
+    wait_drained("encap write, only its own entry read");
+    expect_takes(prior, 0, "encap write, only its own entry read");
+    for (int b = 0; b < 2; b++) begin
+      y = enc_list[6 * b + 1];
+      pool_clear();
+      for (int p = 0; p < 4; p++) foreach (routes[i]) if (routes[i].encptr == 9'(y) && forwards_all(routes[i])) pool[p].push_back(routes[i].nhid);
+      if (pool[0].size() == 0) bench_bug($sformatf("no route through encap entry %0d", y));
+      cycles(70);
+      prior = count_takes();
+      enc_now[y] = random_enc();
+      write_enc(y, enc_now[y]);
+      wait_drained("encap write, only its own entry read");
+      expect_takes(prior, 0, $sformatf("encap write to entry %0d, only that entry read", y));
+    end
+
+    every_way();
     check_counters("writes");
   endtask
 

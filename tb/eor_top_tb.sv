@@ -223,6 +223,14 @@ module eor_top_tb;
     endcase
   endfunction
 
+  function automatic void settle_entry(int group, int index, int way);
+    case (group)
+      ADJ: adj_unsure[index][way] = 0;
+      IFC: ifc_unsure[index] = 0;
+      default: enc_unsure[index] = 0;
+    endcase
+  endfunction
+
   function automatic void prune_changes();
     while (changes.size() > 0) begin
       change_t c;
@@ -241,9 +249,10 @@ module eor_top_tb;
     if (c.exact) return edge_r + 4 >= c.eff_edge ? 1 : 0;
     if (c.group == WIN) begin
       if (t + 4.0 * period_ns < c.s) return 0;
-    end else begin
-      if (t < c.s) return 0;
+      if (!c.optional && t + 4.0 * period_ns >= c.e) return 1;
+      return 2;
     end
+    if (t < c.s) return 0;
     if (!c.optional && t > c.e) return 1;
     return 2;
   endfunction
@@ -325,6 +334,8 @@ module eor_top_tb;
     logic [8:0] encptr;
     int corr_min;
     int corr_max;
+    int adj_min;                   // corrected count from the adjacency words alone
+    int adj_max;
     bit unknown;
     bit unsure;
   } cand_t;
@@ -354,8 +365,6 @@ module eor_top_tb;
     c.set = set_of(nhid);
     c.ifidx = 0;
     c.encptr = 0;
-    c.corr_min = 0;
-    c.corr_max = 0;
     va_unknown = 0;
     va_unsure = 0;
 
@@ -372,7 +381,10 @@ module eor_top_tb;
       if (status[w] == UNCORRECTABLE) any_double = 1;
     end
     c.unknown = va_unknown;
-    c.corr_max = any_single;
+    c.adj_min = va_unsure ? 0 : int'(any_single);
+    c.adj_max = va_unsure ? 1 : int'(any_single);
+    c.corr_min = c.adj_min;
+    c.corr_max = c.adj_max;
 
     if (!window[0]) begin
       c.rule = 1;
@@ -399,7 +411,6 @@ module eor_top_tb;
       c.res.action = MISS;
       return c;
     end
-    if (status[hit] == CORRECTED) c.corr_min = 1;
     if (trails(data[hit][28:21], tag)) begin
       c.rule = 6;
       c.res.action = RECIRCULATE;
@@ -413,15 +424,17 @@ module eor_top_tb;
     enc_status = secded_decode(value_at(ENC, int'(c.encptr), 0, edge_r, t, combo), 128, enc_data);
     c.unknown = va_unknown;
     c.unsure = va_unsure;
+    if (va_unsure) begin
+      c.corr_min = 0;
+      c.corr_max = 1;
+    end else if (ifc_status == CORRECTED || enc_status == CORRECTED) begin
+      c.corr_min = 1;
+      c.corr_max = 1;
+    end
     if (ifc_status == UNCORRECTABLE || enc_status == UNCORRECTABLE) begin
       c.rule = 8;
       c.res.action = ERROR;
-      if (ifc_status == CORRECTED || enc_status == CORRECTED) c.corr_max = 1;
       return c;
-    end
-    if (ifc_status == CORRECTED || enc_status == CORRECTED) begin
-      c.corr_min = 1;
-      c.corr_max = 1;
     end
     build_rewrite(ifc_data, enc_data, word[35:28], word[38:36], rewrite, length);
     c.rule = 9;
@@ -628,9 +641,19 @@ module eor_top_tb;
         if (any_new && !any_old) record_seen(amb_ids[i], r.at, 1);
         if (any_old && !any_new) record_seen(amb_ids[i], r.at, 0);
       end
+      // a taken read drops the words it would have used from the corrected count
       if (take >= 0) begin
         takes_possible[p]++;
-        cmin = 0;
+        if (changes[take].group == ADJ) begin
+          cmin = 0;
+        end else begin
+          for (int c = 0; c < ncombo; c++) begin
+            if (((matched >> c) & 1) != 0) begin
+              if (cands[c].adj_min < cmin) cmin = cands[c].adj_min;
+              if (cands[c].adj_max > cmax) cmax = cands[c].adj_max;
+            end
+          end
+        end
       end
       results_by_rule[cands[chosen].rule]++;
       h.reached = cands[chosen].reached;
@@ -641,8 +664,13 @@ module eor_top_tb;
       takes_definite[p]++;
       last_take_edge[p] = r.at;
       takes_total++;
-      cmin = 0;
-      for (int c = 0; c < ncombo; c++) if (cands[c].corr_max > cmax) cmax = cands[c].corr_max;
+      if (changes[take].group != ADJ) begin
+        for (int c = 0; c < ncombo; c++) begin
+          if (cands[c].adj_min < cmin) cmin = cands[c].adj_min;
+          if (cands[c].adj_max > cmax) cmax = cands[c].adj_max;
+        end
+      end
+      if (cmin > cmax) cmin = cmax;
       results_by_rule[changes[take].group == ADJ ? 2 : 7]++;
       h.reached = changes[take].group != ADJ;
       h.ifidx = cands[0].ifidx;
@@ -704,12 +732,18 @@ module eor_top_tb;
     logic [63:0] unexpected_last;
     logic [31:0] mismatch_count;
     logic [31:0] mismatch_set;
+    logic [3:0] aborts;
   } epoch_t;
+
+  localparam int UNEXPECTED = 0;
+  localparam int APPLIED = 1;
+  localparam int IGNORED = 2;
 
   epoch_t ep;
   int unsigned last_commit_edge;
   int unsigned commits_applied;
   int unsigned unexpected_total;
+  int unsigned ignored_total;
 
   function automatic epoch_t epoch_cleared();
     epoch_t s;
@@ -717,17 +751,17 @@ module eor_top_tb;
     return s;
   endfunction
 
-  function automatic bit epoch_step(inout epoch_t s, input logic [63:0] msg, output bit committed);
+  function automatic int epoch_step(inout epoch_t s, input logic [63:0] msg, output bit committed);
     logic [3:0] kind;
     logic [4:0] source;
     logic [7:0] e;
     logic [3:0] a;
-    bit ok;
+    int verdict;
     kind = msg[63:60];
     source = msg[59:55];
     e = msg[54:47];
     a = msg[46:43];
-    ok = 0;
+    verdict = UNEXPECTED;
     committed = 0;
     if (s.loaded && s.participants[source]) begin
       case (kind)
@@ -739,22 +773,24 @@ module eor_top_tb;
             s.ack_sent = 0;
             if (s.aa != a) s.ackset = '0;
             s.aa = a;
-            ok = 1;
+            verdict = APPLIED;
           end else if (s.pending && e == s.high + 8'd2 && !s.early) begin
             s.early = 1;
             s.ea = a;
-            ok = 1;
+            verdict = APPLIED;
           end
         end
         ACK: begin
           if (e == s.high + 8'd1 && s.pending && a == s.a) begin
             s.ackset[source] = 1'b1;
-            ok = 1;
+            verdict = APPLIED;
           end else if (e == s.high + 8'd1 && !s.pending) begin
             if (s.ackset != '0 && s.aa != a) s.ackset = '0;
             s.ackset[source] = 1'b1;
             s.aa = a;
-            ok = 1;
+            verdict = APPLIED;
+          end else if (trails(e, s.high + 8'd1) || (s.pending && (e == s.high + 8'd1 || e == s.high + 8'd2))) begin
+            verdict = IGNORED;
           end
         end
         COMMIT: begin
@@ -768,6 +804,7 @@ module eor_top_tb;
             end
             s.ackset = '0;
             s.pending = 0;
+            s.ack_sent = 0;
             if (s.armed && s.q == e) s.armed = 0;
             if (s.early) begin
               s.early = 0;
@@ -779,40 +816,48 @@ module eor_top_tb;
               s.aa = s.ea;
             end
             committed = 1;
-            ok = 1;
+            verdict = APPLIED;
           end
         end
         ABORT: begin
           if (s.pending && e == s.p && a == s.a) begin
             s.pending = 0;
+            s.ack_sent = 0;
             s.ackset = '0;
             s.early = 0;
             if (s.armed && s.q == e) s.armed = 0;
-            ok = 1;
+            s.aborts++;
+            verdict = APPLIED;
+          end else if (s.pending && s.early && e == s.high + 8'd2 && a == s.ea) begin
+            s.early = 0;
+            if (s.armed && s.q == e) s.armed = 0;
+            s.aborts++;
+            verdict = APPLIED;
           end
         end
-        default: ok = 0;
+        default: verdict = UNEXPECTED;
       endcase
     end
-    if (!ok) begin
+    if (verdict == UNEXPECTED) begin
       s.unexpected_count++;
       s.unexpected_last = msg;
     end
-    return ok;
+    return verdict;
   endfunction
 
   function automatic bit predict_expected(logic [63:0] msg);
     epoch_t s;
     bit committed;
     s = ep;
-    return epoch_step(s, msg, committed);
+    return epoch_step(s, msg, committed) != UNEXPECTED;
   endfunction
 
   function automatic void apply_message(logic [63:0] msg, int unsigned edge_c);
     bit committed;
-    bit ok;
-    ok = epoch_step(ep, msg, committed);
-    if (!ok) unexpected_total++;
+    int verdict;
+    verdict = epoch_step(ep, msg, committed);
+    if (verdict == UNEXPECTED) unexpected_total++;
+    if (verdict == IGNORED) ignored_total++;
     if (committed) begin
       add_exact_window({104'b0, ep.width, ep.high, 7'b0, 1'b1}, edge_c + 3);
       last_commit_edge = edge_c;
@@ -835,9 +880,10 @@ module eor_top_tb;
   bit ep_in_prev_valid;
   logic [63:0] ep_in_prev_data;
   int unsigned messages_captured;
-  bit arm_open;
+  bit arm_open;                    // an ARM that will be accepted is under way
   logic [7:0] arm_value;
   bit arm_landed;
+  bit arm_err;
   bit epoch_access_open;           // WINDOW, PARTICIPANTS or CHIP_ID under way
   bit allow_concurrent;
   int ready_mode;                  // 0 always ready, 1 held low, 2 random
@@ -978,6 +1024,8 @@ module eor_top_tb;
       if (!judge_core) continue;
       if (reset_seen) begin
         if (res_valid[p]) fail($sformatf("pipe %0d: res_valid high during core reset", p));
+        if (n > reset_first_edge && res_data[p] != '0)
+          fail($sformatf("pipe %0d: res_data %h after the second edge of core reset", p, res_data[p]));
         continue;
       end
       if (res_valid[p]) begin
@@ -1226,7 +1274,7 @@ module eor_top_tb;
     end else begin
       apb_rst_edges++;
       #4.6;
-      if (apb_rst_edges >= ($realtime < 100.0 ? 5 : 2) && !apb_presetn && !finished && (apb_pready || apb_pslverr || apb_prdata != 0))
+      if (apb_rst_edges >= ($realtime < 100.0 ? 5 : 1) && !apb_presetn && !finished && (apb_pready || apb_pslverr || apb_prdata != 0))
         fail($sformatf("APB outputs during APB reset: pready %0d pslverr %0d prdata %h", apb_pready, apb_pslverr, apb_prdata));
     end
   end
@@ -1244,6 +1292,8 @@ module eor_top_tb;
   } write_t;
 
   write_t last_done [3];
+  write_t cut_write;               // the last write whose access a core reset cut into
+  int cut_group;
   realtime last_write_end;
   realtime drain_max_ns;
   int unsigned writes_done;
@@ -1276,6 +1326,7 @@ module eor_top_tb;
     logic [127:0] data_bits;
     logic [127:0] mask_bits;
     int id;
+    int unsigned resets_before;
     data_bits = {8'b0, data};
     mask_bits = mask;
     if (group == ADJ) begin
@@ -1291,9 +1342,31 @@ module eor_top_tb;
       if (optional) changes[change_index(id)].optional = 1;
     end
     last_change_id = id;
+    resets_before = reset_count;
     apb_access(1, A_TW_CMD, $urandom, unused, err, id);
     if (expect_err >= 0 && err != expect_err[0])
       fail($sformatf("TW_CMD table %0d way %0d index %0d ended with PSLVERR %0d, expected %0d", group, way, index, err, expect_err));
+    // A core reset during the access may leave the write in some slices and not in others, so the
+    // entry is unsure until software rewrites it.
+    if (id >= 0 && reset_count != resets_before) begin
+      int k;
+      k = change_index(id);
+      if (k >= 0) begin
+        apply_to_base(changes[k], 1);
+        changes.delete(k);
+      end
+      cut_write = '{valid: 1, index: index, way: way, data: data, mask: mask};
+      cut_group = group;
+      id = -1;
+      if (!err) begin
+        last_done[group].valid = 1;
+        last_done[group].index = index;
+        last_done[group].way = way;
+        last_done[group].data = data;
+        last_done[group].mask = mask;
+        writes_done++;
+      end
+    end
     if (id >= 0) begin
       if (err) begin
         drop_change(id, "a write that ended with PSLVERR");
@@ -1459,23 +1532,33 @@ module eor_top_tb;
     participants_known = 1;
   endtask
 
-  task automatic arm_body(logic [7:0] epoch);
+  // count -1 takes the controller's abort count. expect_err -2 predicts the outcome from the
+  // count, -1 takes either, and the caller then judges arm_err.
+  task automatic arm_body(logic [7:0] epoch, int count, int expect_err);
     bit err;
+    bit refused;
+    logic [3:0] c;
     logic [31:0] unused;
     if (!allow_concurrent) flush_messages(0);
+    c = count < 0 ? ep.aborts : 4'(count);
+    refused = c != ep.aborts;
+    if (expect_err >= 0) refused = expect_err[0];
     arm_value = epoch;
     arm_landed = 0;
-    arm_open = 1;
+    arm_open = !refused;
     epoch_access_open = 1;
-    apb_access(1, A_ARM, {24'd0, epoch}, unused, err);
+    apb_access(1, A_ARM, {20'd0, c, epoch}, unused, err);
     epoch_access_open = 0;
     arm_open = 0;
-    if (err) begin
+    arm_err = err;
+    if (expect_err != -1 && err != refused) begin
       logic [31:0] status;
-      apb_access(0, A_EPOCH_STATUS, 32'd0, status, err);
-      fail($sformatf("ARM %0d ended with PSLVERR; EPOCH_STATUS then reads %h, the bench expects pending %0d P %0d armed %0d Q %0d early %0d",
-                     epoch, status, ep.pending, ep.p, ep.armed, ep.q, ep.early));
-    end else if (!arm_landed) begin
+      bit e2;
+      apb_access(0, A_EPOCH_STATUS, 32'd0, status, e2);
+      fail($sformatf("ARM %0d with abort count %0d ended with PSLVERR %0d, expected %0d; EPOCH_STATUS then reads %h, the bench expects pending %0d P %0d armed %0d Q %0d early %0d count %0d",
+                     epoch, c, err, refused, status, ep.pending, ep.p, ep.armed, ep.q, ep.early, ep.aborts));
+    end
+    if (!err && !arm_landed) begin
       ep.armed = 1;
       ep.q = epoch;
     end
@@ -1543,28 +1626,41 @@ module eor_top_tb;
     end
   endtask
 
+  function automatic logic [31:0] epoch_status_of(epoch_t s);
+    return {s.aborts, s.ea, s.q, s.early, s.armed, s.ack_sent, s.pending, s.a, s.p};
+  endfunction
+
+  function automatic string epoch_status_text(logic [31:0] v);
+    return $sformatf("P %0d A %0d pending %0d ack_sent %0d armed %0d early %0d Q %0d EA %0d count %0d",
+                     v[7:0], v[11:8], v[12], v[13], v[14], v[15], v[23:16], v[27:24], v[31:28]);
+  endfunction
+
+  // ACK held in epoch_out with epoch_out_ready low for longer than a register check lasts
+  function automatic bit out_held_long();
+    return epoch_out_valid && ready_mode == 1 && ready_low_until > cyc + 1000;
+  endfunction
+
   task automatic check_epoch_regs_body(string what);
     logic [31:0] v;
+    logic [31:0] want;
     int guard;
     flush_messages(8);
-    // a due ACK changes ack_sent, so let it go out before the registers are read
+    // a due ACK sets ack_sent when it is loaded, so let it go out before the registers are read
     guard = 0;
-    while (ack_due() && !ack_missing && guard < 100) begin
+    while (ack_due() && !ack_missing && !out_held_long() && guard < 100) begin
       @(negedge core_clk);
       guard++;
     end
     reg_read(A_WINDOW_STATUS, v);
-    if (v[24] != ep.loaded) fail($sformatf("%s: WINDOW_STATUS.loaded %0d, expected %0d", what, v[24], ep.loaded));
-    if (ep.loaded && v[23:0] != {ep.width, ep.high - ep.width + 8'd1, ep.high})
-      fail($sformatf("%s: WINDOW_STATUS %h, expected high %0d low %0d width %0d", what, v, ep.high, 8'(ep.high - ep.width + 1), ep.width));
+    if (v[31:25] != 0 || v[24] != ep.loaded) fail($sformatf("%s: WINDOW_STATUS %h, expected loaded %0d and bits 31:25 zero", what, v, ep.loaded));
+    want = {7'd0, 1'b1, ep.width, ep.high - ep.width + 8'd1, ep.high};
+    if (ep.loaded && v != want)
+      fail($sformatf("%s: WINDOW_STATUS %h, expected %h (high %0d low %0d width %0d)", what, v, want, ep.high, 8'(ep.high - ep.width + 1), ep.width));
     reg_read(A_EPOCH_STATUS, v);
-    if (v[12] != ep.pending || v[14] != ep.armed || v[24] != ep.early)
-      fail($sformatf("%s: EPOCH_STATUS %h has pending %0d armed %0d early %0d, expected %0d %0d %0d",
-                     what, v, v[12], v[14], v[24], ep.pending, ep.armed, ep.early));
-    if (ep.pending && (v[7:0] != ep.p || v[11:8] != ep.a || v[13] != ep.ack_sent))
-      fail($sformatf("%s: EPOCH_STATUS %h, expected P %0d A %0d ack_sent %0d", what, v, ep.p, ep.a, ep.ack_sent));
-    if (ep.armed && v[23:16] != ep.q) fail($sformatf("%s: EPOCH_STATUS Q %0d, expected %0d", what, v[23:16], ep.q));
-    if (ep.early && v[28:25] != ep.ea) fail($sformatf("%s: EPOCH_STATUS EA %0d, expected %0d", what, v[28:25], ep.ea));
+    want = epoch_status_of(ep);
+    if (v != want) fail($sformatf("%s: EPOCH_STATUS %h (%s), expected %h (%s)", what, v, epoch_status_text(v), want, epoch_status_text(want)));
+    reg_expect(A_PARTICIPANTS, ep.participants, '1, {what, ": PARTICIPANTS"});
+    reg_expect(A_CHIP_ID, {27'd0, ep.chip}, '1, {what, ": CHIP_ID"});
     reg_expect(A_ACK_SET, ep.ackset, '1, {what, ": ACK_SET"});
     reg_expect(A_UNEXPECTED_COUNT, ep.unexpected_count, '1, {what, ": UNEXPECTED_COUNT"});
     if (ep.unexpected_count != 0) begin
@@ -1645,7 +1741,7 @@ module eor_top_tb;
       3: check_epoch_regs_body(wk_text);
       4: check_counters_body(wk_text);
       5: set_window_body(8'(wk_arg[0]), 8'(wk_arg[1]), wk_arg[2]);
-      default: arm_body(8'(wk_arg[0]));
+      default: arm_body(8'(wk_arg[0]), wk_arg[1], wk_arg[2]);
     endcase
     wk_cmd = 0;
   end
@@ -1701,10 +1797,12 @@ module eor_top_tb;
     worker(5);
   endtask
 
-  task automatic arm(logic [7:0] epoch);
+  task automatic arm(logic [7:0] epoch, int count = -1, int expect_err = -2);
     wait (!wk_busy);
     wk_busy = 1;
     wk_arg[0] = epoch;
+    wk_arg[1] = count;
+    wk_arg[2] = expect_err;
     worker(6);
   endtask
 
@@ -1821,6 +1919,8 @@ module eor_top_tb;
       stage_value[k] = '0;
     end
     for (int g = 0; g < 3; g++) last_done[g] = '{default: '0};
+    cut_write = '{default: '0};
+    cut_group = 0;
     for (int i = 0; i < 1024; i++) edge_time[i] = 0.0;
     results_checked = 0;
     results_ambiguous = 0;
@@ -1842,6 +1942,8 @@ module eor_top_tb;
     arm_open = 0;
     arm_value = '0;
     arm_landed = 0;
+    arm_err = 0;
+    ignored_total = 0;
     epoch_access_open = 0;
     allow_concurrent = 0;
     ready_mode = 0;
@@ -1938,8 +2040,9 @@ module eor_top_tb;
     foreach (changes[i]) begin
       if (changes[i].optional) fail("an optional write was never settled");
     end
-    $display("SUMMARY run %s: %0d results checked (%0d with an open write or window), %0d taken, %0d writes, %0d commits, %0d ACKs, %0d unexpected messages",
-             test_name, results_checked, results_ambiguous, takes_total, writes_done, commits_applied, acks_seen, unexpected_total);
+    $display("SUMMARY run %s: %0d results checked (%0d with an open write or window), %0d taken, %0d writes, %0d commits, %0d ACKs, %0d unexpected and %0d ignored messages, %0d core resets",
+             test_name, results_checked, results_ambiguous, takes_total, writes_done, commits_applied, acks_seen, unexpected_total,
+             ignored_total, reset_count);
     $display("SUMMARY rules seen: %0d %0d %0d %0d %0d %0d %0d %0d %0d (rules 1 to 9); max latency %0d; longest drain %0.1f ns",
              results_by_rule[1], results_by_rule[2], results_by_rule[3], results_by_rule[4], results_by_rule[5],
              results_by_rule[6], results_by_rule[7], results_by_rule[8], results_by_rule[9], max_latency, drain_max_ns);

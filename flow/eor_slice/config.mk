@@ -44,6 +44,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Only the timing views use the typical corner (CORNERS=typical).
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 
 # SCAN
@@ -69,3 +71,10 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(EOR_ROOT)/flow/scripts/eor_scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(EOR_ROOT)/flow/scripts/eor_release_blockages.tcl
+
+# CLOCK TREE
+# Repair runs in POST_CTS_TCL, after the SDC is read again with the tree built.
+export EOR_FLOW_SDC           = $(SDC_FILE)
+export PRE_CTS_TCL            = $(EOR_ROOT)/flow/scripts/eor_cts_pre.tcl
+export POST_CTS_TCL           = $(EOR_ROOT)/flow/scripts/eor_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1

@@ -61,6 +61,44 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
+# The macros' pins are 24 nm stubs on M4 at one edge, off every track. The
+# router reaches them through a via to an M5 track at the pin's outer edge or
+# up to 20 nm outside it. A column without such a track fails in detailed
+# routing (DRT-0255, one pin in each routing box), so it moves west a site at
+# a time until it has one.
+proc clear_of_tracks {inst x orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set tech [[ord::get_db] getTech]
+  set tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin_box [[lindex [$mterm getMPins] 0] getBBox]
+      break
+    }
+  }
+  for {set tries 0} {$tries < 8} {incr tries} {
+    set origin [expr {round($x * $dbu)}]
+    if {$orientation eq "R0"} {
+      set edge [expr {$origin + [$pin_box xMin]}]
+      set outward -1
+    } else {
+      set edge [expr {$origin + $width - [$pin_box xMin]}]
+      set outward 1
+    }
+    foreach track $tracks {
+      set outside [expr {($track - $edge) * $outward}]
+      if {$outside >= 0 && $outside <= 20} {
+        return $x
+      }
+    }
+    set x [expr {$x - 0.054}]
+  }
+  utl::error FLW 916 "floorplan.tcl: no M5 track beside the pins of [$inst getName]"
+}
+
 # Places a macro by its lower-left corner, locked, with a partial blockage along
 # its pin edge. Pins are on the west edge in R0 and on the east edge in MY.
 # ORFS sources this file inside a procedure, hence the globals.
@@ -86,7 +124,9 @@ if {$ways * $adjacency_height > $core_height} {
   utl::error FLW 915 "floorplan.tcl: $ways adjacency rows of $adjacency_height um exceed the core height of $core_height um"
 }
 set bank1_x [snap [expr {$core_east - $adjacency_width}] $site_width]
+set bank1_x [clear_of_tracks [dict get $adjacency 0,1] $bank1_x R0]
 set bank0_x [snap [expr {$bank1_x - $adjacency_channel - $adjacency_width}] $site_width]
+set bank0_x [clear_of_tracks [dict get $adjacency 0,0] $bank0_x MY]
 for {set way 0} {$way < $ways} {incr way} {
   set y [expr {$core_south + ($ways - 1 - $way) * $adjacency_height}]
   place_ram [dict get $adjacency $way,0] $bank0_x $y MY
@@ -96,9 +136,11 @@ for {set way 0} {$way < $ways} {incr way} {
 # ENCAP AND INTERFACE
 lassign [macro_size [dict get $encap 0]] table_width table_height
 set encap_x [snap [expr {$bank0_x - $table_width}] $site_width]
+set encap_x [clear_of_tracks [dict get $encap 0] $encap_x R0]
 place_ram [dict get $encap 0] $encap_x [expr {$core_south + $table_height}] R0
 place_ram [dict get $encap 1] $encap_x $core_south R0
 set interface_x [snap [expr {$encap_x - $builder_channel - $table_width}] $site_width]
+set interface_x [clear_of_tracks [lindex $interface 0] $interface_x MY]
 set interface_y [expr {$core_south + [snap [expr {$table_height / 2}] $row_height]}]
 place_ram [lindex $interface 0] $interface_x $interface_y MY
 

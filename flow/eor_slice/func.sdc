@@ -37,3 +37,11 @@ set_input_delay {*}$outside -max 519 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 519 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# FLOW ONLY
+# With scan_en left free, its own paths to every SE pin and clock gate would be
+# repaired against the 519 ps budget. Both modes hold it constant at sign-off,
+# so the flow leaves them out.
+if {[info exists ::env(EOR_SCAN_EN_FREE)] && $::env(EOR_SCAN_EN_FREE)} {
+  set_false_path -from [get_ports scan_en]
+}

@@ -17,6 +17,14 @@ SLICE_LIB_FAST     ?= $(SLICE_ABSTRACT_DIR)/eor_slice_fast.lib
 
 export ADDITIONAL_LEFS += $(SLICE_LEF)
 export ADDITIONAL_LIBS += $(SLICE_LIB_SLOW)
+export ADDITIONAL_GDS  += $(SLICE_ABSTRACT_DIR)/6_final.gds
+
+# The slice's mean register arrival at each corner in ps, as its abstract run logs it. The top
+# drives each slice clock pin early by this much.
+SLICE_LOGS := $(wildcard $(SLICE_ABSTRACT_DIR)/../../../../logs/asap7/eor_slice/base/*.log $(SLICE_ABSTRACT_DIR)/*.log)
+slice_insertion = $(lastword $(shell grep -h "$(1) insertion delay of core_clk" $(SLICE_LOGS) /dev/null 2>/dev/null | awk '{print $$(NF-1)}'))
+export EOR_SLICE_INSERTION_SLOW ?= $(call slice_insertion,slow)
+export EOR_SLICE_INSERTION_FAST ?= $(call slice_insertion,fast)
 
 # SYNTHESIS
 # eor_slice is a black box read from its Liberty. Its RTL stays out of the list, because slang
@@ -55,6 +63,7 @@ export CORE_AREA := $(shell echo $(DIE_AREA) | awk '{printf "1.08 1.08 %.3f %.3f
 # Rows stop 2 um short of the slices, which keeps cells off their pin faces.
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/eor_top_scan_swap.tcl
 export IO_CONSTRAINTS      = $(TOP_FLOW)/io.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
@@ -64,4 +73,21 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/eor_top_scan_stitch.tcl
+
+# Gates that feed the fenced port registers are left by the global placer on the near slices,
+# just under the fence, up to 30 um from the nearest free row. The stock reach is 27 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 250}
+
+# CLOCK TREE
+# Repair waits for the tree hook, which reads the SDC again so that the port budgets count from
+# the built tree. SDC_FILE is unset by then.
+export EOR_FLOW_SDC           = $(SDC_FILE)
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/eor_top_cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/eor_top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/eor_top_final_pre.tcl

@@ -1,0 +1,352 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# UNGATED LEAVES
+# Walks down from each SRAM's old clock net through tree buffers only, so that a
+# leaf behind a clock gate is never chosen. A leaf is a tree net with a register
+# clock pin on it.
+proc eor_tree_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen [dict create [$root getName] 1]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] || [string match DFF* $master]} {
+        set is_leaf 1
+      } elseif {[string match BUF* $master]} {
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          set next [$output getNet]
+          if {![dict exists $seen [$next getName]]} {
+            dict set seen [$next getName] 1
+            lappend queue $next
+          }
+        }
+      }
+    }
+    if {$is_leaf && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc eor_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eor_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc eor_add_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  return $output
+}
+
+# ARRIVALS
+# Clock arrivals are measured as sign-off measures them, at the slow corner,
+# midway between early and late, against the mean over all registers.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+set ::eor_clock [get_name [lindex [all_clocks] 0]]
+
+proc eor_sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc eor_arrivals {} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure $::eor_clock] name pins means
+  set found {}
+  dict for {pin corners} $pins {
+    dict set found $pin [dict get $corners slow]
+  }
+  return [list [dict get $means slow] $found]
+}
+
+proc eor_pin_arrival {iterm} {
+  set vertex [lindex [[eor_sta_pin $iterm] vertices] 0]
+  return [dict get [::clock_arrival::at_vertex $vertex rise 1] $::eor_clock slow]
+}
+
+proc eor_ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+# SRAM GROUPS
+# Macros whose clock pins lie within 20 um across and 50 um along are one group,
+# such as two ways of the adjacency columns facing each other over their channel.
+set groups {}
+foreach entry $::eor_sram_clock_pins {
+  lassign $entry inst_name root_name
+  set pin [[$block findInst $inst_name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set joined 0
+  foreach key [dict keys $groups] {
+    lassign [lindex [dict get $groups $key] 0] first first_x first_y
+    if {abs($first_x - $pin_x) < 20 * $dbu && abs($first_y - $pin_y) < 50 * $dbu} {
+      dict lappend groups $key [list $inst_name $pin_x $pin_y $root_name]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    dict set groups [dict size $groups] [list [list $inst_name $pin_x $pin_y $root_name]]
+  }
+}
+
+# HANG SRAMS ON THE REGISTER TREE
+# The free leaves sit with the intake logic, far from the macros, so the macros
+# get a branch of their own that mirrors the register tree level by level: a twin
+# of the tree's root buffer at the centre of all macros, fed from the same net,
+# a twin of a level-one buffer at each group's centre, and a twin of a leaf
+# buffer beside each clock pin. The long wires stay on the new nets, so the
+# register tree keeps its own timing.
+set pin_xs {}
+set pin_ys {}
+dict for {group members} $groups {
+  foreach member $members {
+    lappend pin_xs [lindex $member 1]
+    lappend pin_ys [lindex $member 2]
+  }
+}
+set center_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
+set center_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+set root [$block findNet [lindex [dict get $groups 0] 0 3]]
+
+set leaf ""
+set best_distance 0
+foreach net [eor_tree_leaves $root] {
+  set driver [eor_driver $net]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found x y
+  set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+  if {$leaf eq "" || $distance < $best_distance} {
+    set leaf [$driver getInst]
+    set best_distance $distance
+  }
+}
+if {$leaf eq ""} {
+  utl::error FLW 952 "eor_cts_post.tcl: no register leaf under [$root getName]"
+}
+set branch [[eor_driver [eor_input_net $leaf]] getInst]
+set trunk [[eor_driver [eor_input_net $branch]] getInst]
+set feed [eor_input_net $trunk]
+set trunk_net [eor_add_buffer [$trunk getMaster] clkbuf_sram_trunk $center_x $center_y $feed]
+utl::info FLW 953 "eor_cts_post.tcl: SRAM branch fed from [$feed getName] beside [$trunk getName]"
+
+set hung 0
+dict for {group members} $groups {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set group_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set group_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set group_net [eor_add_buffer [$branch getMaster] "clkbuf_sram_group_$group" $group_x $group_y $trunk_net]
+
+  foreach member $members {
+    lassign $member inst_name pin_x pin_y
+    set sram [$block findInst $inst_name]
+    set box [$sram getBBox]
+    set width [[$leaf getMaster] getWidth]
+    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+      set x [expr {[$box xMin] - 2 * $dbu - $width}]
+    } else {
+      set x [expr {[$box xMax] + 2 * $dbu}]
+    }
+    set net [eor_add_buffer [$leaf getMaster] "clkbuf_sram_$hung" $x $pin_y $group_net]
+    [$sram findITerm clk] connect $net
+    incr hung
+  }
+  utl::info FLW 954 "eor_cts_post.tcl: [llength $members] SRAMs on clkbuf_sram_group_$group"
+}
+
+# SRAM BRANCH TIMING
+# The branch's wires are longer than the registers', so it may come out late. Its
+# feed then moves up the register tree a buffer at a time while that brings the
+# macros nearer the mean.
+proc eor_sram_offset {} {
+  lassign [eor_arrivals] mean found
+  set total 0.0
+  foreach entry $::eor_sram_clock_pins {
+    set sram [[ord::get_db_block] findInst [lindex $entry 0]]
+    set total [expr {$total + [eor_pin_arrival [$sram findITerm clk]]}]
+  }
+  return [expr {$total / [llength $::eor_sram_clock_pins] - $mean}]
+}
+
+set trunk_input [[$block findInst clkbuf_sram_trunk] findITerm A]
+set offset [eor_sram_offset]
+utl::info FLW 955 "eor_cts_post.tcl: SRAMs [eor_ps $offset] ps from the register mean, fed from [[$trunk_input getNet] getName]"
+while {$offset > 0} {
+  set upper [eor_driver [$trunk_input getNet]]
+  if {$upper eq "NULL"} break
+  set previous [$trunk_input getNet]
+  $trunk_input disconnect
+  $trunk_input connect [eor_input_net [$upper getInst]]
+  set moved [eor_sram_offset]
+  if {abs($moved) >= abs($offset)} {
+    $trunk_input disconnect
+    $trunk_input connect $previous
+    break
+  }
+  set offset $moved
+  utl::info FLW 955 "eor_cts_post.tcl: SRAMs [eor_ps $offset] ps from the register mean, fed from [[$trunk_input getNet] getName]"
+}
+
+# DELAY TRIMS
+# A branch that arrives early gets buffers ahead of its input pin, each the one
+# of the candidates that brings it nearest the mean, while that helps.
+set ::eor_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set ::eor_trims 0
+
+proc eor_insert {iterm master_name} {
+  set block [ord::get_db_block]
+  set name "clkbuf_trim_$::eor_trims"
+  incr ::eor_trims
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  set output [eor_add_buffer [[ord::get_db] findMaster $master_name] $name $x $y $net]
+  $iterm connect $output
+  return [$block findInst $name]
+}
+
+proc eor_remove {iterm buffer} {
+  set input [eor_input_net $buffer]
+  set output [$iterm getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $iterm connect $input
+}
+
+proc eor_trim {iterm measure label} {
+  set offset [eval $measure]
+  while {$offset < -10e-12} {
+    set best ""
+    foreach master_name $::eor_delay_cells {
+      set buffer [eor_insert $iterm $master_name]
+      set trial [eval $measure]
+      eor_remove $iterm $buffer
+      if {$best eq "" || abs($trial) < abs($best_offset)} {
+        set best $master_name
+        set best_offset $trial
+      }
+    }
+    if {abs($best_offset) >= abs($offset)} break
+    eor_insert $iterm $best
+    set offset $best_offset
+    utl::info FLW 956 "eor_cts_post.tcl: $best ahead of $label, now [eor_ps $offset] ps from the mean"
+  }
+  return $offset
+}
+
+eor_trim $trunk_input eor_sram_offset "the SRAM branch"
+
+# Registers under each clock gate
+proc eor_gated_pins {gate} {
+  set found {}
+  set queue {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend found [eor_sta_pin $iterm]
+      } elseif {[string match BUF* $master] && [[eor_driver_of $inst] getNet] ne "NULL"} {
+        lappend queue [[eor_driver_of $inst] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc eor_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc eor_gate_offset {pins} {
+  lassign [eor_arrivals] mean found
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [dict get $found $pin]}]
+  }
+  return [expr {$total / [llength $pins] - $mean}]
+}
+
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set pins [eor_gated_pins $gate]
+  if {![llength $pins]} continue
+  set offset [eor_trim [$gate findITerm CLK] [list eor_gate_offset $pins] [$gate getName]]
+  utl::info FLW 957 "eor_cts_post.tcl: [$gate getName] with [llength $pins] registers at [eor_ps $offset] ps from the mean"
+}
+detailed_placement
+
+# PORT BUDGETS AFTER THE TREE
+# The SDC is read again with the tree built, so that the port delays count from
+# the registers' mean arrival. SDC_FILE is gone by this stage, so the path comes
+# in under a name of our own.
+set ::clock_tree_built 1
+read_sdc $::env(EOR_FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR AT BOTH CORNERS
+# Every SRAM input needs about 50 ps of hold at the fast corner, as do ports with
+# a minimum input delay of 0. The platform bars the HB delay cells with the
+# other xp cells; they are freed here so that hold takes fewer cells, and the
+# buffer limit is raised to the count that this needs.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing_helper -max_buffer_percent 40
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,344 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SLICE INSERTION DELAYS
+# The routed slice's mean register arrival at each corner, in ps, from its abstract run.
+foreach corner {slow fast} {
+  set variable EOR_SLICE_INSERTION_[string toupper $corner]
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    utl::error FLW 986 "eor_top_cts_post.tcl: $variable is not set"
+  }
+  set ::eor_insertion($corner) [expr {$::env($variable) * 1e-12}]
+}
+utl::info FLW 987 [format "eor_top_cts_post.tcl: slice insertion delay %.1f ps slow, %.1f ps fast" \
+  $::env(EOR_SLICE_INSERTION_SLOW) $::env(EOR_SLICE_INSERTION_FAST)]
+
+# PORT BUDGETS AFTER THE TREE
+# The SDC is read again with the tree built, so that the port delays count from the registers'
+# mean arrival. SDC_FILE is gone by this stage, so the path comes in under a name of our own.
+set ::clock_tree_built 1
+read_sdc $::env(EOR_FLOW_SDC)
+
+# ARRIVALS
+# Measured as sign-off measures them, midway between early and late. The top's port registers
+# are the members of the north strip fence.
+set ::eor_port_registers {}
+foreach inst [[$block findGroup north_strip] getInsts] {
+  dict set ::eor_port_registers [string map {\\ {}} [$inst getName]] 1
+}
+
+proc eor_ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+proc eor_pin_arrival {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [dict get $times core_clk $corner]
+}
+
+proc eor_top_means {} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set sums {slow 0.0 fast 0.0}
+  set count 0
+  dict for {pin corners} $pins {
+    set inst [string map {\\ {}} [get_full_name [$pin instance]]]
+    if {![dict exists $::eor_port_registers $inst]} continue
+    foreach corner {slow fast} {
+      dict set sums $corner [expr {[dict get $sums $corner] + [dict get $corners $corner]}]
+    }
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 988 "eor_top_cts_post.tcl: no port register on core_clk"
+  }
+  return [dict map {corner sum} $sums {expr {$sum / $count}}]
+}
+
+# Offset of each slice's mean register arrival from the top's port register mean.
+proc eor_slice_offsets {} {
+  set means [eor_top_means]
+  set offsets {}
+  foreach entry $::eor_slice_clock_pins {
+    set pin [get_pins [lindex $entry 0]/core_clk]
+    foreach corner {slow fast} {
+      dict set offsets [lindex $entry 0] $corner \
+        [expr {[eor_pin_arrival $pin $corner] + $::eor_insertion($corner) - [dict get $means $corner]}]
+    }
+  }
+  return $offsets
+}
+
+proc eor_report_offsets {label} {
+  set means [eor_top_means]
+  dict for {slice corners} [eor_slice_offsets] {
+    utl::info FLW 989 "eor_top_cts_post.tcl: $label, $slice [eor_ps [dict get $corners slow]] ps slow,\
+      [eor_ps [dict get $corners fast]] ps fast from the top's port registers"
+  }
+  utl::info FLW 989 "eor_top_cts_post.tcl: $label, top port register mean\
+    [eor_ps [dict get $means slow]] ps slow, [eor_ps [dict get $means fast]] ps fast"
+}
+
+# BUFFERS
+proc eor_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eor_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eor_add_buffer {master_name name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [eor_input $buffer] connect $input
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  return $output
+}
+
+set ::eor_trims 0
+proc eor_insert {iterm master_name} {
+  set name "clkbuf_top_trim_$::eor_trims"
+  incr ::eor_trims
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  $iterm connect [eor_add_buffer $master_name $name $x $y $net]
+  return [[ord::get_db_block] findInst $name]
+}
+
+proc eor_remove {iterm buffer} {
+  set input [[eor_input $buffer] getNet]
+  set output [$iterm getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $iterm connect $input
+}
+
+# A subtree that arrives early gets a chain of buffers ahead of its input pin, as long as one
+# buffer's step says, then the one further candidate that brings it nearest, while that helps.
+# The measure is negative while the subtree is early.
+set ::eor_delay_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+proc eor_trim {iterm measure label} {
+  set offset [eval $measure]
+  if {$offset >= -10e-12} {
+    return $offset
+  }
+  set buffer [eor_insert $iterm BUFx4_ASAP7_75t_L]
+  set step [expr {[eval $measure] - $offset}]
+  eor_remove $iterm $buffer
+  if {$step > 1e-12} {
+    set count [expr {int(floor(-$offset / $step))}]
+    set chain {}
+    for {set index 0} {$index < $count} {incr index} {
+      lappend chain [eor_insert $iterm BUFx4_ASAP7_75t_L]
+    }
+    set trial [eval $measure]
+    if {$count && abs($trial) < abs($offset)} {
+      set offset $trial
+      utl::info FLW 990 "eor_top_cts_post.tcl: $count BUFx4_ASAP7_75t_L ahead of $label, now [eor_ps $offset] ps"
+    } else {
+      foreach buffer [lreverse $chain] {
+        eor_remove $iterm $buffer
+      }
+    }
+  }
+  if {$offset >= -10e-12} {
+    return $offset
+  }
+  set best ""
+  foreach master_name $::eor_delay_cells {
+    set buffer [eor_insert $iterm $master_name]
+    set trial [eval $measure]
+    eor_remove $iterm $buffer
+    if {$best eq "" || abs($trial) < abs($best_offset)} {
+      set best $master_name
+      set best_offset $trial
+    }
+  }
+  if {abs($best_offset) < abs($offset)} {
+    eor_insert $iterm $best
+    set offset $best_offset
+    utl::info FLW 990 "eor_top_cts_post.tcl: $best ahead of $label, now [eor_ps $offset] ps"
+  }
+  return $offset
+}
+
+# TREE NETS
+# The nets of the register tree above any clock gate, each with where its driver stands.
+proc eor_driver_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set clock_port [$block findBTerm core_clk]
+set port_box [$clock_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[[$block getCoreArea] yMin] + round(2 * $dbu)}]
+set ::eor_tree_nets [list [list [$clock_port getNet] $port_x $port_y]]
+set queue [list [$clock_port getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+    set output [eor_driver_net $inst]
+    if {$output eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend ::eor_tree_nets [list $output $x $y]
+    lappend queue $output
+  }
+}
+
+proc eor_net_arrival {net corner} {
+  set driver [eor_driver $net]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  set inst [$driver getInst]
+  set pin [get_pins "[$inst getName]/[[$driver getMTerm] getName]"]
+  return [eor_pin_arrival $pin $corner]
+}
+
+# SLICE FEEDS
+# Each slice pin gets a large buffer beside it, reached from its source on the tree by a
+# driver and a repeater every 60 um, so that the feed has sharp edges over the spine.
+proc eor_build_feed {name source_net source_x source_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[string match "clkbuf_${name}_feed_*" [$inst getName]]} {
+      set output [eor_driver_net $inst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  set slice [$block findInst $name]
+  set pin [$slice findITerm core_clk]
+  $pin disconnect
+  set pin_box [$pin getBBox]
+  set slice_box [$slice getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {abs([$pin_box xMin] - [$slice_box xMin]) < abs([$pin_box xMax] - [$slice_box xMax])} {
+    set pin_x [expr {[$slice_box xMin] - round(4 * $dbu)}]
+  } else {
+    set pin_x [expr {[$slice_box xMax] + round(3 * $dbu)}]
+  }
+  set length [expr {abs($pin_x - $source_x) + abs($pin_y - $source_y)}]
+  set stages [expr {max(1, int(ceil($length / (60.0 * $dbu))))}]
+  set net $source_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set x [expr {round($source_x + ($pin_x - $source_x) * $stage / double($stages))}]
+    set y [expr {round($source_y + ($pin_y - $source_y) * $stage / double($stages))}]
+    set net [eor_add_buffer BUFx12_ASAP7_75t_L "clkbuf_${name}_feed_$stage" $x $y $net]
+  }
+  set pin_buffer "clkbuf_${name}_feed_pin"
+  $pin connect [eor_add_buffer BUFx24_ASAP7_75t_L $pin_buffer $pin_x $pin_y $net]
+  return [$block findInst $pin_buffer]
+}
+
+set ::eor_feeds {}
+lassign [lindex $::eor_tree_nets 0] port_net port_x port_y
+foreach entry $::eor_slice_clock_pins {
+  lassign $entry name
+  dict set ::eor_feeds $name [eor_build_feed $name $port_net $port_x $port_y]
+}
+eor_report_offsets "fed from the port"
+
+# TOP TREE DELAY
+# Where the slices arrive late even from the port, the top's own tree starts later instead.
+proc eor_late_slices {} {
+  set total 0.0
+  dict for {slice corners} [eor_slice_offsets] {
+    set total [expr {$total + [dict get $corners slow] + [dict get $corners fast]}]
+  }
+  return [expr {-$total / (2 * [llength $::eor_slice_clock_pins])}]
+}
+set root_inputs {}
+foreach iterm [[$clock_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && ![string match clkbuf_u_slice* [$inst getName]]} {
+    lappend root_inputs $iterm
+  }
+}
+if {[llength $root_inputs] == 1} {
+  eor_trim [lindex $root_inputs 0] eor_late_slices "the top's tree"
+} else {
+  utl::warn FLW 991 "eor_top_cts_post.tcl: [llength $root_inputs] loads on the clock port, top tree left as built"
+}
+
+# SOURCE ON THE TREE
+# A slice that arrives early moves its feed to the tree net whose arrival covers the most of
+# the gap without passing it, then fine buffers close the rest. The offset is balanced between
+# the corners, since both must stay within 40 ps.
+proc eor_slice_offset {name} {
+  set corners [dict get [eor_slice_offsets] $name]
+  return [expr {([dict get $corners slow] + [dict get $corners fast]) / 2}]
+}
+foreach entry $::eor_slice_clock_pins {
+  lassign $entry name
+  set offset [eor_slice_offset $name]
+  if {$offset < -10e-12} {
+    set best ""
+    set best_arrival 0.0
+    foreach candidate $::eor_tree_nets {
+      set arrival [eor_net_arrival [lindex $candidate 0] slow]
+      if {$arrival <= -$offset && $arrival > $best_arrival} {
+        set best $candidate
+        set best_arrival $arrival
+      }
+    }
+    if {$best ne ""} {
+      dict set ::eor_feeds $name [eor_build_feed $name {*}$best]
+      utl::info FLW 992 "eor_top_cts_post.tcl: $name fed from [[lindex $best 0] getName]"
+    }
+  }
+  eor_trim [eor_input [dict get $::eor_feeds $name]] [list eor_slice_offset $name] "$name"
+}
+eor_report_offsets "after the feeds"
+
+detailed_placement
+eor_report_offsets "placed"
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR AT BOTH CORNERS
+# Ports with a minimum delay of 0 and the slices' inputs need hold at the fast corner. The HB
+# delay cells, barred by the platform with the other xp cells, are freed for it.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing_helper -max_buffer_percent 40
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+eor_report_offsets "repaired"
+report_worst_slack -max
+report_worst_slack -min
+report_tns

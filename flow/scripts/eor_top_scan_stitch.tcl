@@ -1,0 +1,273 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set ::eor_center_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set ::eor_center_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
+set core_chains 16
+set apb_chain 16
+
+# CLOCK DOMAINS
+# Each flop takes the domain of the clock port that reaches it through buffers, inverters and
+# clock gates.
+proc eor_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc eor_domain_flops {port_name} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm $port_name] getNet]]
+  set seen {}
+  set flops {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $inst
+      } elseif {[regexp {^(ICG|BUF|INV|CKINV|HB)} $master]} {
+        set next [eor_output_net $inst]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# UNITS
+# A synchronizer's first stage always shifts straight into its second, so that no chain ends
+# on it and its output reaches no other flop.
+proc eor_units {flops} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst $flops {
+    dict set names [$inst getName] $inst
+  }
+  set followers {}
+  dict for {name inst} $names {
+    if {![string match *stage1_q* $name]} continue
+    set follower ""
+    foreach candidate [list [string map {stage1_q q} $name] [string map {stage1_q stage2_q} $name]] {
+      if {[dict exists $names $candidate]} {
+        set follower $candidate
+        break
+      }
+    }
+    if {$follower eq ""} {
+      utl::error FLW 981 "eor_top_scan_stitch.tcl: no second stage for $name in its domain"
+    }
+    dict set followers $name $follower
+  }
+  set paired [dict values $followers]
+  set units {}
+  dict for {name inst} $names {
+    if {$name in $paired} continue
+    lassign [$inst getLocation] x y
+    set members [list $inst]
+    if {[dict exists $followers $name]} {
+      lappend members [dict get $names [dict get $followers $name]]
+    }
+    lappend units [list $x $y $members]
+  }
+  return $units
+}
+
+# ORDER
+# Nearest neighbour from one end. The result runs from that end.
+proc eor_nearest_order {units x y} {
+  set order {}
+  while {[llength $units]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach unit $units {
+      set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set unit [lindex $units $best]
+    set units [lreplace $units $best $best]
+    lappend order $unit
+    lassign $unit x y
+  }
+  return $order
+}
+
+proc eor_angle {x y} {
+  return [expr {atan2($y - $::eor_center_y, $x - $::eor_center_x)}]
+}
+
+proc eor_pin_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eor_port_xy {port_name} {
+  set box [[[ord::get_db_block] findBTerm $port_name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# STITCH
+proc eor_stitch {first_net units} {
+  set previous $first_net
+  set count 0
+  foreach unit $units {
+    foreach flop [lindex $unit 2] {
+      set scan_input [$flop findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set output [$flop findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_qn"]
+        $output connect $previous
+      }
+      incr count
+    }
+  }
+  return [list $previous $count]
+}
+
+proc eor_port_net {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${port_name}_net"]
+    $port connect $net
+  }
+  return $net
+}
+
+# CORE CHAINS
+# Core chain c runs from scan_in[c] through a top segment into scan_in[c % 4] of slice c / 4,
+# whose scan_out drives scan_out[c]. The core flops are cut by angle around the die centre into
+# sixteen runs of equal size, and each run goes to the slice pin nearest it in the same order.
+set core_units [eor_units [eor_domain_flops core_clk]]
+set apb_units [eor_units [eor_domain_flops apb_pclk]]
+
+set slice_pins {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set slice [$block findInst "u_slice[expr {$chain / 4}]"]
+  set pin [$slice findITerm "scan_in\[[expr {$chain % 4}]\]"]
+  lassign [eor_pin_xy $pin] x y
+  lappend slice_pins [list [eor_angle $x $y] $chain $x $y]
+}
+set slice_pins [lsort -real -index 0 $slice_pins]
+
+set sorted {}
+foreach unit $core_units {
+  lappend sorted [list [eor_angle [lindex $unit 0] [lindex $unit 1]] $unit]
+}
+set sorted [lsort -real -index 0 $sorted]
+set unit_count [llength $sorted]
+set runs {}
+for {set run 0} {$run < $core_chains} {incr run} {
+  set first [expr {$run * $unit_count / $core_chains}]
+  set last [expr {($run + 1) * $unit_count / $core_chains - 1}]
+  lappend runs [lmap entry [lrange $sorted $first $last] {lindex $entry 1}]
+}
+
+set best_shift 0
+set best_cost -1
+for {set shift 0} {$shift < $core_chains} {incr shift} {
+  set cost 0.0
+  for {set run 0} {$run < $core_chains} {incr run} {
+    lassign [lindex $slice_pins [expr {($run + $shift) % $core_chains}]] - - pin_x pin_y
+    foreach unit [lindex $runs $run] {
+      set cost [expr {$cost + abs([lindex $unit 0] - $pin_x) + abs([lindex $unit 1] - $pin_y)}]
+    }
+  }
+  if {$best_cost < 0 || $cost < $best_cost} {
+    set best_shift $shift
+    set best_cost $cost
+  }
+}
+
+for {set run 0} {$run < $core_chains} {incr run} {
+  lassign [lindex $slice_pins [expr {($run + $best_shift) % $core_chains}]] - chain pin_x pin_y
+  set slice [$block findInst "u_slice[expr {$chain / 4}]"]
+  set slice_input [$slice findITerm "scan_in\[[expr {$chain % 4}]\]"]
+  set slice_output [$slice findITerm "scan_out\[[expr {$chain % 4}]\]"]
+
+  set units [lreverse [eor_nearest_order [lindex $runs $run] $pin_x $pin_y]]
+  $slice_input disconnect
+  lassign [eor_stitch [eor_port_net "scan_in\[$chain\]"] $units] last count
+  $slice_input connect $last
+
+  set out_net [eor_port_net "scan_out\[$chain\]"]
+  if {[$slice_output getNet] ne $out_net} {
+    $slice_output disconnect
+    $slice_output connect $out_net
+  }
+  utl::info FLW 982 "eor_top_scan_stitch.tcl: chain $chain holds $count top flops, then [$slice getName] scan_in\[[expr {$chain % 4}]\]"
+}
+
+# APB CHAIN
+# scan_out[16] is tied low in the RTL. Its port buffer now takes the chain's end.
+lassign [eor_port_xy "scan_in\[$apb_chain\]"] x y
+set units [eor_nearest_order $apb_units $x $y]
+lassign [eor_stitch [eor_port_net "scan_in\[$apb_chain\]"] $units] last count
+
+set out_port [$block findBTerm "scan_out\[$apb_chain\]"]
+set out_net [$out_port getNet]
+set rewired 0
+if {$out_net ne "NULL"} {
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          $input disconnect
+          $input connect $last
+          set rewired 1
+        }
+      }
+    } else {
+      $iterm disconnect
+    }
+  }
+}
+if {!$rewired} {
+  $out_port disconnect
+  $out_port connect $last
+}
+utl::info FLW 983 "eor_top_scan_stitch.tcl: chain $apb_chain holds $count APB flops"
+
+# UNUSED TIES
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set net [eor_output_net $inst]
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# CHECK
+set open 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm SI] getNet] eq "NULL"} {
+    incr open
+  }
+}
+if {$open} {
+  utl::error FLW 984 "eor_top_scan_stitch.tcl: $open scan flops outside every chain"
+}

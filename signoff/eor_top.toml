@@ -1,5 +1,5 @@
 # The feed points under each bump's pad come from the flow's grid script, which places the bumps.
-include = ["signoff/eor_top.limits.toml", "$results/power_sources.toml"]
+include = "signoff/eor_top.limits.toml"
 design = "design.json"
 patience = 3
 

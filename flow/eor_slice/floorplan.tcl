@@ -61,42 +61,62 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# The macros' pins are 24 nm stubs on M4 at one edge, off every track. The
-# router reaches them through a via to an M5 track at the pin's outer edge or
-# up to 20 nm outside it. A column without such a track fails in detailed
-# routing (DRT-0255, one pin in each routing box), so it moves west a site at
-# a time until it has one.
+# PIN ACCESS
+# The macros' pins are 24 nm squares on M4 at one edge, inside an M4 obstruction
+# that covers the whole macro. An access wire that is off the pin by a few nm,
+# or a via on the pin, then overlaps the obstruction: with the kit's row origin
+# every pin sat 6 nm off its M4 track, and detailed routing left some 300 shorts
+# at the pin edges and could not converge. Each macro is therefore raised until
+# its pin centres lie on M4 tracks, and moved west off any M5 track that runs
+# through its pin column, so that the router reaches every pin by a plain M4
+# wire on its track.
+proc first_pin_box {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      return [[lindex [$mterm getMPins] 0] getBBox]
+    }
+  }
+}
+
 proc clear_of_tracks {inst x orientation} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [$inst getMaster]
-  set width [$master getWidth]
-  set tech [[ord::get_db] getTech]
-  set tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL"} {
-      set pin_box [[lindex [$mterm getMPins] 0] getBBox]
-      break
-    }
-  }
+  set pin_box [first_pin_box $master]
+  set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
   for {set tries 0} {$tries < 8} {incr tries} {
     set origin [expr {round($x * $dbu)}]
     if {$orientation eq "R0"} {
-      set edge [expr {$origin + [$pin_box xMin]}]
-      set outward -1
+      set low [expr {$origin + [$pin_box xMin]}]
+      set high [expr {$origin + [$pin_box xMax]}]
     } else {
-      set edge [expr {$origin + $width - [$pin_box xMin]}]
-      set outward 1
+      set low [expr {$origin + [$master getWidth] - [$pin_box xMax]}]
+      set high [expr {$origin + [$master getWidth] - [$pin_box xMin]}]
     }
+    set crossed 0
     foreach track $tracks {
-      set outside [expr {($track - $edge) * $outward}]
-      if {$outside >= 0 && $outside <= 20} {
-        return $x
+      if {$track >= $low && $track <= $high} {
+        set crossed 1
+        break
       }
+    }
+    if {!$crossed} {
+      return $x
     }
     set x [expr {$x - 0.054}]
   }
-  utl::error FLW 916 "floorplan.tcl: no M5 track beside the pins of [$inst getName]"
+  utl::error FLW 916 "floorplan.tcl: no position clear of M5 tracks for [$inst getName]"
+}
+
+proc on_tracks {inst y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_box [first_pin_box [$inst getMaster]]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] first count pitch
+  set center [expr {round($y * $dbu) + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set raise [expr {(($first - $center) % $pitch + $pitch) % $pitch}]
+  return [expr {(round($y * $dbu) + $raise) / double($dbu)}]
 }
 
 # Places a macro by its lower-left corner, locked, with a partial blockage along
@@ -105,6 +125,7 @@ proc clear_of_tracks {inst x orientation} {
 proc place_ram {inst x y orientation} {
   global hold_strip hold_strip_density
   lassign [macro_size $inst] width height
+  set y [on_tracks $inst $y]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
   if {$orientation eq "R0"} {

@@ -7,8 +7,9 @@ plan and showed to fail. The plan was then fixed, and the Sabalan-EOR plan and t
 specification (Sabalan-EOR interface) hold the fixed version. Findings L1 to L6 were raised by
 a later review and are settled in the interface specification.
 
-Runs marked planned do not exist yet. Bench runs are runs of the top-level testbench, and the
-Murphi models are run by ``make model``.
+Runs marked planned do not exist yet. Bench runs are runs of the top-level testbench, and run
+``+test=NAME`` is its task ``test_NAME``. The Murphi models are run by ``make model``. The
+table names what covers each finding, not its result.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +47,8 @@ Murphi models are run by ``make model``.
      - high
      - The ready epoch is an arm that COMMIT and ABORT clear (see L4), and it travels through
        the core channel behind the table writes.
-     - ``+test=epoch`` (no ACK after ABORT until re-armed, ACK after a write armed right behind
-       it), ``model/murphi/epoch.m``
+     - ``+test=epoch`` (no ACK after ABORT until re-armed), ``+test=model_cex`` (ACK after an
+       arm written right behind a table write), ``model/murphi/epoch.m``
    * - R4
      - A core reset alone returns the window to its reset value. Requests tagged with the
        fabric's current epoch then recirculate, and PREPARE(high + 1) never matches again, so
@@ -71,9 +72,9 @@ Murphi models are run by ``make model``.
        Making the slice taller at 150 um width drops it below 54% utilization.
      - high
      - The slice is about 142 x 174 um, the same area, so 54% stands. The die is about
-       335 x 395 um.
-     - ``scripts/check_floorplan.py`` on the slice's trial floorplan and placement (run
-       planned)
+       335 x 395 um. With the cells of first synthesis the flow's slice is 129.546 x
+       174.150 um (plan, section Slice outline).
+     - ``scripts/check_floorplan.py`` on the slice's placement, a step of ``make check``
    * - R7
      - The port budgets shared the whole period between the levels. With 100 ps of offset
        between the levels' clocks and OCV on the unshared clock paths, the far request path
@@ -82,8 +83,8 @@ Murphi models are run by ``make model``.
      - Uncertainty (30 ps), the offset between the levels (40 ps) and clock OCV (30 ps) come out
        first, which leaves 843 ps. The slice keeps 394 ps inside (519 ps of input and output
        delay in its SDC) and the top gets 449 ps.
-     - flat-timing script across both levels at SS and FF with extracted parasitics, on all
-       four placements (planned)
+     - ``scripts/flat_timing.py`` across both levels at SS and FF with extracted parasitics,
+       on all four placements (run on the routed levels planned)
    * - R8
      - The 100 ps skew limit at port registers went wholly to the offset between the levels.
        With each level's own spread added, the total reaches 160 ps.
@@ -91,7 +92,8 @@ Murphi models are run by ``make model``.
      - Each level's port registers lie within 30 ps of its own mean, and the two means within
        40 ps at both corners. Each slice's clock pin is driven early by its insertion delay
        from the routed slice's views.
-     - skew script at port registers across both levels, at both corners (planned)
+     - ``scripts/port_skew.py`` at port registers across both levels, at both corners (run on
+       the routed levels planned)
    * - R9
      - SRAM power alone is 1.9 W/mm2 in a slice. With each 50 um bump fed at a single point,
        the top's drop scales to about 3.1%, above its share and above the whole 3%.
@@ -100,8 +102,8 @@ Murphi models are run by ``make model``.
        at most 50 um apart. The limit is split into 0.6% in the slice and 2.4% at the top.
        Logic power is estimated from the workload at first placement, and the pitch is
        tightened if needed.
-     - ``signoff run`` ir at both levels (planned), a first estimate at trial placement
-       (planned)
+     - the sign-off command's ``ir`` check at both levels (planned), a first estimate at
+       trial placement (planned)
    * - L1
      - After ABORT(E) and a retried PREPARE(E), a late ACK(E) of the aborted attempt looks like
        an ACK of the retry. It can be counted towards the retry, and E can be committed before
@@ -119,7 +121,7 @@ Murphi models are run by ``make model``.
        from a current one. Software invalidates or rewrites each entry of version E - 128
        before it arms E.
      - ``tests/test_model.py`` (an entry at distances 127 and 128 from the tag),
-       ``+test=epoch``
+       ``+test=rewrite`` (the same entry at all four pipes)
    * - L3
      - A core reset arrives while one write is draining in the slices and the next
        ``TW_CMD`` waits behind it. With writes of different groups in flight together, software

@@ -7,7 +7,7 @@ of correct chips. ``model/murphi/table_write.m`` runs the table-write engine, th
 buffers and the front of the lookup pipeline cycle by cycle, with a core reset possible at
 every edge. Each model has two forms. The written form follows the first version of the
 interface specification (Sabalan-EOR interface). The amended form adds the fixes proposed in
-these notes, which the specification has since taken over. The written protocol fails both
+this note, which the specification has since taken over. The written protocol fails both
 models and the amended protocol passes them.
 
 Running the models
@@ -15,14 +15,14 @@ Running the models
 
 The models need rumur (Debian package ``rumur``) and gcc. ``make model`` (or
 ``make -C model/murphi``) checks the amended protocol and ``make -C model/murphi
-PROTOCOL=written`` reproduces the counterexamples of the first version. Each run copies its model into
-``build/murphi/<protocol>/``, sets the constants of its configuration, generates the checker
-with rumur, compiles it with ``gcc -O2 -mcx16`` and runs it on 4 threads (``THREADS``). One
-verdict line is printed per run, with a closing line ``murphi: N passed, N failed``, and the
-command fails if any run fails. A run passes only when no invariant, assertion or liveness
-property fails and every cover statement has been hit, so a model that no longer reaches its
-cases fails as well. The checker output, with the counterexample trace, is kept in
-``<run>.log`` beside the generated files.
+PROTOCOL=written`` reproduces the counterexamples of the first version. Each run copies its
+model into ``build/murphi/<protocol>/``, sets the constants of its configuration, generates
+the checker with rumur, compiles it with ``gcc -O2 -mcx16`` and runs it on 4 threads
+(``THREADS``). One verdict line is printed per run, with a closing line
+``murphi: N passed, N failed``, and the command fails if any run fails. A run passes only when
+no invariant, assertion or liveness property fails and every cover statement has been hit, so
+a model that no longer reaches its cases fails as well. The checker output, with the
+counterexample trace, is kept in ``<run>.log`` beside the generated files.
 
 We measured these results with rumur 2025.02.02 on the 15-core machine, which was shared with
 other jobs. A written run that fails on an unexpected message stops at whichever such message
@@ -114,8 +114,10 @@ The model leaves out the following:
 Epoch findings
 --------------
 
-The written table fails in three ways. The controller RTL (``eor_epoch_ctrl``) follows the
-written table, so each of them applies to it.
+The written table fails in three ways. The controller RTL (``eor_epoch_ctrl``) was first
+written to that table, so each of them applied to it. It now follows the amended table of the
+interface specification, with the ignored ACK rows, the ABORT row for a held early PREPARE and
+the abort count.
 
 **E1, stale and early ACKs counted as unexpected (low).** A correct fabric sends ACKs that the
 table has no row for. They change no state, but each one counts in ``UNEXPECTED_COUNT``, so
@@ -180,7 +182,9 @@ of their epoch, and software arms again after the refusal. We propose an abort c
 writes an epoch's entries and repeats in ``ARM``. An ARM whose count differs ends with
 PSLVERR and does not arm. This refuses every ARM that crosses any ABORT, a superset of the
 model's rule that costs software a retry. Another fix is an ARM that carries the attempt, so
-that software arms only after PREPARE.
+that software arms only after PREPARE. The specification took the abort count. Note that the
+amended model still checks ``REFUSE_STALE_ARM`` and not the count itself, and the count is
+covered by the bench (case E3 below).
 
 Epoch decisions
 ---------------
@@ -191,7 +195,7 @@ Epoch decisions
 * There is a single ready epoch, so an arm of E + 1 replaces an arm of E that has not yet sent
   its ACK, and ACK(E) then waits until software arms E again. The model's software arms
   E + 1 only after ``EPOCH_STATUS`` shows ``ack_sent`` for E. The software rules of the
-  specification should say so.
+  specification now say so.
 * The ABORT row that clears the early PREPARE with the pending epoch is never used by a
   correct fabric. It is harmless and can stay.
 
@@ -278,8 +282,9 @@ We propose that ``TW_CMD`` ends with PSLVERR, without a transfer, while ``STATUS
 set. The software rule then becomes: when ``STATUS.lost`` is set, clear it, then rewrite in
 order the last completed write of each group and every write that ended with PSLVERR since.
 A reset during the rewrites sets the bit again and they start over. The amended model
-(``LOST_INTERLOCK``) passes with this rule. A software rule alone (read ``STATUS`` before each
-``TW_CMD``) still leaves a reset between that read and the command, and we did not model it.
+(``LOST_INTERLOCK``) passes with this rule, which the specification and the RTL have taken
+over. A software rule alone (read ``STATUS`` before each ``TW_CMD``) still leaves a reset
+between that read and the command, and we did not model it.
 
 **T2, the engine looking at tw_busy too early.** This counterexample was hit while the model
 was being written. With ``BLIND`` = 1 the engine samples ``tw_busy`` before the write has
@@ -287,8 +292,8 @@ reached it and goes idle while both buffers hold the write. A core reset on the 
 then clears the buffers without setting ``lost``, and the write is lost silently, which is
 finding R5 again. The engine must ignore ``tw_busy`` for as many edges as the write takes from
 the engine's register to the first ``tw_busy`` sample that includes it. This is 2 in the model.
-The RTL has its own count (``SETTLE_CYCLES`` in ``eor_table_writer``), which must cover its
-own path.
+The RTL has its own count (``SETTLE_CYCLES`` in ``eor_table_writer``, 4 edges), which must
+cover its own path.
 
 Sanity runs
 -----------
@@ -325,9 +330,9 @@ those of the amended protocol.
    * - Case
      - Replay
    * - E1
-     - COMMIT(E) from chip 1 ahead of ACK(E) from chip 2, then ACK(E + 1) from chip 2 ahead of
-       chip 1's COMMIT(E + 1), and ACK(E, 1) from chip 2 ahead of ABORT(E, 0) from chip 1. Each
-       window moves as committed and ``UNEXPECTED_COUNT`` stays 0.
+     - COMMIT(E) from chip 1 ahead of ACK(E) from chip 2, then ACK(E + 2) from chip 2 ahead of
+       chip 1's COMMIT(E + 1), and ACK(E + 2, 1) from chip 2 ahead of ABORT(E + 2, 0) from
+       chip 1. Each window moves as committed and ``UNEXPECTED_COUNT`` stays 0.
    * - E2
      - Pending E with our ACK sent. PREPARE(E + 1, 0), ABORT(E + 1, 0) and PREPARE(E + 1, 1)
        from chip 2, then COMMIT(E, 0) from chip 1. ``EPOCH_STATUS`` shows E + 1 pending with

@@ -10,15 +10,18 @@ which gives 4.24 G resolutions per second for the block.
 
 We build two levels in ASAP7 with OpenROAD-flow-scripts and our own hook scripts:
 
-* ``eor_slice`` is a hardened partition of about 23,000 cells and 11 SRAM macros. It is placed
-  four times from one abstract, as ``u_slice0`` to ``u_slice3``, where the number is the pipe.
+* ``eor_slice`` is a hardened partition with 11 SRAM macros, which the requirements put at
+  about 23,000 cells. It is placed four times from one abstract, as ``u_slice0`` to
+  ``u_slice3``, where the number is the pipe.
 * ``eor_top`` holds the spine logic (request distribution and result return, the epoch
   controller, the table-write engine, the APB registers and the per-slice counters), the
-  north-edge port registers and the four slices. Its own logic is about 16,000 cells.
+  north-edge port registers and the four slices. The requirements put its own logic at about
+  16,000 cells.
 
-The placed design is about 108,000 cells and 44 macros. What is seen at the ports and
-registers is defined in the interface specification (Sabalan-EOR interface). This note says
-how the design meets it and derives its sizes and margins.
+The requirements put the placed design at about 108,000 cells and 44 macros. First synthesis
+gives far fewer cells for the same function, as the section Sizing shows. What is seen at the
+ports and registers is defined in the interface specification (Sabalan-EOR interface). This
+note says how the design meets it and derives its sizes and margins.
 
 Data flow and latency
 ---------------------
@@ -189,10 +192,11 @@ fabric.
 The core channel carries one write at a time. After a ``TW_CMD`` is accepted the channel stays
 busy (``STATUS.busy``) until the write has drained in all four slices, and any later access to
 a core register waits with ``apb_pready`` low. This keeps ``ARM`` and ``WINDOW`` behind the
-writes that precede them, and at most one write is in the buffers at any time. Note that
-``tw_busy`` passes the slice's input and output registers before it reaches the engine. The
-engine counts the channel busy from the edge on which it sends the write, not from the first
-busy that it sees.
+writes that precede them, and at most one write is in the buffers at any time. Note that the
+write passes the slice's input register before it loads the buffer, and ``tw_busy`` is
+registered again at the engine. The engine therefore counts the channel busy from the edge on
+which it sends the write and ignores ``tw_busy`` for the next ``SETTLE_CYCLES`` (4) edges,
+rather than waiting for the first busy that it sees.
 
 A core reset clears the write buffers. A write still draining is lost, and a ``TW_CMD``
 access still waiting ends with PSLVERR. The APB side knows both states itself. When the
@@ -290,11 +294,11 @@ Resets
 ------
 
 Each domain has its own reset port (``core_rst_n``, ``apb_presetn``), asserted asynchronously
-and released through a two-stage ``eor_sync`` on its own clock. Logic uses the synchronized
-reset synchronously, because ASAP7 scan flops have no asynchronous reset. The top registers the
-core reset once more for each slice, and the slice takes it as a synchronous input. A reset of
-one domain alone leaves the other running, and while a domain is in reset its ports accept
-nothing.
+and released through a two-stage ``eor_reset_sync`` on its own clock. Logic uses the
+synchronized reset synchronously, because ASAP7 scan flops have no asynchronous reset. The top
+registers the synchronized core reset once more for the slices, and each slice registers it
+again at its input and uses it as a synchronous reset. A reset of one domain alone leaves the
+other running, and while a domain is in reset its ports accept nothing.
 
 * Core reset. Requests are ignored, results in flight are dropped, ``epoch_in_ready`` is low
   and the controller's state, the window, the counters, the write buffers and the core channel
@@ -313,8 +317,10 @@ is in the interface specification (section Resets).
 Scan and clock gating
 ---------------------
 
-The design has full scan. Flops are swapped to SDFH scan flops and stitched by our own odb
-script. Clock gates are ``eor_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` with the test
+The design has full scan. Flops are swapped to SDFH scan flops after the floorplan and stitched
+after global placement by our own hook scripts, at each level. The four flops of the two reset
+synchronizers keep their asynchronous reset and stay off the chains, because no scan flop has
+one. Clock gates are ``eor_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` with the test
 enable on ``scan_en``. Gated flops shift with the gate open.
 
 * A slice has four chains on ``core_clk``.
@@ -358,8 +364,9 @@ pins are on the south edge.
      - north-east (near)
 
 The north edge holds 1,548 pins (four pipes of 354 and 132 epoch pins) in the order pipe 0,
-pipe 1, epoch, pipe 2, pipe 3 from west to east, bit 0 west within each bus. That is about one
-pin per 0.22 um of edge. The order puts the far pipes' pins next to the spine. The pin-order
+pipe 1, epoch, pipe 2, pipe 3 from west to east, bit 0 west within each bus. They are placed on
+M5, on every second track (0.096 um), and grouped around the spine, so they take about 149 um
+of the edge. The order puts the far pipes' pins next to the spine. The pin-order
 file is written from the interface definition, and the pin script reads it.
 
 Slice outline
@@ -380,14 +387,17 @@ The outline follows from the macro column and the 54% starting utilization.
 Note that this arithmetic takes the outline as the core. Margins of about 3 um on each side
 take about 8% of the outline (a core of 136 x 168 um), so with this cell estimate the core
 would start near 58%. The cell area at first synthesis sets the final width, and the floorplan
-check holds the core to 54%.
+check holds the core to 54%. With the cell count of first synthesis (section Sizing) the
+flow's outline is 129.546 x 174.150 um, with a core of 123.6 x 168.2 um inside 2.97 um
+margins.
 
-From the outer edge inwards the 142 um holds:
+From the outer edge inwards the slice holds:
 
 * the adjacency macros in two columns of four facing each other across their ECC and compare
   logic (about 48 um),
 * the two encap macros stacked, facing the interface macro across the builder (about 48 um),
-* the intake and output logic by the pins (about 46 um).
+* the intake and output logic by the pins, in the rest of the width (at least 25 um, which the
+  floorplan check holds).
 
 Fakeram pins are all on one edge on M4. Each macro faces logic and keeps room for hold
 buffers at its inputs. The slice's 535 pins lie on its spine-side edge, in the northern half
@@ -401,7 +411,9 @@ Die
 * Height: the north strip (20 um), two slices (2 x 174 um), the channel between the pairs
   (at most 12 um) and the south strip (15 um), 20 + 348 + 12 + 15 = 395 um.
 
-The die is about 335 x 395 um. The north strip holds the port registers under their pins. The
+The planned die is about 335 x 395 um. The top's flow takes the slice's size from its abstract
+and adds a 1.08 um core margin on each side, so the flow's slice of 129.546 x 174.150 um gives a
+die of about 311 x 395 um. The north strip holds the port registers under their pins. The
 south strip holds the APB interface and the scan, clock and reset pins. The channel between the
 pairs is a plain channel of at most 12 um.
 
@@ -459,6 +471,9 @@ SRAM power is taken as 3.5 mW per 256x64 and 6 mW per 256x128 (estimates).
   256x128. The adjacency columns at the slice's outer edge carry the highest SRAM power
   density.
 * The four slices hold 184 mW of SRAM power, 1.4 W/mm2 over the die's 0.132 mm2.
+
+These densities are for the planned outlines. On the flow's slice of 0.0226 mm2 and die of
+0.123 mm2 they rise to 2.0 W/mm2 in a slice and 1.5 W/mm2 over the die.
 
 The slices' logic power is estimated from the workload's activity at the first placement. The
 bump pitch is tightened if the top's share is at risk.
@@ -545,7 +560,7 @@ Each way adds about 800 cells and two macros, so no legal value comes near 23,00
 slice. The estimate of the requirements was about 2.5 times what the function needs, and we
 add no logic to reach a size. We keep ``ADJ_WAYS`` = 4, which gives exactly 44 macros and is
 the nearest value by macros with cells far short at every value. The block then has about
-36,000 slice cells and the top's own logic (see the run records), well under 108,000.
+36,000 slice cells plus the top's own logic, well under 108,000 in all.
 
 Verification
 ------------
@@ -554,10 +569,18 @@ This note, the interface specification and a Python reference model come before 
 model computes the result of each request from the tables, the window and the write history.
 ``tests/test_model.py`` (pytest) checks the model against cases worked by hand from the
 specifications: the hash, the code, the serial compare, the outcome rules and the rewrite
-string.
+string. ``tests/test_own_checks.py`` checks our own scripts for skew, flat-timing boundaries, scan
+chains and the SLVT share on small recorded cases.
 
-The self-checking top-level testbench is written from the specifications by an engineer other
-than the RTL's author. It compares each result with the reference model. Its runs:
+The self-checking top-level testbench (``eor_top_tb``) is written from the specifications, not
+from the RTL or the Python model, which it does not use. It carries its own scoreboard: a
+lookup model that follows the tables, the window and every write or window load still open,
+and a model of the epoch controller. Every result, every message on ``epoch_out``, the epoch
+registers and the slice counters are checked against them. A result that may legally see
+either the old or the new entry is accepted either way, but once a request has seen the new
+entry, no request captured on the same edge or later, in any pipe, may see the old one. Each run
+ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are those listed in the design file
+(``design.json``), and run ``+test=NAME`` is the task ``test_NAME``:
 
 .. list-table::
    :header-rows: 1
@@ -574,36 +597,62 @@ than the RTL's author. It compares each result with the reference model. Its run
    * - ``+test=epoch``
      - each epoch message in each state, including the ordering cases above
    * - ``+test=core_reset``
-     - core reset alone in mid-traffic, an access in the first cycle after it, the lost-write
-       status, window reload and rejoin
+     - core reset alone in mid-traffic with an epoch pending, requests at each of the first
+       edges after the release, the lost-write status with one write draining and one
+       waiting, window reload and rejoin
    * - ``+test=apb_reset``
-     - APB reset alone in mid-traffic and mid-access, an access in the first cycle after it
+     - APB reset alone in mid-traffic and in each phase of an access, and an access in the
+       second ``apb_pclk`` cycle after the release
    * - ``+test=regs``
      - all APB registers and counters, and each PSLVERR case
    * - ``+test=writes``
      - table writes against lookups of the same entry, drain, take and the 65-cycle bound
    * - ``+test=rewrite``
-     - each form of the rewrite string, with TTL and traffic class
+     - each form of the rewrite string, with TTL and traffic class, the lowest matching way,
+       window wrap and widths, and an entry left alone for 128 epochs
    * - ``+test=model_cex``
-     - each counterexample of the Murphi models, replayed at the ports
+     - each counterexample of the Murphi models, replayed at the ports, and an arm right
+       behind a table write that cannot drain
+   * - ``+test=random +seed=7``
+     - a soak of random epoch phases and window loads with random table writes under traffic
 
 ``make model`` runs two Murphi models with rumur, outside CI. ``model/murphi/epoch.m`` models
 the epoch messages across sources in any order, and a message that a state does not expect is
 an error. ``model/murphi/table_write.m`` models the table-write buffers with the lookup
 pipeline, cycle by cycle, with only the drain, take and bypass stated here. They check
-ownership, data, order and deadlock at the smallest size at which requests collide. What each
-model leaves out, and what its writer had to decide, is added to this note when the models
-run.
+agreement with the fabric, data, order, bounded completion and progress at the smallest size
+at which requests collide. What each model leaves out, what its writer had to decide and what
+the models found are in the model-checking note (Sabalan-EOR model checking), in the sections
+on each model and its findings.
 
 Sign-off runs the testbench on the RTL and on the netlists, with coverage and mutants. Our own
-scripts add a scan shift simulation through every chain, a short four-state simulation in
-Icarus in which no control output is unknown after reset, flat timing across both levels, and
-skew at port registers.
+scripts add a scan shift simulation through every chain (``scripts/scan_flush.py``), a short
+four-state simulation in Icarus in which no control output is unknown after reset
+(``scripts/reset_x_sim.py``), flat timing across both levels (``scripts/flat_timing.py``), and
+skew at port registers (``scripts/port_skew.py``). They are not CI steps and are run by hand.
 
-Not built yet
--------------
+Status
+------
 
-The interface specification and the locked limits exist. The RTL, the reference model, the
-testbench, the Murphi models, the constraints and the flow scripts are not built yet. No
-figure in this note is measured. The slice outline, the spine width and the power densities
-are estimates from the macro sizes and the cell count of the requirements.
+The RTL of both levels, the reference model with its tests, the testbench with the runs above,
+the two Murphi models, the SDC of both modes at both levels, the flow configurations with
+their hook scripts and our own check scripts are written. The results of the Murphi models are
+in the model-checking note (Sabalan-EOR model checking), and the cell counts of first synthesis
+are under Sizing. Both levels have been taken through placement.
+
+``make check`` is the CI suite. It runs the model's tests, the sign-off command's lock, design
+and bench checks at both levels, and the slice flow through placement with the sign-off
+command's early and layout checks and the floorplan check.
+
+At the time of writing the following has not been finished:
+
+* routing of either level to GDS, and the abstract and insertion delays of the routed slice,
+* a whole sign-off run at either level,
+* flat timing and skew at port registers on the final databases,
+* the first estimate of logic power and static IR drop at placement, and both on the final
+  databases.
+
+The mutant and coverage checks are being worked on. The timing, skew and drop figures of the
+final runs are recorded in the run records as those runs are made. Until then the spine width
+and the power densities in this note are estimates from the macro sizes and the outlines, and
+no timing, skew or drop figure in this note is measured.

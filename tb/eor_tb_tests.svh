@@ -392,6 +392,51 @@
     wait_drained("single errors at every position");
   endtask
 
+  // Double errors at every pair of positions whose indices differ in one bit. The syndrome is
+  // then that bit alone, so a decoder that miscounts one position can take the pair for clean.
+  task automatic sweep_pairs();
+    logic [19:0] key;
+    logic [8:0] set;
+    logic [119:0] hit;
+    bit err;
+    key = 20'hFFFFF;
+    set = set_of(key);
+    hit = adj_entry(1, key, 8'hFF, 8'hFF, 9'h1FF);
+    for (int g = ADJ; g <= ENC; g++) begin
+      int bits;
+      int ways;
+      bits = group_bits(g);
+      ways = g == ADJ ? adj_ways : 1;
+      for (int w = 0; w < ways; w++) begin
+        if (g == ADJ) begin
+          for (int v = 0; v < adj_ways; v++) begin
+            if (v != w) table_write(ADJ, int'(set), v, adj_entry(0, nhid_in_set(set, 11'(v + 1)), 8'hFF, 8'hFF, 9'h1FF), '0, 0, err);
+          end
+        end
+        for (int b = 1; b < bits; b = b * 2) begin
+          for (int pos = 0; pos < bits; pos++) begin
+            logic [127:0] m;
+            if ((pos & b) != 0) continue;
+            m = (128'd1 << pos) | (128'd1 << (pos + b));
+            case (g)
+              ADJ: table_write(ADJ, int'(set), w, hit, m, 0, err);
+              IFC: table_write(IFC, 255, 0, ifc_now[255], m, 0, err);
+              default: table_write(ENC, 511, 0, enc_now[511], m, 0, err);
+            endcase
+            lookup_all(key, 8'd255, 1);
+            settle(1);
+          end
+        end
+        case (g)
+          ADJ: table_write(ADJ, int'(set), w, hit, '0, 0, err);
+          IFC: table_write(IFC, 255, 0, ifc_now[255], '0, 0, err);
+          default: table_write(ENC, 511, 0, enc_now[511], '0, 0, err);
+        endcase
+      end
+    end
+    wait_drained("double errors at every pair one index bit apart");
+  endtask
+
   task automatic test_ecc();
     route_t r;
     route_t other;
@@ -517,6 +562,7 @@
     cycles(100);
     pool_clear();
     sweep_positions();
+    sweep_pairs();
     check_counters("ecc");
   endtask
 
@@ -586,6 +632,45 @@
     end
     ready_mode = 0;
     flush_messages(8);
+  endtask
+
+  // ARM(E + 1) against COMMIT(E) with our ACK(E) sent. The COMMIT is sent 0 to 7 cycles after
+  // the ARM's access phase starts, so the ARM reaches the controller before it, in the same
+  // cycle and after it. The ready epoch is E + 1 in every order, so the arm must survive.
+  task automatic arm_across_commit(logic [4:0] leader);
+    logic [7:0] e;
+    int unsigned prior;
+    e = ep.high + 8'd1;
+    send(PREPARE, leader, e, 4'd0);
+    flush_messages(2);
+    prior = acks_seen;
+    arm(e);
+    wait_ack(prior, $sformatf("epoch %0d", e));
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int gap = 0; gap < 8; gap++) begin
+        ack_all(e, ep.a);
+        flush_messages(2);
+        allow_concurrent = 1;
+        fork
+          arm(e + 8'd1);
+          begin
+            wait (apb_psel && apb_penable && apb_paddr == A_ARM);
+            send(COMMIT, leader, e, ep.a, gap);
+          end
+        join
+        flush_messages(2);
+        allow_concurrent = 0;
+        expect_model(ep.high == e && !ep.pending && ep.armed && ep.q == e + 8'd1,
+                     $sformatf("COMMIT(%0d) %0d cycles into ARM(%0d)", e, gap, e + 8'd1));
+        e = e + 8'd1;
+        prior = acks_seen;
+        send(PREPARE, leader, e, 4'(gap + 8 * pass));
+        wait_ack(prior, $sformatf("epoch %0d armed with COMMIT(%0d) %0d cycles into the access", e, e - 8'd1, gap));
+      end
+      check_epoch_regs($sformatf("ARM against COMMIT, pass %0d", pass));
+    end
+    ack_all(e, ep.a);
+    send_check(COMMIT, leader, e, ep.a);
   endtask
 
   task automatic test_epoch();
@@ -849,6 +934,7 @@
     wait_ack(prior, "epoch 10 after 17 ABORTs");
     ack_all(8'd10, 4'd1);
     send_check(COMMIT, 5'd2, 8'd10, 4'd1);
+    arm_across_commit(5'd9);
 
     // any order across sources
     random_epoch_phase(260);
@@ -1233,6 +1319,25 @@
     cycles(100);
     check_epoch_regs("rejoined");
     check_counters("rejoined");
+
+    // STATUS.lost cleared while the core is still held in reset
+    hold_off_slices(set_of(r1.nhid));
+    cycles(70);
+    r1.ifidx = 8'(ifc_list[4]);
+    rewrite_route(0, r1);
+    cycles(20);
+    core_reset_assert();
+    pool_clear();
+    cycles(30);
+    reg_expect(A_STATUS, 32'h4, 32'hFFFF_FFFD, "STATUS with a write lost to a held core reset");
+    reg_write(A_STATUS_CLEAR, 32'h4);
+    reg_expect(A_STATUS, 32'h0, '1, "STATUS after STATUS_CLEAR during core reset");
+    core_reset_release();
+    wait_core_ready();
+    reg_expect(A_STATUS, 32'h1, '1, "STATUS after the release, lost cleared during the reset");
+    recover_lost("lost cleared during core reset");
+    rejoin(8'd50);
+    probe_route(r1);
   endtask
 
   // APB RESET
@@ -1822,7 +1927,7 @@
     for (int p = 0; p < 4; p++) pool[p].push_back(keep.nhid);
     cycles(70);
     prior = count_takes();
-    r.version = 8'd39;
+    r.version = 8'd41;
     writes_case(k, r, "adjacency write, only its own set read");
     expect_takes(prior, 0, "adjacency write, only its own set read");
     x = int'(r.ifidx);
@@ -1859,6 +1964,7 @@
     logic [8:0] dup_set;
     logic [19:0] dup;
     int prior;
+    int k;
 
     set_participants(MASK, CHIP);
     for (int i = 0; i < 8; i++) ifc_list.push_back(10 + 31 * i);
@@ -1948,6 +2054,33 @@
     for (int p = 0; p < 4; p++) begin
       if (probe_first_forward[p] == NEVER) fail($sformatf("pipe %0d: tag 138 on a version 10 entry did not forward", p));
     end
+
+    // software's rule before 138 is armed: the version 10 entry is invalidated, then rewritten
+    pool_clear();
+    for (int p = 0; p < 4; p++) density[p] = 0;
+    k = routes.size() - 1;
+    stale.valid = 0;
+    rewrite_route(k, stale);
+    wait_drained("version 10 entry invalidated");
+    prior = results_by_rule[5];
+    lookup_all(stale.nhid, 8'd138, 2);
+    settle();
+    if (results_by_rule[5] - prior != 8) fail($sformatf("%0d of 8 lookups of the invalidated entry missed", results_by_rule[5] - prior));
+    stale.valid = 1;
+    stale.version = 8'd138;
+    stale.encptr = 9'(enc_list[6]);
+    rewrite_route(k, stale);
+    wait_drained("version 10 entry rewritten at 138");
+    for (int p = 0; p < 4; p++) probe_first_forward[p] = NEVER;
+    probe_on = 1;
+    lookup_all(stale.nhid, 8'd138, 2);
+    settle();
+    probe_on = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (probe_first_forward[p] == NEVER) fail($sformatf("pipe %0d: tag 138 on the rewritten entry did not forward", p));
+    end
+    pool_all(100, 1);
+    for (int p = 0; p < 4; p++) pool[p].push_back(dup);
 
     // a new version in place
     set_window(8'd3, 8'd12);

@@ -52,7 +52,28 @@ Hold WNS at global route       not recorded                 +3.6 ps after repair
 
 Global routing used 14% of the resources on M2 to M6, so the slice is not congested.
 
-Not checked
------------
+With the gap, detailed routing converged to no violation at 6 threads::
 
-The run with the gap between stacked macros is recorded in the run table once it completes.
+    [INFO DRT-0199]   Number of violations = 3849.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 542.
+    [INFO DRT-0199]   Number of violations = 346.
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The last marker before that was an M4 spacing fault between VSS and a signal net at
+(51.8, 97.2) um, which the router cleared itself. The flow's final report gives a worst setup
+slack of +15.4 ps and no negative slack. The flow took 59 minutes from synthesis to GDS on a
+loaded machine.
+
+The abstract was then written one corner a session. The slice's mean register arrival, which the
+top uses to drive each slice clock pin early, is:
+
+=========  =====================
+Corner     Insertion delay (ps)
+=========  =====================
+slow       264.8
+fast       168.8
+typical    203.1
+=========  =====================

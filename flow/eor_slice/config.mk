@@ -54,7 +54,7 @@ export EOR_SCAN_EN_FREE = 1
 
 # FLOORPLAN
 export DIE_AREA  = 0 0 129.546 174.150
-export CORE_AREA = 2.970 2.970 126.576 171.180
+export CORE_AREA = 2.970 2.700 126.576 171.450
 
 export FOOTPRINT_TCL       = $(SLICE_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/floorplan.tcl

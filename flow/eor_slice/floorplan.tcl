@@ -13,6 +13,11 @@ set encap_bank {encap\D*(\d+)}
 # channel, interface macro (pins east), then intake and output logic.
 set adjacency_channel 14.56
 set builder_channel 14.56
+
+# A macro's lowest pin lies 48 nm above its edge. Stacked flush, the wire into
+# it broke M4 spacing to the obstruction of the macro below, seven markers that
+# detailed routing could not clear, so stacked macros stand four M4 pitches apart.
+set stack_gap 0.192
 global hold_strip hold_strip_density
 set hold_strip 3.0        ;# pin-side strip kept half empty for hold buffers
 set hold_strip_density 50
@@ -141,7 +146,7 @@ proc place_ram {inst x y orientation} {
 # select mux sits between them.
 lassign [macro_size [dict get $adjacency 0,0]] adjacency_width adjacency_height
 set core_height [expr {[$core yMax] / double($dbu) - $core_south}]
-if {$ways * $adjacency_height > $core_height} {
+if {$ways * $adjacency_height + ($ways - 1) * $stack_gap + 0.048 > $core_height} {
   utl::error FLW 915 "floorplan.tcl: $ways adjacency rows of $adjacency_height um exceed the core height of $core_height um"
 }
 set bank1_x [snap [expr {$core_east - $adjacency_width}] $site_width]
@@ -149,7 +154,7 @@ set bank1_x [clear_of_tracks [dict get $adjacency 0,1] $bank1_x R0]
 set bank0_x [snap [expr {$bank1_x - $adjacency_channel - $adjacency_width}] $site_width]
 set bank0_x [clear_of_tracks [dict get $adjacency 0,0] $bank0_x MY]
 for {set way 0} {$way < $ways} {incr way} {
-  set y [expr {$core_south + ($ways - 1 - $way) * $adjacency_height}]
+  set y [expr {$core_south + ($ways - 1 - $way) * ($adjacency_height + $stack_gap)}]
   place_ram [dict get $adjacency $way,0] $bank0_x $y MY
   place_ram [dict get $adjacency $way,1] $bank1_x $y R0
 }
@@ -158,7 +163,7 @@ for {set way 0} {$way < $ways} {incr way} {
 lassign [macro_size [dict get $encap 0]] table_width table_height
 set encap_x [snap [expr {$bank0_x - $table_width}] $site_width]
 set encap_x [clear_of_tracks [dict get $encap 0] $encap_x R0]
-place_ram [dict get $encap 0] $encap_x [expr {$core_south + $table_height}] R0
+place_ram [dict get $encap 0] $encap_x [expr {$core_south + $table_height + $stack_gap}] R0
 place_ram [dict get $encap 1] $encap_x $core_south R0
 set interface_x [snap [expr {$encap_x - $builder_channel - $table_width}] $site_width]
 set interface_x [clear_of_tracks [lindex $interface 0] $interface_x MY]

@@ -54,10 +54,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 
 # FLOORPLAN
 # The outline follows the abstract: two slices and a 50 um spine across, with a 1.08 um core
-# margin, and a 20 um north strip, two slices, a 12 um channel and a 15 um south strip down.
+# margin, and the north strip, two slices, a 12 um channel and a 15 um south strip down.
 # Until the abstract exists, the planned slice of 142 x 174 um stands in.
+export EOR_NORTH_STRIP ?= 20
 SLICE_SIZE := $(or $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_LEF) 2>/dev/null),142 174)
-export DIE_AREA  := $(shell echo $(SLICE_SIZE) | awk '{printf "0 0 %.3f %.3f", 2 * 1.08 + 2 * $$1 + 50, 20 + 2 * $$2 + 12 + 15}')
+export DIE_AREA  := $(shell echo $(SLICE_SIZE) | awk '{printf "0 0 %.3f %.3f", 2 * 1.08 + 2 * $$1 + 50, $(EOR_NORTH_STRIP) + 2 * $$2 + 12 + 15}')
 export CORE_AREA := $(shell echo $(DIE_AREA) | awk '{printf "1.08 1.08 %.3f %.3f", $$3 - 1.08, $$4 - 1.08}')
 
 # Rows stop 2 um short of the slices, which keeps cells off their pin faces.
@@ -74,6 +75,11 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
+# Routability mode inflates cells where it estimates congestion, which here is the north strip
+# and the spine's northern corners. It pushed the gates that the fence keeps out of the strip's
+# register rows far from their registers, and global routing then overflowed at the near slices'
+# inner corners.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/eor_top_scan_stitch.tcl
 
 # Gates that feed the fenced port registers are left by the global placer on the near slices,

@@ -24,8 +24,9 @@ set slice_height [$master getHeight]
 
 # STRIPS AND CHANNEL
 # The north strip holds the port registers and the wires that run along it to the spine, the south
-# strip the APB logic. The channel between a near and a far slice may not exceed 12 um.
-set north_strip [expr {round(20.0 * $dbu)}]
+# strip the APB logic. Its height comes from the configuration. The channel between a near and a
+# far slice may not exceed 12 um.
+set north_strip [expr {round($::env(EOR_NORTH_STRIP) * $dbu)}]
 set channel_limit [expr {round(12.0 * $dbu)}]
 
 proc snap_down {value origin step} {

@@ -152,6 +152,28 @@ proc eor_port_net {port_name} {
   return $net
 }
 
+# A slice's scan_out reaches its port through the RTL's own wire, by now with the port buffer
+# and any placement buffers on it. The chain keeps that path, because moving the pin onto the
+# port's net gives the net a second driver, which stops repair at global route (RSZ-0074).
+proc eor_reaches_port {iterm port_name} {
+  set queue [list [$iterm getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    foreach term [$net getBTerms] {
+      if {[$term getName] eq $port_name} {
+        return 1
+      }
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || ![regexp {^BUF} [[[$load getInst] getMaster] getName]]} continue
+      lappend queue [eor_output_net [$load getInst]]
+    }
+  }
+  return 0
+}
+
 # CORE CHAINS
 # Core chain c runs from scan_in[c] through a top segment into scan_in[c % 4] of slice c / 4,
 # whose scan_out drives scan_out[c]. The core flops are cut by angle around the die centre into
@@ -208,10 +230,8 @@ for {set run 0} {$run < $core_chains} {incr run} {
   lassign [eor_stitch [eor_port_net "scan_in\[$chain\]"] $units] last count
   $slice_input connect $last
 
-  set out_net [eor_port_net "scan_out\[$chain\]"]
-  if {[$slice_output getNet] ne $out_net} {
-    $slice_output disconnect
-    $slice_output connect $out_net
+  if {![eor_reaches_port $slice_output "scan_out\[$chain\]"]} {
+    utl::error FLW 994 "eor_top_scan_stitch.tcl: [$slice getName] [[$slice_output getMTerm] getName] does not reach scan_out\[$chain\]"
   }
   utl::info FLW 982 "eor_top_scan_stitch.tcl: chain $chain holds $count top flops, then [$slice getName] scan_in\[[expr {$chain % 4}]\]"
 }
@@ -270,4 +290,25 @@ foreach inst [$block getInsts] {
 }
 if {$open} {
   utl::error FLW 984 "eor_top_scan_stitch.tcl: $open scan flops outside every chain"
+}
+set shared 0
+foreach net [$block getNets] {
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      incr drivers
+    }
+  }
+  if {$drivers > 1} {
+    utl::warn FLW 995 "eor_top_scan_stitch.tcl: [$net getName] has $drivers drivers"
+    incr shared
+  }
+}
+if {$shared} {
+  utl::error FLW 993 "eor_top_scan_stitch.tcl: $shared nets with more than one driver"
 }

@@ -1,0 +1,17 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,notes
+top-first-route-scratch,2026-12-22,eor_top,place,,,,,,93099,6371d85,scratch slice abstract; scan swapped and stitched; 77% utilization with slices
+top-first-route-scratch,2026-12-22,eor_top,cts,-354.9,-2877.2,6.6,,,93229,6371d85,scratch abstract with a test insertion delay of -250/-180 ps to exercise the feed code; slack not meaningful
+top-first-route-scratch,2026-12-22,eor_top,grt,,,,36,,,6371d85,GRT-0116 failed on 21 hotspots at the NW slice's north-east corner (x 129-138 um y 372-380 um)
+slice-route-1,2026-12-22,eor_slice,cts,5.6,0.0,1.3,,,,0a75082,pins on M4 tracks; flow report after the tree at SS (setup) and FF (hold)
+slice-route-1,2026-12-22,eor_slice,grt,1.2,0.0,3.6,0,,,0a75082,14% of M2-M6 used
+slice-route-1,2026-12-22,eor_slice,drt (stopped),,,,,7,,0a75082,7 M4 spacing markers at rd_out[0] of stacked macros from iteration 4 to 17; stopped
+top-congestion-base,2026-12-22,eor_top,cts,-138.2,-800.5,10.0,,,93137,5cda2c1+wip,estimate (placed-slice abstract); slice scan_out nets with two drivers; hook report after repair
+top-congestion-base,2026-12-22,eor_top,grt,,,,0,,,5cda2c1+wip,estimate; overflow 37 on 26 gcells at both near corners after 5 extra iterations and 0 only after 30; repair stopped with RSZ-0074 on scan_out[11]
+top-congestion-strip24-routability,2026-12-22,eor_top,place,-896.6,-99270.7,,,,93331,5cda2c1+wip,estimate; 24 um strip with routability mode on; detailed placement moved cells up to 89.3 um; stopped during the clock tree
+top-congestion-corner-blockage,2026-12-22,eor_top,place,,,,,,,5cda2c1+wip,24 um strip with soft blockages at the spine's northern corners; global placement diverged (GPL-0305)
+top-congestion-stitch-first,2026-12-22,eor_top,grt,,,,0,,,5cda2c1+wip,estimate; routability off at 20 and 24 um strips; first scan_out correction left u_slice3/scan_out[3] twice driven and both stopped with RSZ-0074
+top-congestion-strip24,2026-12-22,eor_top,grt,0.5,0.0,-2.7,0,,93323,5cda2c1+wip,estimate; 24 um strip with routability off; converged after 4 extra iterations
+top-congestion-final,2026-12-22,eor_top,cts,-4.6,-16.0,10.1,,,,5cda2c1+wip,estimate; 20 um strip with routability off and scan_out on its RTL path; hook report after repair
+top-congestion-final,2026-12-22,eor_top,grt,2.1,0.0,4.0,0,,93372,5cda2c1+wip,estimate; converged after 5 extra iterations with 1 overflow at the 5th; 7 slew violations
+slice-route-2,2026-12-22,eor_slice,drt,,,,0,0,,48c2adc,0.192 um between stacked macros; core 2.70 um north and south margins
+slice-route-2,2026-12-22,eor_slice,final,15.4,0.0,,0,0,,48c2adc,flow final report at SS; insertion delay 264.8 ps slow / 168.8 ps fast

@@ -1,5 +1,5 @@
-# The feed points under each bump's pad come from the flow's grid script, which places the bumps.
-include = "signoff/eor_top.limits.toml"
+# The feed points under each bump's pad are generated with the grid (see the included sources file).
+include = ["signoff/eor_top.limits.toml", "signoff/eor_top.sources.toml"]
 design = "design.json"
 patience = 3
 

@@ -2,6 +2,9 @@
 create_clock -name core_clk -period 943 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
+# The tree is held to the clock-pin slew limit at SS, so repair after the tree
+# fixes the long leaf nets of gated branches.
+set_max_transition 60 -clock_path [get_clocks core_clk]
 
 # MODE
 # Shift paths are held off by scan_en low. The flow sets EOR_SCAN_EN_FREE to leave

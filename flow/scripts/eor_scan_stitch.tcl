@@ -58,8 +58,19 @@ proc connect_scan_out {port net} {
       }
     }
   }
+  # No port buffer, since the RTL ties scan_out low. One is added beside the
+  # port, because sign-off wants a buffer at every output that switches.
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+    "[string map {[ _ ] {}} [$port getName]]_buffer"]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  $buffer setLocation [$core xMin] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create [ord::get_db_block] "[$buffer getName]_out"]
   $port disconnect
-  $port connect $net
+  $port connect $buffered
+  [$buffer findITerm Y] connect $buffered
+  [$buffer findITerm A] connect $net
 }
 
 # STITCH

@@ -271,13 +271,18 @@ foreach entry $::eor_slice_clock_pins {
 eor_report_offsets "fed from the port"
 
 # TOP TREE DELAY
-# Where the slices arrive late even from the port, the top's own tree starts later instead.
+# The near slices are some 200 um further from the clock port than the far ones, and their
+# feeds arrive up to 140 ps after the top's port registers. The top's own tree starts later
+# instead, until the latest slice is within 30 ps of the top's port registers at both corners.
+# The slices that are then early are delayed on their feeds below.
 proc eor_late_slices {} {
-  set total 0.0
+  set latest -1.0
   dict for {slice corners} [eor_slice_offsets] {
-    set total [expr {$total + [dict get $corners slow] + [dict get $corners fast]}]
+    foreach corner {slow fast} {
+      set latest [expr {max($latest, [dict get $corners $corner])}]
+    }
   }
-  return [expr {-$total / (2 * [llength $::eor_slice_clock_pins])}]
+  return [expr {30e-12 - $latest}]
 }
 set root_inputs {}
 foreach iterm [[$clock_port getNet] getITerms] {

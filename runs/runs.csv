@@ -15,3 +15,8 @@ top-congestion-final,2026-12-22,eor_top,cts,-4.6,-16.0,10.1,,,,5cda2c1+wip,estim
 top-congestion-final,2026-12-22,eor_top,grt,2.1,0.0,4.0,0,,93372,5cda2c1+wip,estimate; converged after 5 extra iterations with 1 overflow at the 5th; 7 slew violations
 slice-route-2,2026-12-22,eor_slice,drt,,,,0,0,,48c2adc,0.192 um between stacked macros; core 2.70 um north and south margins
 slice-route-2,2026-12-22,eor_slice,final,15.4,0.0,,0,0,,48c2adc,flow final report at SS; insertion delay 264.8 ps slow / 168.8 ps fast
+slice-signoff-1,2026-12-22,eor_slice,signoff,0.0,0.0,-16.6,0,0,2101,48c2adc,SIGNOFF FAIL: structure ir drc lvs slack clocks electrical; drc and lvs pass once the GDS was streamed again
+slice-route-3,2026-12-22,eor_slice,cts (failed),,,,,,,999cd00,hold margin 30 ps: 4730 hold endpoints; RSZ-0060 after 5606 buffers
+top-route-1,2026-12-22,eor_top,cts,-4.8,-11.9,9.9,,,,4562fb8,routed slice abstract; near slices 64.4 ps slow / 38.1 ps fast after the top's port registers
+top-route-1,2026-12-22,eor_top,grt,,,,0,,,4562fb8,stopped in detailed routing for top-route-2
+top-route-2,2026-12-22,eor_top,cts,,,,,,,3596c9e,top tree delayed: near slices 36.5 ps slow / 21.2 ps fast; far within 8.1 ps

@@ -12,7 +12,9 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
+if {![info exists ::env(SHOW_ROUTING)] || !$::env(SHOW_ROUTING)} {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[info exists ::env(PNG_WIDTH)] ? $::env(PNG_WIDTH) : 600}]

@@ -46,8 +46,7 @@ export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Only the timing views use the typical corner (CORNERS=typical).
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# Sign-off found 16 input ports 17 ps short of hold at FF after a 10 ps margin.
-export HOLD_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN       = 20
 
 # SCAN

@@ -47,4 +47,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # so the flow leaves them out.
 if {[info exists ::env(EOR_SCAN_EN_FREE)] && $::env(EOR_SCAN_EN_FREE)} {
   set_false_path -from [get_ports scan_en]
+
+  # The flow repairs hold with both corners loaded, and read up to 27 ps more
+  # slack at the inputs than sign-off's FF session, which found 16 inputs short.
+  # The flow therefore repairs the inputs to a minimum 30 ps below the budget.
+  set_input_delay {*}$outside -min -30 $data_inputs
 }

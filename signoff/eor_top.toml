@@ -59,6 +59,27 @@ scheme = "qualified"
 from = ["u_core_regs.chan_rdata", "u_core_regs.chan_error"]
 reason = "read data and error, held by the core until the request drops. The APB side samples them only after the synchronized acknowledge."
 
+# STRUCTURE
+# Only ACK messages are sent, so the type bits other than 61 stay zero, and bits
+# 42:0 are reserved and sent as zero.
+[[allow]]
+what = "constant_output"
+names = ["epoch_out_data[0]", "epoch_out_data[1]", "epoch_out_data[2]", "epoch_out_data[3]", "epoch_out_data[4]", "epoch_out_data[5]", "epoch_out_data[6]", "epoch_out_data[7]", "epoch_out_data[8]", "epoch_out_data[9]", "epoch_out_data[10]", "epoch_out_data[11]", "epoch_out_data[12]", "epoch_out_data[13]", "epoch_out_data[14]", "epoch_out_data[15]", "epoch_out_data[16]", "epoch_out_data[17]", "epoch_out_data[18]", "epoch_out_data[19]", "epoch_out_data[20]", "epoch_out_data[21]", "epoch_out_data[22]", "epoch_out_data[23]", "epoch_out_data[24]", "epoch_out_data[25]", "epoch_out_data[26]", "epoch_out_data[27]", "epoch_out_data[28]", "epoch_out_data[29]", "epoch_out_data[30]", "epoch_out_data[31]", "epoch_out_data[32]", "epoch_out_data[33]", "epoch_out_data[34]", "epoch_out_data[35]", "epoch_out_data[36]", "epoch_out_data[37]", "epoch_out_data[38]", "epoch_out_data[39]", "epoch_out_data[40]", "epoch_out_data[41]", "epoch_out_data[42]", "epoch_out_data[60]", "epoch_out_data[62]", "epoch_out_data[63]"]
+reason = "the epoch output only sends ACK (type 2), with bits 42:0 reserved and sent as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte address bits are ignored"
+
+# The slice holds these result bits at zero by the result format (the slice's
+# own configuration lists them as constant outputs), so its views give them no
+# clock and the top sees them as unclocked.
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.res_data[0]", "u_slice*.res_data[1]", "u_slice*.res_data[2]", "u_slice*.res_data[3]", "u_slice*.res_data[4]", "u_slice*.res_data[5]", "u_slice*.res_data[6]", "u_slice*.res_data[7]", "u_slice*.res_data[8]", "u_slice*.res_data[9]", "u_slice*.res_data[10]", "u_slice*.res_data[11]", "u_slice*.res_data[12]", "u_slice*.res_data[13]", "u_slice*.res_data[14]", "u_slice*.res_data[15]", "u_slice*.res_data[147]", "u_slice*.res_data[148]", "u_slice*.res_data[149]", "u_slice*.res_data[151]", "u_slice*.res_data[153]", "u_slice*.res_data[154]", "u_slice*.res_data[156]", "u_slice*.res_data[157]", "u_slice*.res_data[158]", "u_slice*.res_data[256]"]
+reason = "tied to zero inside the slice: bytes 30 and 31 of a string of at most 30 bytes, the low bit of an even length, and the bits of bytes 12 and 13 that are zero in 0x8100, 0x8847 and 0x0000"
+
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"

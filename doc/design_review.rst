@@ -84,7 +84,8 @@ table names what covers each finding, not its result.
        first, which leaves 843 ps. The slice keeps 394 ps inside (519 ps of input and output
        delay in its SDC) and the top gets 449 ps.
      - ``scripts/flat_timing.py`` across both levels at SS and FF with extracted parasitics,
-       on all four placements (run on the routed levels planned)
+       on all four placements; run on the routed levels, which still miss (run record of the
+       top route)
    * - R8
      - The 100 ps skew limit at port registers went wholly to the offset between the levels.
        With each level's own spread added, the total reaches 160 ps.
@@ -92,8 +93,8 @@ table names what covers each finding, not its result.
      - Each level's port registers lie within 30 ps of its own mean, and the two means within
        40 ps at both corners. Each slice's clock pin is driven early by its insertion delay
        from the routed slice's views.
-     - ``scripts/port_skew.py`` at port registers across both levels, at both corners (run on
-       the routed levels planned)
+     - ``scripts/port_skew.py`` at port registers across both levels, at both corners ; on the
+       routed levels the means meet (20.8 ps SS) but the slice's own spread and the total miss
    * - R9
      - SRAM power alone is 1.9 W/mm2 in a slice. With each 50 um bump fed at a single point,
        the top's drop scales to about 3.1%, above its share and above the whole 3%.
@@ -102,8 +103,8 @@ table names what covers each finding, not its result.
        at most 50 um apart. The limit is split into 0.6% in the slice and 2.4% at the top.
        Logic power is estimated from the workload at first placement, and the pitch is
        tightened if needed.
-     - the sign-off command's ``ir`` check at both levels (planned), a first estimate at
-       trial placement (planned)
+     - the sign-off command's ``ir`` check at both levels: slice 0.38%, top 3.17% VDD, so the
+       top's bump pitch still needs tightening (first whole runs); no estimate at placement
    * - L1
      - After ABORT(E) and a retried PREPARE(E), a late ACK(E) of the aborted attempt looks like
        an ACK of the retry. It can be counted towards the retry, and E can be committed before

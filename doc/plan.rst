@@ -634,25 +634,23 @@ skew at port registers (``scripts/port_skew.py``). They are not CI steps and are
 Status
 ------
 
-The RTL of both levels, the reference model with its tests, the testbench with the runs above,
-the two Murphi models, the SDC of both modes at both levels, the flow configurations with
-their hook scripts and our own check scripts are written. The results of the Murphi models are
-in the model-checking note (Sabalan-EOR model checking), and the cell counts of first synthesis
-are under Sizing. Both levels have been taken through placement.
+The RTL of both levels, the reference model with its tests, the testbench, the two Murphi
+models, the SDC of both modes at both levels, the flow configurations with their hook scripts
+and our own check scripts are written. ``make check`` is the CI suite: the model's tests, the
+sign-off command's lock, design, bench, mutant and coverage checks at both levels, the slice
+flow through placement with the early, layout and floorplan checks, views of the placed slice,
+the top's synthesis and the top's early check.
 
-``make check`` is the CI suite. It runs the model's tests, the sign-off command's lock, design
-and bench checks at both levels, and the slice flow through placement with the sign-off
-command's early and layout checks and the floorplan check.
+The RTL is frozen at commit 778f33c. The first full pass called for no RTL change. From now on
+an RTL change needs a reason from a report, a review finding or a failing test.
 
-At the time of writing the following has not been finished:
+Both levels have been routed to GDS and have had a whole sign-off run (run records of
+2026-12-22). At that point the outlines are:
 
-* routing of either level to GDS, and the abstract and insertion delays of the routed slice,
-* a whole sign-off run at either level,
-* flat timing and skew at port registers on the final databases,
-* the first estimate of logic power and static IR drop at placement, and both on the final
-  databases.
+* slice: die 129.546 x 174.150 um, core 2.970 to 126.576 um by 2.700 to 171.450 um,
+* top: die 311.252 x 395.300 um, core with a 1.08 um margin, channels 11.898 um, spine 49.95 um.
 
-The mutant and coverage checks are being worked on. The timing, skew and drop figures of the
-final runs are recorded in the run records as those runs are made. Until then the spine width
-and the power densities in this note are estimates from the macro sizes and the outlines, and
-no timing, skew or drop figure in this note is measured.
+Neither level is signed off. Each open item stands in the pending list of the sign-off
+configuration with its figure. The main ones are the slice's setup miss on the table-write
+valid into the adjacency buffer's clock gate, the top's IR drop over the far slices, slew on
+the far slices' result nets, and flat timing at SS.

@@ -20,3 +20,8 @@ slice-route-3,2026-12-22,eor_slice,cts (failed),,,,,,,999cd00,hold margin 30 ps:
 top-route-1,2026-12-22,eor_top,cts,-4.8,-11.9,9.9,,,,4562fb8,routed slice abstract; near slices 64.4 ps slow / 38.1 ps fast after the top's port registers
 top-route-1,2026-12-22,eor_top,grt,,,,0,,,4562fb8,stopped in detailed routing for top-route-2
 top-route-2,2026-12-22,eor_top,cts,,,,,,,3596c9e,top tree delayed: near slices 36.5 ps slow / 21.2 ps fast; far within 8.1 ps
+top-route-2,2026-12-22,eor_top,grt,1.2,,10.1,0,,,3596c9e,13.8% of M2-M7 used
+top-route-2,2026-12-22,eor_top,final,-23.2,-130.0,,0,0,117787,3596c9e,flow final report at SS; 83 min of detailed routing at 6 threads
+slice-route-4,2026-12-22,eor_slice,final,-13.6,-53.4,,0,1,,dbce018,M5 straps 1.8 um; buffered scan outputs; inputs repaired 30 ps below budget
+slice-signoff-2,2026-12-22,eor_slice,signoff,-22.1,-145.4,0.7,0,1,2174,dbce018,SIGNOFF FAIL: routing slack clocks; IR 0.38%; 83.7 mW
+top-signoff-1,2026-12-22,eor_top,signoff,-18.1,-106.8,-6.6,0,,,8e04867,FAIL: structure crossings (fixed by config) equiv rtl electrical slack ir; IR 3.17%; drc and mutants not finished at landing

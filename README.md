@@ -1,0 +1,88 @@
+# Sabalan-EOR
+
+Sabalan-EOR is the egress object resolver of a disaggregated router's egress chip. It translates
+the 20-bit global next-hop ID that an ingress chip stamps on a packet into the 12 to 30 byte
+rewrite string that the egress pipe puts on the wire, through SEC-DED protected adjacency,
+interface and encapsulation tables kept in four identical copies. Four mirrored resolver slices
+(the hardened partition `eor_slice`, 11 SRAMs each) sit around a spine (`eor_top`) that holds the
+north-edge port registers, the epoch controller, the APB table-write engine and the counters.
+Each slice resolves one request per cycle at 1.06 GHz (943 ps) in ASAP7.
+
+<img src="runs/eor_top_route.png" width="300" alt="eor_top with its four slices">
+
+## Targets and results
+
+**Not signed off.** Both levels are routed to GDS at full size and each has had a whole `signoff` run (runs of 2026-12-22, commits 3596c9e to 8e04867; see `runs/`). The slice fails routing (one marker), slack (setup -22.1 ps at SS) and clocks (clock-pin slew); the top fails IR drop, slew, slack, equivalence and RTL match at the slice scan pins, and levels. The top's drc and mutant checks were still running when this landed. Flat timing across both levels misses setup at SS by 34.9 ps and hold by up to 6.6 ps.
+
+The RTL is frozen at commit 778f33c. The runs of this pass called for no RTL change, and from now
+on an RTL change needs a reason from a report, a review finding or a failing test.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Resolutions per cycle (4 pipes) | 4 (4.24 G/s at 943 ps) | 4 | bench `+test=workload`, both whole runs |
+| Resolution latency | at most 12 cycles | 11 | bench `+test=workload` |
+| Window latency | at most 4 cycles | 3 | bench `+test=workload` |
+| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | 10 of 10 runs; top 29/30 and 20/20, slice 30/30 and 20/20; top 99.7% lines, 99.3% branches, slice 100% | CI, commit 2af9165 |
+| Slice starting utilization | 54% | 54.0% (58.1% routed) | `scripts/check_floorplan.py`; slice whole run |
+| Channel between slices | at most 12 um | 11.9 um | `scripts/check_channels.py` on the routed top |
+| North-edge pin order | the pin-order file | 1,548 pins in order | `scripts/check_pin_order.py` on the routed top |
+| SLVT share | at most 32% | 0% (LVT and RVT only) | `scripts/slvt_share.py`, routed levels |
+| Setup at SS, slice (sign-off) | 0 ps | -22.1 ps (12 endpoints) | slice whole run |
+| Hold at SS and FF, slice (sign-off) | 0 ps | +10.0 ps SS, +0.7 ps FF | slice whole run |
+| Setup at SS, top (sign-off) | 0 ps | -18.1 ps; output -58.7 ps at `scan_out[15]` | top whole run |
+| Hold, top (sign-off) | 0 ps | -4.2 ps SS, -6.6 ps FF | top whole run |
+| Flat timing, both levels | met at SS and FF | setup -34.9 ps SS (+173.6 FF); hold -4.2 ps SS, -6.6 ps FF | `scripts/flat_timing.py` |
+| Budgets on all placements | slice 394 ps, top 449 ps | slice 433 ps (tw_data), top 517 ps (far-slice requests) at SS; all met at FF | `scripts/flat_timing.py` |
+| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 122.0 ps SS, 99.0 ps FF in all; top within 28.9 ps; slice registers up to 64.4 ps off; means 20.8 ps SS, 2.1 ps FF | `scripts/port_skew.py` |
+| Static IR drop | 0.6% slice, 2.4% top | slice 0.38%; top 3.17% VDD, 2.70% VSS | whole runs |
+| Scan flush | every chain | all 21 chains flush; 4 top reset-synchronizer flops off chains | `scripts/scan_flush.py` |
+| No unknown control output after reset | 0 | 0 | `scripts/reset_x_sim.py` |
+| SIGNOFF PASS at both levels | required | FAIL at both levels | whole runs |
+
+Cells at first synthesis: 9,057 a slice with `ADJ_WAYS` = 4 (11 macros, 44 in all) and about
+14,365 at the top's own level; 80,943 standard cells as routed, all levels, far below the estimates of 23,000 and 16,000. No logic is added
+to reach a size (see the plan, section Sizing).
+
+Every open item stands in `signoff/pending` with its figure.
+
+## Using it
+
+The test command, run by CI, is
+
+    make check
+
+It runs the reference model's tests; `signoff run --only lock,design,bench,mutants,coverage` at
+both levels; the slice flow through placement with the sign-off command's early and layout
+checks and our floorplan check; views of the placed slice; the top's synthesis; and the top's
+early check. It prints `N passed, N failed` and fails on any failed step.
+
+| Target | What it does |
+|---|---|
+| `make check` | the CI suite above, about 25 minutes on 15 cores |
+| `make model` | the two Murphi models (Debian package `rumur`; outside CI) |
+| `make slice-final`, `make slice-abstract` | the slice to GDS, then its LEF and one Liberty view a corner |
+| `make top-final` | the top to GDS with the four placed slices |
+| `make handoff` (default) | the hand-off views in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC, pin order |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, and our own scripts |
+| `make own-checks` | our own scripts on the final databases |
+
+Needed tools: `signoff` (the machine's sign-off command, which judges every level),
+OpenROAD-flow-scripts with OpenROAD, Yosys and KLayout, OpenSTA (`sta`), Verilator, Icarus
+Verilog, Python 3 with pytest, and rumur for `make model`.
+
+Our own scripts cover only what the sign-off command does not measure: flat timing across both
+levels (`scripts/flat_timing.py`), skew at port registers through the hierarchy
+(`scripts/port_skew.py`), SLVT share, channels and utilization, pin order, a scan shift
+simulation through every chain (`scripts/scan_flush.py`) and a four-state reset simulation in
+Icarus (`scripts/reset_x_sim.py`). `tests/test_own_checks.py` shows each failing once on a bad
+input.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the floorplan, clocking, power and budgets
+- `doc/interface.rst`: ports, registers, formats and every ordering rule, complete enough to
+  verify from
+- `doc/design_review.rst`: the review findings and what covers each
+- `doc/model_check.rst`: the Murphi models and what they found
+- `runs/`: the run table (`runs/runs.csv`), a record of each run that decided something, and
+  the layout pictures

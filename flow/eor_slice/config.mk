@@ -47,6 +47,9 @@ export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Only the timing views use the typical corner (CORNERS=typical).
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
+# Repair after global route read 22 ps more slack at the adjacency buffer's gate
+# enable than the extracted sign-off run, so setup is repaired to 30 ps.
+export SETUP_SLACK_MARGIN = 30
 export SLEW_MARGIN       = 20
 
 # SCAN

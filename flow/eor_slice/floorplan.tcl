@@ -165,6 +165,23 @@ set encap_x [snap [expr {$bank0_x - $table_width}] $site_width]
 set encap_x [clear_of_tracks [dict get $encap 0] $encap_x R0]
 place_ram [dict get $encap 0] $encap_x [expr {$core_south + $table_height + $stack_gap}] R0
 place_ram [dict get $encap 1] $encap_x $core_south R0
+# BACK-TO-BACK GAP
+# The encap column stands a fraction of a micron west of adjacency bank 0, off
+# the M5 tracks. The router took that slot as a channel and left an M4 spacing
+# marker against the adjacency obstruction, so the slot is blocked up to M4,
+# the macros' own obstruction layers.
+set encap_east [expr {$encap_x + $table_width}]
+set column_north [expr {$core_south + $ways * $adjacency_height + ($ways - 1) * $stack_gap + $row_height}]
+if {$bank0_x - $encap_east < 1.0} {
+  set tech [[ord::get_db] getTech]
+  foreach layer_name {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+      [expr {round($encap_east * $dbu)}] [expr {round($core_south * $dbu)}] \
+      [expr {round($bank0_x * $dbu)}] [expr {round($column_north * $dbu)}]
+  }
+  utl::info FLW 917 "floorplan.tcl: [format %.3f [expr {$bank0_x - $encap_east}]] um between encap and adjacency columns blocked on M1 to M4"
+}
+
 set interface_x [snap [expr {$encap_x - $builder_channel - $table_width}] $site_width]
 set interface_x [clear_of_tracks [lindex $interface 0] $interface_x MY]
 set interface_y [expr {$core_south + [snap [expr {$table_height / 2}] $row_height]}]

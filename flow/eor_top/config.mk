@@ -94,6 +94,10 @@ export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/eor_top_cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/eor_top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+# Extraction at sign-off read up to 22 ps less slack and 50% more slew on long spine wires than
+# the global-route estimates that repair works from.
+export SETUP_SLACK_MARGIN     = 30
+export SLEW_MARGIN            = 20
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/eor_top_final_pre.tcl

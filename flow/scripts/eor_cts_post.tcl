@@ -72,6 +72,71 @@ proc eor_add_buffer {master name x y input} {
   return $output
 }
 
+# SPLIT LEAVES ACROSS MACROS
+# Sink clustering can put registers on both sides of a macro column under one
+# leaf buffer, whose wire then crosses the macro. Under the adjacency write
+# buffer's gate such a wire gave 116 ps of clock slew at the typical corner. A
+# leaf whose registers lie more than 10 um apart across a gap gets a twin for
+# the group on the far side of the widest gap.
+proc eor_widest_gap {sinks index} {
+  set sorted [lsort -real -index $index $sinks]
+  set gap 0
+  set at 0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set step [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+    if {$step > $gap} {
+      set gap $step
+      set at $i
+    }
+  }
+  return [list $gap [lrange $sorted 0 [expr {$at - 1}]] [lrange $sorted $at end]]
+}
+
+set split_gap [expr {10 * $dbu}]
+set splits 0
+foreach net [$block getNets] {
+  set driver [eor_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match *DF* [$master getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {!$leaf || [llength $sinks] < 2} continue
+  lassign [eor_widest_gap $sinks 1] gap_x west east
+  lassign [eor_widest_gap $sinks 2] gap_y south north
+  if {$gap_x >= $gap_y} {
+    lassign [list $gap_x $west $east 1] gap low high index
+  } else {
+    lassign [list $gap_y $south $north 2] gap low high index
+  }
+  if {$gap < $split_gap} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set driver_at [expr {$index == 1 ? $driver_x : $driver_y}]
+  set far [expr {abs($driver_at - [lindex $low 0 $index]) > abs($driver_at - [lindex $high 0 $index]) ? $low : $high}]
+  set xs [lmap sink $far {lindex $sink 1}]
+  set ys [lmap sink $far {lindex $sink 2}]
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  set buffer [$driver getInst]
+  set twin_net [eor_add_buffer [$buffer getMaster] "clkbuf_split_$splits" $x $y [eor_input_net $buffer]]
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  utl::info FLW 958 "eor_cts_post.tcl: [llength $far] of [llength $sinks] registers on [$net getName] moved to clkbuf_split_$splits across a [format %.1f [expr {$gap / double($dbu)}]] um gap"
+  incr splits
+}
+utl::info FLW 959 "eor_cts_post.tcl: $splits leaf nets split"
+
 # ARRIVALS
 # Clock arrivals are measured as sign-off measures them, at the slow corner,
 # midway between early and late, against the mean over all registers.

@@ -337,6 +337,12 @@ report_worst_slack -min
 # Ports with a minimum delay of 0 and the slices' inputs need hold at the fast corner. The HB
 # delay cells, barred by the platform with the other xp cells, are freed for it.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+
+# LONG WIRES
+# The far slices' results climb about 190 um of spine to the north strip. Estimates passed
+# all but 7 of those nets on slew, but extraction put 69 pins over the 320 ps limit at SS, up
+# to 478 ps, so every net is buffered at least each 100 um.
+repair_design -max_wire_length 100 -slew_margin 20
 repair_timing_helper -max_buffer_percent 40
 
 detailed_placement

@@ -175,9 +175,10 @@ proc eor_reaches_port {iterm port_name} {
 }
 
 # CORE CHAINS
-# Core chain c runs from scan_in[c] through a top segment into scan_in[c % 4] of slice c / 4,
-# whose scan_out drives scan_out[c]. The core flops are cut by angle around the die centre into
-# sixteen runs of equal size, and each run goes to the slice pin nearest it in the same order.
+# Core chain c runs from scan_in[c] through the chain of slice c / 4 that starts at its
+# scan_in[c % 4], then through a top segment to scan_out[c]. The core flops are cut by angle
+# around the die centre into sixteen runs of equal size, and each run goes to the slice pin
+# nearest it in the same order.
 set core_units [eor_units [eor_domain_flops core_clk]]
 set apb_units [eor_units [eor_domain_flops apb_pclk]]
 
@@ -219,28 +220,54 @@ for {set shift 0} {$shift < $core_chains} {incr shift} {
   }
 }
 
+# The slice chain comes first and the top segment after it, so that the long way between a
+# near slice and the south edge is taken on the scan_in side, where the slice's late clock
+# leaves room. The other way round, scan_out[15] missed its output budget by 59 ps at SS in
+# functional mode. The slice's scan_in keeps the RTL's connection to its port; the port
+# buffer of scan_out[c] is moved from the slice's scan_out to the segment's last flop.
+proc eor_port_buffer_input {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] findITerm A]
+    }
+  }
+  utl::error FLW 995 "eor_top_scan_stitch.tcl: $port_name has no port buffer"
+}
+
 for {set run 0} {$run < $core_chains} {incr run} {
   lassign [lindex $slice_pins [expr {($run + $best_shift) % $core_chains}]] - chain pin_x pin_y
   set slice [$block findInst "u_slice[expr {$chain / 4}]"]
-  set slice_input [$slice findITerm "scan_in\[[expr {$chain % 4}]\]"]
   set slice_output [$slice findITerm "scan_out\[[expr {$chain % 4}]\]"]
-
-  set units [lreverse [eor_nearest_order [lindex $runs $run] $pin_x $pin_y]]
-  $slice_input disconnect
-  lassign [eor_stitch [eor_port_net "scan_in\[$chain\]"] $units] last count
-  $slice_input connect $last
 
   if {![eor_reaches_port $slice_output "scan_out\[$chain\]"]} {
     utl::error FLW 994 "eor_top_scan_stitch.tcl: [$slice getName] [[$slice_output getMTerm] getName] does not reach scan_out\[$chain\]"
   }
-  utl::info FLW 982 "eor_top_scan_stitch.tcl: chain $chain holds $count top flops, then [$slice getName] scan_in\[[expr {$chain % 4}]\]"
+  # Buffers that synthesis put between the slice and the port buffer stay at the chain's head.
+  set port_input [eor_port_buffer_input "scan_out\[$chain\]"]
+  set head [$port_input getNet]
+  $port_input disconnect
+
+  lassign [eor_pin_xy $slice_output] x y
+  set units [eor_nearest_order [lindex $runs $run] $x $y]
+  lassign [eor_stitch $head $units] last count
+  $port_input connect $last
+  utl::info FLW 982 "eor_top_scan_stitch.tcl: chain $chain runs through [$slice getName] scan_in\[[expr {$chain % 4}]\], then $count top flops"
 }
 
 # APB CHAIN
-# scan_out[16] is tied low in the RTL. Its port buffer now takes the chain's end.
+# scan_out[16] is tied low in the RTL. Its port buffer now takes the chain's end. scan_in[16]
+# has no load in the RTL, so it came through port buffering without a buffer, and one is added
+# beside the port.
 lassign [eor_port_xy "scan_in\[$apb_chain\]"] x y
 set units [eor_nearest_order $apb_units $x $y]
-lassign [eor_stitch [eor_port_net "scan_in\[$apb_chain\]"] $units] last count
+set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_${apb_chain}_buffer"]
+$in_buffer setLocation [expr {round($x)}] [expr {round($y)}]
+$in_buffer setPlacementStatus PLACED
+[$in_buffer findITerm A] connect [eor_port_net "scan_in\[$apb_chain\]"]
+set in_net [odb::dbNet_create $block "scan_in_${apb_chain}_buffered"]
+[$in_buffer findITerm Y] connect $in_net
+lassign [eor_stitch $in_net $units] last count
 
 set out_port [$block findBTerm "scan_out\[$apb_chain\]"]
 set out_net [$out_port getNet]

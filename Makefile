@@ -38,7 +38,10 @@ slice-gpl:
 slice-place:
 	$(SLICE) place
 
+# The ECO stage repairs the routed database before the finish stage (flow/scripts/eor_eco.tcl).
 slice-final:
+	$(SLICE) route
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eor_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(SLICE) finish
 
 # One corner a session, so that each view keeps its own clock-to-output. The

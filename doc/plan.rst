@@ -324,8 +324,13 @@ one. Clock gates are ``eor_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` wi
 enable on ``scan_en``. Gated flops shift with the gate open.
 
 * A slice has four chains on ``core_clk``.
-* The top has 17 chains. Core chain ``c`` (0 to 15) is a top segment followed by chain
-  ``c mod 4`` of slice ``c / 4``. Chain 16 is the APB chain on ``apb_pclk``.
+* The top has 17 chains. Core chain ``c`` (0 to 15) enters chain ``c mod 4`` of slice
+  ``c / 4`` from ``scan_in[c]`` and ends in a top segment that drives ``scan_out[c]``.
+  Chain 16 is the APB chain on ``apb_pclk``.
+* The slice comes first because a near slice lies some 370 um from the south edge. With the
+  top segment first, that wire fell on the output side after the slice's late clock, and
+  ``scan_out[15]`` missed its functional-mode output budget by 59 ps at SS (run top-route-2).
+  On the input side the same late clock gives it room.
 * No chain mixes clocks or ends on the first stage of a synchronizer.
 
 The scan ports of the slice stand in its RTL, and the LEF and the RTL agree.

@@ -102,6 +102,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
+    # The builder's dummy loads stay with the leaf buffer.
+    if {[string match clkload* [[$iterm getInst] getName]]} continue
     if {[[$iterm getMTerm] getName] ne "CLK" || ![string match *DF* [$master getName]]} {
       set leaf 0
       break

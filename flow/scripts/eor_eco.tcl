@@ -9,42 +9,107 @@ read_sdc $::env(EOR_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
-# Repair reads the routed wires as sign-off does. Extraction fills one corner only, so its
-# SPEF is read back for both. Nets that the repair adds or changes have no wires yet and are
-# timed without them.
+# Extraction fills one corner only, so its SPEF is read back for both.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# THRESHOLD-VOLTAGE SWAPS
+# The LVT and RVT twins of a cell share its outline and pins, so a swap keeps every routed
+# wire. Sign-off found the last misses on the routed wires: hold of a few scan paths at the
+# fast corner, and slew on one long net at the slow corner. An incremental reroute of added
+# buffers left some 470,000 markers in its first pass, so the stage swaps twins and adds no cell.
+# The SDC's time unit is the picosecond.
+set hold_margin 4.0
+set setup_margin 30.0
+
+proc eor_twin {master_name from to} {
+  if {![string match *_ASAP7_75t_$from $master_name]} {
+    return ""
+  }
+  set twin [string range $master_name 0 end-1]$to
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+proc eor_worst {kind corner pins} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $kind -corner $corner -through $pins -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Slower twins along each short path, kept where they help and cost no setup margin. Paths
+# are read out as names first, since a swap invalidates the timer's path objects.
+set swaps 0
+set short_paths {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 50] {
+  set names {}
+  foreach point [get_property $path points] {
+    set inst [[get_property $point pin] instance]
+    if {$inst ne "NULL" && $inst ne ""} {
+      lappend names [get_full_name $inst]
+    }
+  }
+  lappend short_paths [list [get_full_name [get_property $path endpoint]] [lsort -unique $names]]
+}
+foreach entry $short_paths {
+  lassign $entry endpoint_name names
+  set endpoint [get_pins -quiet $endpoint_name]
+  if {$endpoint eq ""} continue
+  foreach name $names {
+    set inst [get_cells -quiet $name]
+    if {$inst eq ""} continue
+    set master [get_property $inst ref_name]
+    set twin [eor_twin $master L R]
+    if {$twin eq ""} continue
+    set before [eor_worst min fast $endpoint]
+    if {$before >= $hold_margin} break
+    replace_cell $inst $twin
+    set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+    if {$outputs eq "" || [eor_worst min fast $endpoint] <= $before || [eor_worst max slow $outputs] < $setup_margin} {
+      replace_cell $inst $master
+    } else {
+      incr swaps
+      utl::info FLW 971 "eor_eco.tcl: $name to $twin for $endpoint_name"
+    }
+  }
+}
+
+# Faster twins on nets over the slew limit.
+set limit [expr {320.0 * 0.95}]
+foreach net [get_nets -hierarchical *] {
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} continue
+  set worst 0.0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property -quiet $load slew_max]
+    if {$slew ne ""} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  if {$worst <= $limit} continue
+  set inst [get_cells -quiet -of_objects [lindex $drivers 0]]
+  if {$inst eq ""} continue
+  set master [get_property $inst ref_name]
+  set twin [eor_twin $master R L]
+  if {$twin eq ""} {
+    utl::warn FLW 972 "eor_eco.tcl: [get_full_name $net] at [format %.1f $worst] ps has no faster twin for $master"
+    continue
+  }
+  replace_cell $inst $twin
+  incr swaps
+  utl::info FLW 973 "eor_eco.tcl: [get_full_name $inst] to $twin, [format %.1f $worst] ps on [get_full_name $net]"
+}
+utl::info FLW 974 "eor_eco.tcl: $swaps cells swapped"
+
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
-
-# REPAIR
-# Sign-off found the last misses on routed wires that the estimates of the route stage did
-# not see: hold on a few scan paths at the fast corner and slew on a long net at the slow one.
-# Fillers come out so that buffers find room, and go back in after.
-remove_fillers
-global_route
-global_route -start_incremental
-repair_design -slew_margin 20
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-
-# INCREMENTAL ROUTING
-# Only the nets that the repair touched have new guides, and the router keeps every other wire.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -violators
-
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -38,10 +38,12 @@ slice-gpl:
 slice-place:
 	$(SLICE) place
 
-# The ECO stage repairs the routed database before the finish stage (flow/scripts/eor_eco.tcl).
+# The ECO stage repairs the routed database before the finish stage: eor_eco.tcl chooses the
+# swaps on extracted wires and eor_eco_apply.tcl applies them to a fresh copy.
 slice-final:
 	$(SLICE) route
 	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eor_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(SLICE) run RUN_SCRIPT=$(ROOT)/flow/scripts/eor_eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	$(SLICE) finish
 
 # One corner a session, so that each view keeps its own clock-to-output. The

@@ -1,8 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # ROUTED DATABASE
-# The stage reads the router's database with its fillers and writes 5_route.odb, which the
-# flow's finish stage takes from there. Run again, it starts from the same database.
+# The stage reads the router's database with its fillers and writes the swaps it chooses to
+# 5_4_eco_swaps.tcl. Extraction drops the router's patches from the database, so the swaps are
+# applied to a fresh copy by eor_eco_apply.tcl, which writes 5_route.odb for the finish stage.
+# Run again, both start from the same database.
 load_design 5_3_fillcell.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(EOR_FLOW_SDC)
@@ -48,6 +50,7 @@ proc eor_worst {kind corner pins} {
 # Slower twins along each short path, kept where they help and cost no setup margin. Paths
 # are read out as names first, since a swap invalidates the timer's path objects.
 set swaps 0
+set swap_list {}
 set short_paths {}
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 50] {
   set names {}
@@ -77,6 +80,7 @@ foreach entry $short_paths {
       replace_cell $inst $master
     } else {
       incr swaps
+      lappend swap_list [list $name $twin]
       utl::info FLW 971 "eor_eco.tcl: $name to $twin for $endpoint_name"
     }
   }
@@ -105,6 +109,7 @@ foreach net [get_nets -hierarchical *] {
   }
   replace_cell $inst $twin
   incr swaps
+  lappend swap_list [list [get_full_name $inst] $twin]
   utl::info FLW 973 "eor_eco.tcl: [get_full_name $inst] to $twin, [format %.1f $worst] ps on [get_full_name $net]"
 }
 utl::info FLW 974 "eor_eco.tcl: $swaps cells swapped"
@@ -112,4 +117,9 @@ utl::info FLW 974 "eor_eco.tcl: $swaps cells swapped"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+set stream [open $::env(RESULTS_DIR)/5_4_eco_swaps.tcl w]
+foreach swap $swap_list {
+  puts $stream [list eor_swap {*}$swap]
+}
+close $stream

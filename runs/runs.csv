@@ -25,3 +25,11 @@ top-route-2,2026-12-22,eor_top,final,-23.2,-130.0,,0,0,117787,3596c9e,flow final
 slice-route-4,2026-12-22,eor_slice,final,-13.6,-53.4,,0,1,,dbce018,M5 straps 1.8 um; buffered scan outputs; inputs repaired 30 ps below budget
 slice-signoff-2,2026-12-22,eor_slice,signoff,-22.1,-145.4,0.7,0,1,2174,dbce018,SIGNOFF FAIL: routing slack clocks; IR 0.38%; 83.7 mW
 top-signoff-1,2026-12-22,eor_top,signoff,-18.1,-106.8,-6.6,0,,,8e04867,FAIL: structure crossings (fixed by config) equiv rtl electrical slack ir; IR 3.17%; drc and mutants not finished at landing
+slice-route-5,2026-12-22,eor_slice,grt,,,-16.6,0,,,5ffff15,setup repaired to a 30 ps margin; 16.1% of M2-M6 used; hold left at -16.6 ps on encap_bypass_codeword[43] SI
+slice-route-5,2026-12-22,eor_slice,final,-5.2,-5.2,,0,0,,5ffff15,macro slot blocked; 36 min of detailed routing at 8 threads; insertion 283.1 slow / 184.2 fast / 219.6 typical ps
+slice-signoff-3,2026-12-22,eor_slice,signoff,1.0,,-6.8,0,0,2177,5ffff15,FAIL: electrical (2 pins 346.5 ps) slack (hold FF 3 endpoints) clocks (slew 87.4 ps TT; port skew 57.9 ps SS); routing clean
+slice-eco-1,2026-12-22,eor_slice,eco,,,,,,,c16033a,incremental reroute of added buffers: 468821 markers in the first pass; stopped
+slice-eco-2,2026-12-22,eor_slice,eco,,,-4.5,,,,6ec54bf,six LVT/RVT twin swaps; lvs lost three M2 patches because the database was written after extraction
+slice-signoff-4,2026-12-22,eor_slice,signoff,1.0,,-6.1,0,0,2177,f146e3a,OPEN once the routing row is gone: slack (hold FF 1 endpoint) clocks (slew 87.4 ps TT; port skew 57.9 ps SS); IR 0.39%; 83.8 mW; lvs and drc pass
+top-route-3,2026-12-22,eor_top,cts,14.4,0.0,9.3,,,,5ffff15,near slices 48.2 ps slow / 33.4 ps fast after the top's port registers; 1006 long-wire buffers
+top-route-3,2026-12-22,eor_top,grt,-0.3,,10.0,0,,,5ffff15,setup repaired to a 30 ps margin; 14.0% of M2-M7 used

@@ -459,10 +459,10 @@ Power plan
      - straps, the slice's power pins on M6 and nothing above
    * - M7
      - top
-     - straps over the slices and the spine
+     - VDD and VSS strap pairs over the slices and the spine, one pair on each slice's centre line
    * - M8, M9
      - top
-     - mesh, bumps on M9
+     - mesh of 2 um straps at a ninth of the bump pitch, bumps on M9
 
 Each rail's bumps are at most 50 um apart. For static IR drop each bump is fed as points along
 its M9 straps under a 16 um pad, not as a single point, because a single feed at a 50 um pitch
@@ -482,6 +482,20 @@ These densities are for the planned outlines. On the flow's slice of 0.0226 mm2 
 
 The slices' logic power is estimated from the workload's activity at the first placement. The
 bump pitch is tightened if the top's share is at risk.
+
+The first routed top dropped 3.17% on VDD and 2.70% on VSS (run top-signoff-1), over the top's
+2.4%. The drop analysis takes each slice's current in at the middle of every M6 pin, and two
+things cost most: the M6 between that line and the nearest M7 strap of its rail, and the
+narrow M8 and M9 straps next to the feed points. We kept the 50 um bump pitch and changed the
+grid instead:
+
+* M7 runs in VDD and VSS pairs 0.8 um apart, with one pair astride the centre line of every
+  slice. The pair pitch of 10.56 um divides the 179.5 um between the west and east centre lines.
+* M8 and M9 straps are 2 um wide, the layers' maximum, at a ninth of the bump pitch (5.56 um),
+  so that each rail's bump lines fall midway between two of its own straps.
+
+On the floorplan database, with only the slices drawing current, the drop fell from 3.17% and
+2.70% to 1.64% and 1.67% (runs record of the second pass, section Top power grid).
 
 Clock plan
 ----------

@@ -670,6 +670,11 @@ Both levels have been routed to GDS and have had a whole sign-off run (run recor
 * top: die 311.252 x 395.300 um, core with a 1.08 um margin, channels 11.898 um, spine 49.95 um.
 
 Neither level is signed off. Each open item stands in the pending list of the sign-off
-configuration with its figure. The main ones are the slice's setup miss on the table-write
-valid into the adjacency buffer's clock gate, the top's IR drop over the far slices, slew on
-the far slices' result nets, and flat timing at SS.
+configuration with its figure.
+
+The second pass closed the slice's routing marker, its setup miss and its slew miss. The last
+slice misses are one hold endpoint at the fast corner and the clock items (clock-pin slew under
+the adjacency buffer's gate and skew at the port registers). The slice flow ends in an ECO stage
+on the routed database (``flow/scripts/eor_eco.tcl`` and ``eor_eco_apply.tcl``), which swaps
+LVT and RVT twins, since they keep every routed wire. The top has a new power grid, slice-first
+scan chains and long-wire buffering; its routing and sign-off are the next work.

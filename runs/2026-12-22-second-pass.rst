@@ -150,3 +150,15 @@ Global route overflow          0                    0
 The near slices now arrive 48 ps after the top's port registers at SS, beyond the 40 ps
 allowed between the levels: the slice's insertion delay grew by 18 ps, and the near slices'
 feeds cannot start earlier.
+
+Detailed routing of top-route-3 did not converge. The markers by iteration were::
+
+    8432 2153 1959 536 449 422 398 392 387 387 285 227 227 226
+
+and we stopped it after the 14th pass. In the report of the tenth pass, 270 of the markers
+(shorts, end-of-line keep-outs and cut spacing on M2 to M4) lie in one 5 um box at x 95 to
+100 um, y 390 to 395 um, in the north strip. That box holds 94 ``res0_data`` pins, 470 cells
+(216 BUFx2 and 210 INVx1 of the result ports) and the M7 pair at x 97.13 and 97.93 um, whose
+M2-to-M7 via stacks now sit side by side in a 1.2 um band where the old pattern spread them
+5.4 um apart. The next run keeps the pairs over the slices only and the alternating pattern over
+the spine and the strips; this has not been tried yet.

@@ -33,3 +33,4 @@ slice-eco-2,2026-12-22,eor_slice,eco,,,-4.5,,,,6ec54bf,six LVT/RVT twin swaps; l
 slice-signoff-4,2026-12-22,eor_slice,signoff,1.0,,-6.1,0,0,2177,f146e3a,OPEN once the routing row is gone: slack (hold FF 1 endpoint) clocks (slew 87.4 ps TT; port skew 57.9 ps SS); IR 0.39%; 83.8 mW; lvs and drc pass
 top-route-3,2026-12-22,eor_top,cts,14.4,0.0,9.3,,,,5ffff15,near slices 48.2 ps slow / 33.4 ps fast after the top's port registers; 1006 long-wire buffers
 top-route-3,2026-12-22,eor_top,grt,-0.3,,10.0,0,,,5ffff15,setup repaired to a 30 ps margin; 14.0% of M2-M7 used
+top-route-3,2026-12-22,eor_top,route,,,,0,226,,5ffff15,stopped after 14 iterations of detailed routing; 270 of the markers in one 5 um box of the north strip under an M7 pair

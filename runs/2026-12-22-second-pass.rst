@@ -160,5 +160,7 @@ and we stopped it after the 14th pass. In the report of the tenth pass, 270 of t
 100 um, y 390 to 395 um, in the north strip. That box holds 94 ``res0_data`` pins, 470 cells
 (216 BUFx2 and 210 INVx1 of the result ports) and the M7 pair at x 97.13 and 97.93 um, whose
 M2-to-M7 via stacks now sit side by side in a 1.2 um band where the old pattern spread them
-5.4 um apart. The next run keeps the pairs over the slices only and the alternating pattern over
-the spine and the strips; this has not been tried yet.
+5.4 um apart. Two ways out for the next run: pairs over the slices only, with the alternating
+pattern over the spine and the strips (not tried), or the pair's straps 2.7 um apart around
+the centre line, which on the same floorplan database gives 2.10% VDD and 2.12% VSS with the
+slices' current only, against 1.64% and 1.67% for the close pair.

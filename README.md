@@ -31,11 +31,11 @@ on an RTL change needs a reason from a report, a review finding or a failing tes
 | Hold at SS and FF, slice (sign-off) | 0 ps | FF -6.1 ps at one scan endpoint; SS met | slice-signoff-4 |
 | Setup at SS, top (sign-off) | 0 ps | -18.1 ps; output -58.7 ps at `scan_out[15]` | top-signoff-1 |
 | Hold, top (sign-off) | 0 ps | -4.2 ps SS, -6.6 ps FF | top-signoff-1 |
-| Flat timing, both levels | met at SS and FF | setup -34.9 ps SS (+173.6 FF); hold -4.2 ps SS, -6.6 ps FF | `scripts/flat_timing.py` |
-| Budgets on all placements | slice 394 ps, top 449 ps | slice 433 ps (tw_data), top 517 ps (far-slice requests) at SS; all met at FF | `scripts/flat_timing.py` |
-| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 122.0 ps SS, 99.0 ps FF in all; top within 28.9 ps; slice registers up to 64.4 ps off; means 20.8 ps SS, 2.1 ps FF | `scripts/port_skew.py` |
+| Flat timing, both levels | met at SS and FF | setup -34.9 ps SS (+173.6 FF); hold -4.2 ps SS, -6.6 ps FF | `scripts/flat_timing.py`, first pass |
+| Budgets on all placements | slice 394 ps, top 449 ps | slice 433 ps (tw_data), top 517 ps (far-slice requests) at SS; all met at FF | `scripts/flat_timing.py`, first pass |
+| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 122.0 ps SS, 99.0 ps FF in all; top within 28.9 ps; slice registers up to 64.4 ps off; means 20.8 ps SS, 2.1 ps FF | `scripts/port_skew.py`, first pass |
 | Static IR drop | 0.6% slice, 2.4% top | slice 0.34% VDD, 0.39% VSS (slice-signoff-4); top 3.17% VDD, 2.70% VSS (top-signoff-1); new top grid 1.64% and 1.67% on the floorplan database with slice current only (estimate) | whole runs; runs record of the second pass |
-| Scan flush | every chain | all 21 chains flush; 4 top reset-synchronizer flops off chains | `scripts/scan_flush.py` |
+| Scan flush | every chain | all 21 chains flush; 4 top reset-synchronizer flops off chains | `scripts/scan_flush.py`, first pass (top-segment-first chains) |
 | No unknown control output after reset | 0 | 0 | `scripts/reset_x_sim.py` |
 | SIGNOFF PASS at both levels | required | slice FAIL (hold, clocks; the stale routing row is removed); top FAIL (first pass), second-pass top not routed yet | whole runs |
 

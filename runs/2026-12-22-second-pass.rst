@@ -164,3 +164,21 @@ M2-to-M7 via stacks now sit side by side in a 1.2 um band where the old pattern 
 pattern over the spine and the strips (not tried), or the pair's straps 2.7 um apart around
 the centre line, which on the same floorplan database gives 2.10% VDD and 2.12% VSS with the
 slices' current only, against 1.64% and 1.67% for the close pair.
+
+Slice route 6: the leaf split
+-----------------------------
+
+With the hook fixed (commit c16033a), the slice was routed again from the tree in a separate
+build folder (slice-route-6), through the ECO stage. The hook split 18 leaves, among them the
+one behind the clock-slew miss::
+
+    [INFO FLW-0958] eor_cts_post.tcl: 6 of 7 registers on clknet_3_0_0_u_adj_table.u_buffer.load_clk moved to clkbuf_split_17 across a 24.6 um gap
+    [INFO FLW-0959] eor_cts_post.tcl: 18 leaf nets split
+
+Detailed routing ended with 0 violations (5797 1060 784 31 6 6 0). Only the clocks and slack
+checks were run on it (``--only clocks,slack``, slice-signoff-5). Every clock item passed,
+clock-pin slew and port skew at every corner included, so the pending row for clocks had
+nothing under it. Slack has two misses: setup -9.8 ps at SS from ``tw_table[1]`` into the
+interface buffer's clock-gate enable, and hold -2.5 ps at FF on one scan path. This database
+has not had a whole run, and the main build and the top's views are still those of slice
+route 5.

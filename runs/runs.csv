@@ -34,3 +34,5 @@ slice-signoff-4,2026-12-22,eor_slice,signoff,1.0,,-6.1,0,0,2177,f146e3a,OPEN onc
 top-route-3,2026-12-22,eor_top,cts,14.4,0.0,9.3,,,,5ffff15,near slices 48.2 ps slow / 33.4 ps fast after the top's port registers; 1006 long-wire buffers
 top-route-3,2026-12-22,eor_top,grt,-0.3,,10.0,0,,,5ffff15,setup repaired to a 30 ps margin; 14.0% of M2-M7 used
 top-route-3,2026-12-22,eor_top,route,,,,0,226,,5ffff15,stopped after 14 iterations of detailed routing; 270 of the markers in one 5 um box of the north strip under an M7 pair
+slice-route-6,2026-12-23,eor_slice,final,,,,0,0,,e318282,rerun from the tree with the fixed leaf split (18 leaves split); ECO stage swapped twins; separate build folder
+slice-signoff-5,2026-12-23,eor_slice,signoff,-9.8,,-2.5,,,,e318282,--only clocks slack: clocks pass (clock-pin slew and port skew); setup -9.8 ps SS at tw_table[1] into the interface buffer's gate; hold -2.5 ps FF

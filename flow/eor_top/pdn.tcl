@@ -34,38 +34,26 @@ set m8_offset [mesh_offset $bump_y [expr {[$core yMin] / double($dbu)}] $mesh_pi
 # M7 PAIRS OVER THE SLICES
 # Sign-off's drop analysis takes each slice's current in at the middle of every M6 pin, which
 # is a line down the slice's centre. The M6 between that line and the nearest M7 strap of its
-# rail cost about 6 mV, so M7 runs in VDD and VSS pairs, one pair astride the centre line of
-# every slice. The pitch divides the distance between the west and east centre lines, so one
-# pattern serves all four slices, and stays near 10.8 um.
+# rail cost about 6 mV, so over the slices M7 runs in VDD and VSS pairs, one pair astride the
+# centre line. The pairs belong to the slices' own grid. Over the spine and the strips, where
+# each M7 strap drops a via stack to the rails, the core grid keeps single straps, because
+# pairs there left 270 routing markers among the north strip's port cells.
 set m7_width 0.544
 set m7_spacing 0.256
-set slice_centers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "eor_slice"} continue
-  set box [[$inst findITerm VDD] getBBox]
-  lappend slice_centers [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-}
-set slice_centers [lsort -real -unique $slice_centers]
-if {[llength $slice_centers] != 2} {
-  utl::error FLW 921 "pdn.tcl: slice centre lines at $slice_centers, expected one west and one east"
-}
-lassign $slice_centers west_center east_center
-set m7_pitch [expr {($east_center - $west_center) / round(($east_center - $west_center) / 10.8)}]
+set m7_pitch 10.8
 set pair_half [expr {($m7_width + $m7_spacing) / 2}]
-set core_west [expr {[$core xMin] / double($dbu)}]
-set m7_offset [expr {fmod($west_center - $pair_half - $core_west, $m7_pitch)}]
-utl::info FLW 922 [format "pdn.tcl: M7 pairs at %.4f um, on slice centre lines %.3f and %.3f um" \
-  $m7_pitch $west_center $east_center]
+set slice_half [expr {[[[ord::get_db] findMaster eor_slice] getWidth] / 2.0 / $dbu}]
+set pair_offset [expr {fmod($slice_half - $pair_half, $m7_pitch)}]
 
 # CORE GRID
 # Cells get M1 and M2 rails, fed straight from M7 by via stacks, which leaves M3 to M6 to the
-# signals. M7 runs over the slices and the spine alike and picks up the slices' M6 pins. Its
-# straps take about a tenth of the layer, since M7 is also the only layer that crosses a slice.
+# signals. M7 runs as single straps of alternate rails over the spine and the strips. It takes
+# about a tenth of the layer there and over the slices, since M7 is also the only layer that
+# crosses a slice.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
-  -offset $m7_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
@@ -88,7 +76,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # SLICES
 # Each slice brings its supply on M6 straps and has nothing above M6.
 define_pdn_grid -name slice -macro -cells eor_slice -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid slice -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset $pair_offset -starts_with POWER
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M7 M8}
 
 # BUMP FEED POINTS
 # Three points on each of the two straps under every bump, for the sign-off drop analysis.

@@ -5,10 +5,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # 5_4_eco_swaps.tcl. Extraction drops the router's patches from the database, so the swaps are
 # applied to a fresh copy by eor_eco_apply.tcl, which writes 5_route.odb for the finish stage.
 # Run again, both start from the same database.
-load_design 5_3_fillcell.odb 5_route.sdc
-set ::clock_tree_built 1
-read_sdc $::env(EOR_FLOW_SDC)
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 
 # EXTRACTED PARASITICS
 # Extraction fills one corner only, so its SPEF is read back for both.
@@ -16,6 +15,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+
+# CONSTRAINTS
+# The SDC comes after the SPEF, so that the port budgets count from the mean arrival on the
+# extracted tree, as at sign-off. 5_route.sdc keeps the register that was at the mean after
+# the tree was built, and in slice-route-6 that register was 22 ps early on the routed tree.
+set ::clock_tree_built 1
+read_sdc $::env(EOR_FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -52,7 +59,7 @@ proc eor_worst {kind corner pins} {
 set swaps 0
 set swap_list {}
 set short_paths {}
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 50] {
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 500] {
   set names {}
   foreach point [get_property $path points] {
     set inst [[get_property $point pin] instance]
@@ -82,6 +89,67 @@ foreach entry $short_paths {
       incr swaps
       lappend swap_list [list $name $twin]
       utl::info FLW 971 "eor_eco.tcl: $name to $twin for $endpoint_name"
+    }
+  }
+}
+
+# Faster twins along each long path, the endpoint's own cell included, kept where they help
+# and leave no endpoint's hold at the fast corner worse than the margin or than it was. A clock
+# gate's LVT twin has a setup time some 16 ps shorter at SS.
+# The flow's SDC gives the inputs a minimum delay 30 ps under sign-off's, so their slack is
+# counted back to sign-off's here.
+proc eor_short_endpoints {margin} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
+      set slack [expr {$slack + 30.0}]
+    }
+    if {$slack < $margin} {
+      dict set found [get_full_name [get_property $path endpoint]] $slack
+    }
+  }
+  return $found
+}
+
+set long_paths {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100] {
+  set names {}
+  foreach point [get_property $path points] {
+    set inst [[get_property $point pin] instance]
+    if {$inst ne "NULL" && $inst ne ""} {
+      lappend names [get_full_name $inst]
+    }
+  }
+  lappend long_paths [list [get_full_name [get_property $path endpoint]] [lsort -unique $names]]
+}
+foreach entry $long_paths {
+  lassign $entry endpoint_name names
+  set endpoint [get_pins -quiet $endpoint_name]
+  if {$endpoint eq ""} continue
+  foreach name $names {
+    set inst [get_cells -quiet $name]
+    if {$inst eq ""} continue
+    set master [get_property $inst ref_name]
+    set twin [eor_twin $master R L]
+    if {$twin eq ""} continue
+    set before [eor_worst max slow $endpoint]
+    if {$before >= 0} break
+    set hold_before [eor_short_endpoints $hold_margin]
+    replace_cell $inst $twin
+    set worse 0
+    dict for {pin slack} [eor_short_endpoints $hold_margin] {
+      if {![dict exists $hold_before $pin] || $slack < [dict get $hold_before $pin] - 0.5} {
+        set worse 1
+      }
+    }
+    if {[eor_worst max slow $endpoint] <= $before || $worse} {
+      replace_cell $inst $master
+    } else {
+      incr swaps
+      lappend swap_list [list $name $twin]
+      utl::info FLW 977 "eor_eco.tcl: $name to $twin for $endpoint_name"
     }
   }
 }

@@ -135,7 +135,7 @@ proc eor_remove {iterm buffer} {
 }
 
 # A subtree that arrives early gets a chain of buffers ahead of its input pin, as long as one
-# buffer's step says, then the one further candidate that brings it nearest, while that helps.
+# buffer's step says, then further candidates that bring it nearest, while they help.
 # The measure is negative while the subtree is early.
 set ::eor_delay_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 proc eor_trim {iterm measure label} {
@@ -162,20 +162,20 @@ proc eor_trim {iterm measure label} {
       }
     }
   }
-  if {$offset >= -10e-12} {
-    return $offset
-  }
-  set best ""
-  foreach master_name $::eor_delay_cells {
-    set buffer [eor_insert $iterm $master_name]
-    set trial [eval $measure]
-    eor_remove $iterm $buffer
-    if {$best eq "" || abs($trial) < abs($best_offset)} {
-      set best $master_name
-      set best_offset $trial
+  # One further candidate at a time, up to four. A single one left the near slices 48 ps after
+  # the top's port registers in top-route-3, 8 ps beyond the limit between the levels.
+  for {set round 0} {$round < 4 && $offset < -10e-12} {incr round} {
+    set best ""
+    foreach master_name $::eor_delay_cells {
+      set buffer [eor_insert $iterm $master_name]
+      set trial [eval $measure]
+      eor_remove $iterm $buffer
+      if {$best eq "" || abs($trial) < abs($best_offset)} {
+        set best $master_name
+        set best_offset $trial
+      }
     }
-  }
-  if {abs($best_offset) < abs($offset)} {
+    if {abs($best_offset) >= abs($offset)} break
     eor_insert $iterm $best
     set offset $best_offset
     utl::info FLW 990 "eor_top_cts_post.tcl: $best ahead of $label, now [eor_ps $offset] ps"

@@ -53,14 +53,20 @@ slice-abstract: slice-final
 	$(foreach corner,$(SLICE_CORNERS),$(SLICE) run CORNERS=$(corner) EOR_WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eor_abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$(corner) &&) true
 
+# The top needs the slice's views, and builds the slice only when they are missing, so that
+# the top can be rebuilt while the slice's sign-off reads its results.
+SLICE_VIEWS := $(SLICE_RESULTS)/eor_slice_typical.lib
+$(SLICE_VIEWS):
+	$(MAKE) slice-abstract
+
 # TOP FLOW
-top-synth: slice-abstract
+top-synth: $(SLICE_VIEWS)
 	$(TOP) synth
 
-top-place: slice-abstract
+top-place: $(SLICE_VIEWS)
 	$(TOP) place
 
-top-final: slice-abstract
+top-final: $(SLICE_VIEWS)
 	$(TOP) finish
 
 # HAND-OFF VIEWS
@@ -81,12 +87,22 @@ handoff: top-final
 	cp flow/eor_top/pin_order.txt $(HANDOFF)/
 
 # SIGN-OFF
-# The slice first, since the top's levels check reads the slice's run.
-signoff: handoff
-	$(MAKE) signoff-slice signoff-top own-checks
+# The slice's run goes beside the top's flow, and the top's run after both, since its levels
+# check reads the slice's run. Every step runs, and the target fails at the end if any failed.
+SIGNOFF_JOBS ?= 4
+signoff:
+	rm -f $(SLICE_VIEWS)
+	$(MAKE) $(SLICE_VIEWS)
+	$(MAKE) signoff-slice & slice=$$!; \
+	$(MAKE) handoff; top=$$?; \
+	wait $$slice; slice=$$?; \
+	$(MAKE) signoff-top; signoff=$$?; \
+	$(MAKE) -k own-checks; checks=$$?; \
+	echo "make signoff: slice sign-off $$slice, hand-off $$top, top sign-off $$signoff, own checks $$checks"; \
+	test $$slice -eq 0 -a $$top -eq 0 -a $$signoff -eq 0 -a $$checks -eq 0
 
 signoff-slice:
-	signoff run signoff/eor_slice.toml -j $(NUM_CORES)
+	signoff run signoff/eor_slice.toml -j $(SIGNOFF_JOBS)
 
 # The bump feed points that the top's grid script writes must equal the
 # committed copy that the top's configuration includes.
@@ -98,7 +114,7 @@ power-sources:
 
 signoff-top:
 	tail -n +3 $(POWER_SOURCES) | cmp - $(TOP_RESULTS)/power_sources.toml
-	signoff run signoff/eor_top.toml -j $(NUM_CORES)
+	signoff run signoff/eor_top.toml -j $(SIGNOFF_JOBS)
 
 own-checks:
 	$(PYTHON) scripts/flat_timing.py

@@ -489,13 +489,16 @@ things cost most: the M6 between that line and the nearest M7 strap of its rail,
 narrow M8 and M9 straps next to the feed points. We kept the 50 um bump pitch and changed the
 grid instead:
 
-* M7 runs in VDD and VSS pairs 0.8 um apart, with one pair astride the centre line of every
-  slice. The pair pitch of 10.56 um divides the 179.5 um between the west and east centre lines.
+* Over each slice, M7 runs in VDD and VSS pairs 0.8 um apart at a 10.8 um pitch, with one pair
+  astride the slice's centre line. The pairs are drawn by the slices' own grid. Over the spine
+  and the strips M7 keeps single straps of alternate rails, since there each strap drops a via
+  stack to the rails, and single straps block half as many signal tracks for the same drop.
 * M8 and M9 straps are 2 um wide, the layers' maximum, at a ninth of the bump pitch (5.56 um),
   so that each rail's bump lines fall midway between two of its own straps.
 
 On the floorplan database, with only the slices drawing current, the drop fell from 3.17% and
-2.70% to 1.64% and 1.67% (runs record of the second pass, section Top power grid).
+2.70% to 1.64% and 1.67% with pairs everywhere (runs record of the second pass, section Top
+power grid), and to 1.65% and 1.66% with pairs over the slices only (runs record of the third pass).
 
 Clock plan
 ----------

@@ -111,8 +111,10 @@ utl::info FLW 916 [format "spine %.3f um, channel %.3f um, north strip %.3f um, 
 # inverter, is fenced into the north strip under its pins. A flop between two two-pin nets has
 # the same wire length anywhere on the line between them, so the placer would otherwise leave
 # the far pipes' result registers down the spine. The detailed placer keeps every other cell out
-# of a fence, so the top 3.24 um of the strip stay outside it for the port buffers and the gates
-# beside each register.
+# of a fence, so the top 6.48 um of the strip stay outside it for the port buffers, the hold
+# buffers of the request inputs and the gates beside each register. A band of 3.24 um held
+# about one cell area for each um2 of its own over the pin span, and detailed routing stalled
+# there with some 230 markers in top-route-3 and top-route-4.
 proc single_stage {inst} {
   set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
   return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
@@ -152,7 +154,7 @@ foreach term [$block getBTerms] {
 set strip [odb::dbRegion_create $block north_strip]
 $strip setRegionType EXCLUSIVE
 odb::dbBox_create $strip [$core xMin] [expr {$nw_y1 + round(2.0 * $dbu)}] [$core xMax] \
-  [expr {[$core yMax] - 12 * $row_height}]
+  [expr {[$core yMax] - 24 * $row_height}]
 set strip_group [odb::dbGroup_create $strip north_strip]
 dict for {name inst} $port_registers {
   $strip_group addInst $inst

@@ -36,8 +36,8 @@ set m8_offset [mesh_offset $bump_y [expr {[$core yMin] / double($dbu)}] $mesh_pi
 # is a line down the slice's centre. The M6 between that line and the nearest M7 strap of its
 # rail cost about 6 mV, so over the slices M7 runs in VDD and VSS pairs, one pair astride the
 # centre line. The pairs belong to the slices' own grid. Over the spine and the strips, where
-# each M7 strap drops a via stack to the rails, the core grid keeps single straps, because
-# pairs there left 270 routing markers among the north strip's port cells.
+# each M7 strap drops a via stack to the rails, the core grid keeps single straps, which block
+# half as many tracks on M2 to M6 as pairs, for the same drop.
 set m7_width 0.544
 set m7_spacing 0.256
 set m7_pitch 10.8

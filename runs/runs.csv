@@ -36,3 +36,10 @@ top-route-3,2026-12-22,eor_top,grt,-0.3,,10.0,0,,,5ffff15,setup repaired to a 30
 top-route-3,2026-12-22,eor_top,route,,,,0,226,,5ffff15,stopped after 14 iterations of detailed routing; 270 of the markers in one 5 um box of the north strip under an M7 pair
 slice-route-6,2026-12-23,eor_slice,final,,,,0,0,,e318282,rerun from the tree with the fixed leaf split (18 leaves split); ECO stage swapped twins; separate build folder
 slice-signoff-5,2026-12-23,eor_slice,signoff,-9.8,,-2.5,,,,e318282,--only clocks slack: clocks pass (clock-pin slew and port skew); setup -9.8 ps SS at tw_table[1] into the interface buffer's gate; hold -2.5 ps FF
+slice-eco-6,2026-12-23,eor_slice,eco,14.9,,-7.8,,0,,aa5cf4d,ECO stage on slice-route-6 with the SDC read after the SPEF; 105 twin swaps incl. the interface buffer's clock gate to LVT; flow view (inputs held 30 ps harder than sign-off)
+slice-signoff-7,2026-12-23,eor_slice,signoff,14.5,,4.5,,0,2191,aa5cf4d,whole run: SIGNOFF PASS; hold SS +8.2 ps; IR 0.38%; 83.8 mW; clock-pin slew 41.6 ps; port skew 41.7 ps
+top-route-4,2026-12-23,eor_top,cts,,,,,,,aa5cf4d,M7 pairs over slices only; near slices 26.3 ps slow / 21.1 ps fast after the top's port registers
+top-route-4,2026-12-23,eor_top,grt,11.6,0.0,10.0,0,,,aa5cf4d,flow estimate
+top-route-4,2026-12-23,eor_top,route,,,,0,273,,aa5cf4d,stopped after 8 iterations; 374 of 389 markers of iteration 5 in x 90-100 y 390-395 um (port band of the north strip)
+top-route-5,2026-12-23,eor_top,cts,,,,,,,b13d0ec,6.48 um band above the port-register fence; near slices 27.4 ps slow / 20.8 ps fast after the top's port registers
+top-route-5,2026-12-23,eor_top,grt,5.2,0.0,10.2,0,,,b13d0ec,flow estimate; the 9 x 9 um box at the old marker spot holds 63 output and 57 hold buffers (106 and 132 before)

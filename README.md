@@ -12,7 +12,7 @@ Each slice resolves one request per cycle at 1.06 GHz (943 ps) in ASAP7.
 
 ## Targets and results
 
-**Not signed off.** Both levels were routed to GDS at full size with a whole `signoff` run each in the first pass (runs of 2026-12-22, commits 3596c9e to 8e04867). In the second pass (commits 5ffff15 to 33537d4) the slice was routed again and repaired by an ECO stage on its routed database; its whole run (slice-signoff-4) fails only on one hold endpoint at FF (-6.1 ps) and the clock checks (clock-pin slew and port skew). The top was placed, given its clock tree and globally routed with a new power grid, new scan order and long-wire buffering (top-route-3), but its detailed routing had not finished when this landed, so the top's figures below are still those of the first pass unless marked. Flat timing and the skew script have not been run on second-pass data.
+**Not signed off.** The slice is: its whole run on the routed slice after the ECO stage (slice-signoff-7, runs of 2026-12-23) says `SIGNOFF PASS`. The top is not. Its last whole run is still the first pass's (top-signoff-1, runs of 2026-12-22). The top has since had a new power grid, slice-first scan chains, long-wire buffering and a wider port band in the north strip, and its third-pass routing (top-route-5) was in progress when this was written, so the top's figures below are those of the first pass unless marked. Flat timing and the skew script have not been run on the new databases.
 
 The RTL is frozen at commit 778f33c. The runs of this pass called for no RTL change, and from now
 on an RTL change needs a reason from a report, a review finding or a failing test.
@@ -27,17 +27,17 @@ on an RTL change needs a reason from a report, a review finding or a failing tes
 | Channel between slices | at most 12 um | 11.9 um | `scripts/check_channels.py` on the routed top |
 | North-edge pin order | the pin-order file | 1,548 pins in order | `scripts/check_pin_order.py` on the routed top |
 | SLVT share | at most 32% | 0% (LVT and RVT only) | `scripts/slvt_share.py`, routed levels |
-| Setup at SS, slice (sign-off) | 0 ps | +1.0 ps | slice-signoff-4 |
-| Hold at SS and FF, slice (sign-off) | 0 ps | FF -6.1 ps at one scan endpoint; SS met | slice-signoff-4 |
+| Setup at SS, slice (sign-off) | 0 ps | +14.5 ps | slice-signoff-7 |
+| Hold at SS and FF, slice (sign-off) | 0 ps | +8.2 ps SS, +4.5 ps FF | slice-signoff-7 |
 | Setup at SS, top (sign-off) | 0 ps | -18.1 ps; output -58.7 ps at `scan_out[15]` | top-signoff-1 |
 | Hold, top (sign-off) | 0 ps | -4.2 ps SS, -6.6 ps FF | top-signoff-1 |
 | Flat timing, both levels | met at SS and FF | setup -34.9 ps SS (+173.6 FF); hold -4.2 ps SS, -6.6 ps FF | `scripts/flat_timing.py`, first pass |
 | Budgets on all placements | slice 394 ps, top 449 ps | slice 433 ps (tw_data), top 517 ps (far-slice requests) at SS; all met at FF | `scripts/flat_timing.py`, first pass |
 | Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 122.0 ps SS, 99.0 ps FF in all; top within 28.9 ps; slice registers up to 64.4 ps off; means 20.8 ps SS, 2.1 ps FF | `scripts/port_skew.py`, first pass |
-| Static IR drop | 0.6% slice, 2.4% top | slice 0.34% VDD, 0.39% VSS (slice-signoff-4); top 3.17% VDD, 2.70% VSS (top-signoff-1); new top grid 1.64% and 1.67% on the floorplan database with slice current only (estimate) | whole runs; runs record of the second pass |
+| Static IR drop | 0.6% slice, 2.4% top | slice 0.38% (slice-signoff-7); top 3.17% VDD, 2.70% VSS (top-signoff-1); new top grid 1.64% and 1.67% on the floorplan database with slice current only (estimate) | whole runs; runs record of the second pass |
 | Scan flush | every chain | all 21 chains flush; 4 top reset-synchronizer flops off chains | `scripts/scan_flush.py`, first pass (top-segment-first chains) |
 | No unknown control output after reset | 0 | 0 | `scripts/reset_x_sim.py` |
-| SIGNOFF PASS at both levels | required | slice FAIL (hold, clocks; the stale routing row is removed); top FAIL (first pass), second-pass top not routed yet | whole runs |
+| SIGNOFF PASS at both levels | required | slice PASS (slice-signoff-7); top FAIL (first pass), third-pass top not routed yet | whole runs |
 
 Cells at first synthesis: 9,057 a slice with `ADJ_WAYS` = 4 (11 macros, 44 in all) and about
 14,365 at the top's own level; 80,943 standard cells as routed, all levels, far below the estimates of 23,000 and 16,000. No logic is added
@@ -63,7 +63,7 @@ early check. It prints `N passed, N failed` and fails on any failed step.
 | `make slice-final`, `make slice-abstract` | the slice to GDS through the ECO stage on its routed database, then its LEF and one Liberty view a corner |
 | `make top-final` | the top to GDS with the four placed slices |
 | `make handoff` (default) | the hand-off views in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC, pin order |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, and our own scripts |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels (the slice's beside the top's flow, `SIGNOFF_JOBS` cores each), and our own scripts; routing repeats exactly only at the same `NUM_CORES` (our runs use 8) |
 | `make own-checks` | our own scripts on the final databases |
 
 Needed tools: `signoff` (the machine's sign-off command, which judges every level),

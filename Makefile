@@ -66,7 +66,11 @@ top-synth: $(SLICE_VIEWS)
 top-place: $(SLICE_VIEWS)
 	$(TOP) place
 
+# The same ECO stage as the slice's, on the top's routed database.
 top-final: $(SLICE_VIEWS)
+	$(TOP) route
+	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eor_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/eor_eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	$(TOP) finish
 
 # HAND-OFF VIEWS

@@ -55,6 +55,9 @@ export SLEW_MARGIN       = 20
 # SCAN
 # The flow leaves scan_en free (see func.sdc), so repair sees the shift paths too.
 export EOR_SCAN_EN_FREE = 1
+# With scan_en free, the SDC holds the inputs to a minimum delay 30 ps under sign-off's. The
+# ECO stage counts that back when it judges hold.
+export EOR_ECO_INPUT_CREDIT = 30
 
 # FLOORPLAN
 export DIE_AREA  = 0 0 129.546 174.150

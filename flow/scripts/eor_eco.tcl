@@ -96,15 +96,19 @@ foreach entry $short_paths {
 # Faster twins along each long path, the endpoint's own cell included, kept where they help
 # and leave no endpoint's hold at the fast corner worse than the margin or than it was. A clock
 # gate's LVT twin has a setup time some 16 ps shorter at SS.
-# The flow's SDC gives the inputs a minimum delay 30 ps under sign-off's, so their slack is
-# counted back to sign-off's here.
+# Where the flow's SDC gives the inputs a minimum delay under sign-off's (EOR_ECO_INPUT_CREDIT
+# ps), their slack is counted back to sign-off's here.
+set ::eor_input_credit 0.0
+if {[info exists ::env(EOR_ECO_INPUT_CREDIT)] && $::env(EOR_ECO_INPUT_CREDIT) ne ""} {
+  set ::eor_input_credit $::env(EOR_ECO_INPUT_CREDIT)
+}
 proc eor_short_endpoints {margin} {
   set found {}
   foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100000 \
                   -endpoint_path_count 1] {
     set slack [get_property $path slack]
     if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
-      set slack [expr {$slack + 30.0}]
+      set slack [expr {$slack + $::eor_input_credit}]
     }
     if {$slack < $margin} {
       dict set found [get_full_name [get_property $path endpoint]] $slack

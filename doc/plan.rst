@@ -672,12 +672,19 @@ Both levels have been routed to GDS and have had a whole sign-off run (run recor
 * slice: die 129.546 x 174.150 um, core 2.970 to 126.576 um by 2.700 to 171.450 um,
 * top: die 311.252 x 395.300 um, core with a 1.08 um margin, channels 11.898 um, spine 49.95 um.
 
-Neither level is signed off. Each open item stands in the pending list of the sign-off
+The top is not signed off. Each open item stands in the pending list of the sign-off
 configuration with its figure.
 
-The second pass closed the slice's routing marker, its setup miss and its slew miss. The last
-slice misses are one hold endpoint at the fast corner and the clock items (clock-pin slew under
-the adjacency buffer's gate and skew at the port registers). The slice flow ends in an ECO stage
-on the routed database (``flow/scripts/eor_eco.tcl`` and ``eor_eco_apply.tcl``), which swaps
-LVT and RVT twins, since they keep every routed wire. The top has a new power grid, slice-first
-scan chains and long-wire buffering; its routing and sign-off are the next work.
+The slice is signed off: the whole run of slice-route-6 after its ECO stage (slice-signoff-7,
+runs of 2026-12-23) says ``SIGNOFF PASS``. Both levels end in the same ECO stage on the routed
+database (``flow/scripts/eor_eco.tcl`` and ``eor_eco_apply.tcl``), which swaps LVT and RVT twins,
+since they keep every routed wire, and reads the SDC after extraction, so that the port budgets
+count from the routed tree's mean arrival.
+
+The top (top-route-5, with M7 pairs over the slices only and a 6.48 um port band above the
+register fence) routed with 0 violations. Its whole run before the ECO stage missed hold by
+0.4 ps at one scan endpoint and clock-pin slew on 4 pins under one leaf of the register tree,
+and passed the rest that had run when this was written. The ECO stage closes the hold miss
+(``--only slack`` on its result); the leaf needs a split in the top's tree hook. Flat timing
+and skew at the port registers still miss on the far slices' paths and on the near slices'
+late clock.

@@ -95,4 +95,99 @@ output buffers, the result inverters (the scan flop has only QN) and chains of u
 buffers on each request input. A 9 x 9 um box at the spot held 530 cells (132 hold buffers, 106
 output buffers, 223 inverters, 38 registers). The band is now 6.48 um (commit b13d0ec).
 
-TOP_ROUTE_5
+Top route 5
+-----------
+
+top-route-5 is top-route-4 with the wider band (commit b13d0ec), from synthesis at 8 threads.
+After the tree the near slices arrive 27.4 ps (slow) and 20.8 ps (fast) after the top's port
+registers. At global route there was no overflow, and the flow's estimate was +5.2 ps setup and
++10.2 ps hold. The box of the old marker spot held 63 output buffers and 57 hold buffers, from
+106 and 132. Detailed routing converged in 79 minutes::
+
+    7479  1341  1279  64  28  20  20  0
+
+=============================  ===================  ===================
+Figure (flow, SS)              top-route-4          top-route-5
+=============================  ===================  ===================
+Near slices after the top      26.3 ps              27.4 ps
+Setup WNS at global route      +11.6 ps             +5.2 ps
+Hold WNS at global route       +10.0 ps             +10.2 ps
+Global route overflow          0                    0
+Routing markers                273, stopped         0
+Setup WNS, final report        not reached          +5.2 ps
+=============================  ===================  ===================
+
+The final report's drop estimate was 1.39% with the flow's own sources, which are not sign-off's
+feed points. Cell area with the slices is 93,522 um2 (77% of the core).
+
+Top sign-off
+------------
+
+The whole run of top-route-5 before its ECO stage (top-signoff-2, ``--record``) took 65 minutes
+at 9 jobs. It left two real misses, slack (open, under its row) and clocks. Every other check
+that had a pending row passed, so equiv, rtl, structure, crossings, ir, electrical and levels
+failed on their stale rows, and the verdict is ``SIGNOFF FAIL`` with 20 checks passed::
+
+    SIGNOFF FAIL eor_top (not signed off): 20 passed; failed: equiv, rtl, structure, crossings, ir, clocks, electrical, levels; open: slack
+
+=========================  ==================================  ==================================
+Item                       top-signoff-1                       top-signoff-2
+=========================  ==================================  ==================================
+setup, func SS             -18.1 ps; -58.7 ps at scan_out[15]  met
+hold                       -4.2 ps SS, -6.6 ps FF              -0.4 ps FF, 1 of 7863 endpoints
+slew, SS                   0.478 ns on 69 pins                 met
+clock-pin slew, TT         met                                 153.5 ps on 4 of 3622 pins
+equiv, rtl                 16 slice scan_in pins differ        pass
+structure, crossings       fail before the [[allow]] entries   pass
+IR drop (limit 2.4%)       3.17% VDD, 2.70% VSS                1.62% VDD, 1.63% VSS
+drc, lvs, routing          pass                                pass (0 judged markers)
+levels                     slice run not a pass                pass (slice-signoff-7)
+bench, mutants, gatesim    pass                                pass
+power                      not recorded                        346.1 mW (each slice 83.8 mW)
+verdict                    FAIL                                FAIL
+=========================  ==================================  ==================================
+
+The hold miss is a scan path at FF::
+
+    fail hold/func/FF: -0.000437 ns (at least 0), req_data_q[245]$_DFF_P_/QN to res2_data[262]$_SDFF_PN0_/SI; 1 of 7863 endpoints miss
+
+The clock-pin slew miss is one leaf of the register tree. ``clkbuf_leaf_87_core_clk_regs``
+stands in the spine at (132.8, 338.6) um and drives three request registers of the north strip
+80 um away, ``req_valid_q[1]`` 118 um to the south and a dummy load. The top's tree hook has no
+leaf split like the slice's, and it needs one before the next run.
+
+The ECO stage that the slice uses now runs at the top too (commit bdda148). On a copy of
+top-route-5 it swapped 13 flops to RVT and 2 inverters to LVT::
+
+    worst slack min -3.96
+    [INFO FLW-0971] eor_eco.tcl: req_data_q[245]$_DFF_P_ to SDFHx1_ASAP7_75t_R for res2_data[262]$_SDFF_PN0_/SI
+    [INFO FLW-0974] eor_eco.tcl: 15 cells swapped
+    worst slack min 4.05
+
+Sign-off's slack and electrical checks on the result (``--only slack,electrical``) passed every
+item, with setup +5.2 ps and hold +3.9 ps. That database has had no whole run.
+
+Own scripts on top-route-5
+--------------------------
+
+These ran on the database before the ECO stage.
+
+- Flat timing (``scripts/flat_timing.py``): func SS setup -30.6 ps (TNS -278.3 ps) from
+  ``scan_in[12]`` into ``u_slice3`` and -21.4 ps from ``epoch_in_data`` into
+  ``u_epoch_ctrl.message_q``; hold FF -0.4 ps at the endpoint above; shift met. The top's
+  budget of 449 ps is missed on the far slices' paths (481.5 ps into ``u_slice1`` requests,
+  461.9 and 459.7 ps on ``u_slice1`` and ``u_slice2`` results). The slice's 394 ps hold on all
+  four placements. The flat session reads the top's SDC, whose port budgets count from the mean
+  arrival over every register, the slices' included, while the top's sign-off counts from the
+  top's own registers. The epoch input misses may come from that, and the script has not been
+  mended for it.
+- Skew at port registers (``scripts/port_skew.py``): at SS the top's port registers lie within
+  -30.04 ps of their mean (limit 30), the four slices' port registers up to +73.3 ps from their
+  pooled mean, 125.6 ps in all (limit 100), and the two means 19.2 ps apart (limit 40). At FF:
+  28.8 ps, +58.9 ps, 100.5 ps and 7.7 ps. The near slices' means are 582.5 and 568.6 ps at SS,
+  the far ones' 536.0 and 547.0 ps, because the tree hook brings the near slices only within
+  30 ps of the top.
+- Scan flush: every chain flushes with no wrong bit; 4 reset-synchronizer flops of the top are
+  off the chains, as before.
+- SLVT share 0%, channels 11.9 um, pin order (1,548 north pins in order) and the four-state
+  reset simulation pass.

@@ -43,3 +43,8 @@ top-route-4,2026-12-23,eor_top,grt,11.6,0.0,10.0,0,,,aa5cf4d,flow estimate
 top-route-4,2026-12-23,eor_top,route,,,,0,273,,aa5cf4d,stopped after 8 iterations; 374 of 389 markers of iteration 5 in x 90-100 y 390-395 um (port band of the north strip)
 top-route-5,2026-12-23,eor_top,cts,,,,,,,b13d0ec,6.48 um band above the port-register fence; near slices 27.4 ps slow / 20.8 ps fast after the top's port registers
 top-route-5,2026-12-23,eor_top,grt,5.2,0.0,10.2,0,,,b13d0ec,flow estimate; the 9 x 9 um box at the old marker spot holds 63 output and 57 hold buffers (106 and 132 before)
+top-route-5,2026-12-23,eor_top,route,,,,0,0,,b13d0ec,detailed routing converged in 79 min at 8 threads: 7479 1341 1279 64 28 20 20 0
+top-route-5,2026-12-23,eor_top,final,5.2,0.0,-4.0,0,0,93522,b13d0ec,flow's final report (one SPEF for both corners); drop estimate 1.39% with the flow's own sources
+top-signoff-2,2026-12-23,eor_top,signoff,5.2,,-0.4,,0,93522,b13d0ec,whole run (--record): SIGNOFF FAIL; hold FF -0.4 ps at req_data_q[245] to res2_data[262]/SI; clock-pin slew 153.5 ps on 4 pins; IR 1.62%/1.63%; 346.1 mW; 7 checks failed only on stale pending rows
+top-eco-5,2026-12-23,eor_top,eco,5.2,,4.1,,,,bdda148,ECO stage on a copy of top-route-5: 13 flops to RVT and 2 inverters to LVT (flow view)
+top-eco-5-slack,2026-12-23,eor_top,signoff,5.2,,3.9,,,,bdda148,--only slack electrical on the ECO result: every item passed

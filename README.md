@@ -8,11 +8,11 @@ interface and encapsulation tables kept in four identical copies. Four mirrored 
 north-edge port registers, the epoch controller, the APB table-write engine and the counters.
 Each slice resolves one request per cycle at 1.06 GHz (943 ps) in ASAP7.
 
-<img src="runs/eor_top_route.png" width="300" alt="eor_top with its four slices">
+<img src="runs/eor_top_route.png" width="300" alt="eor_top with its four slices (top-route-5)">
 
 ## Targets and results
 
-**Not signed off.** The slice is: its whole run on the routed slice after the ECO stage (slice-signoff-7, runs of 2026-12-23) says `SIGNOFF PASS`. The top is not. Its last whole run is still the first pass's (top-signoff-1, runs of 2026-12-22). The top has since had a new power grid, slice-first scan chains, long-wire buffering and a wider port band in the north strip, and its third-pass routing (top-route-5) was in progress when this was written, so the top's figures below are those of the first pass unless marked. Flat timing and the skew script have not been run on the new databases.
+**Not signed off.** The slice is: its whole run on the routed slice after the ECO stage (slice-signoff-7, runs of 2026-12-23) says `SIGNOFF PASS`. The top is not. Its third-pass database (top-route-5) routed with 0 violations, and its whole run (top-signoff-2, before the top's ECO stage) missed hold by 0.4 ps at one scan endpoint and clock-pin slew on 4 pins under one leaf of the register tree. The ECO stage, now run at both levels, closes the hold miss (sign-off's slack check on its result, not a whole run). Flat timing and skew at the port registers still miss on the far slices' paths and on the near slices' late clock. `make signoff` has not yet been timed on a clean rebuild.
 
 The RTL is frozen at commit 778f33c. The runs of this pass called for no RTL change, and from now
 on an RTL change needs a reason from a report, a review finding or a failing test.
@@ -24,23 +24,23 @@ on an RTL change needs a reason from a report, a review finding or a failing tes
 | Window latency | at most 4 cycles | 3 | bench `+test=workload` |
 | Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | 10 of 10 runs; top 29/30 and 20/20, slice 30/30 and 20/20; top 99.7% lines, 99.3% branches, slice 100% | CI, commit 2af9165 |
 | Slice starting utilization | 54% | 54.0% (58.1% routed) | `scripts/check_floorplan.py`; slice whole run |
-| Channel between slices | at most 12 um | 11.9 um | `scripts/check_channels.py` on the routed top |
-| North-edge pin order | the pin-order file | 1,548 pins in order | `scripts/check_pin_order.py` on the routed top |
-| SLVT share | at most 32% | 0% (LVT and RVT only) | `scripts/slvt_share.py`, routed levels |
+| Channel between slices | at most 12 um | 11.9 um | `scripts/check_channels.py`, top-route-5 |
+| North-edge pin order | the pin-order file | 1,548 pins in order | `scripts/check_pin_order.py`, top-route-5 |
+| SLVT share | at most 32% | 0% (LVT and RVT only) | `scripts/slvt_share.py`, slice-route-6 and top-route-5 |
 | Setup at SS, slice (sign-off) | 0 ps | +14.5 ps | slice-signoff-7 |
 | Hold at SS and FF, slice (sign-off) | 0 ps | +8.2 ps SS, +4.5 ps FF | slice-signoff-7 |
-| Setup at SS, top (sign-off) | 0 ps | -18.1 ps; output -58.7 ps at `scan_out[15]` | top-signoff-1 |
-| Hold, top (sign-off) | 0 ps | -4.2 ps SS, -6.6 ps FF | top-signoff-1 |
-| Flat timing, both levels | met at SS and FF | setup -34.9 ps SS (+173.6 FF); hold -4.2 ps SS, -6.6 ps FF | `scripts/flat_timing.py`, first pass |
-| Budgets on all placements | slice 394 ps, top 449 ps | slice 433 ps (tw_data), top 517 ps (far-slice requests) at SS; all met at FF | `scripts/flat_timing.py`, first pass |
-| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 122.0 ps SS, 99.0 ps FF in all; top within 28.9 ps; slice registers up to 64.4 ps off; means 20.8 ps SS, 2.1 ps FF | `scripts/port_skew.py`, first pass |
-| Static IR drop | 0.6% slice, 2.4% top | slice 0.38% (slice-signoff-7); top 3.17% VDD, 2.70% VSS (top-signoff-1); new top grid 1.64% and 1.67% on the floorplan database with slice current only (estimate) | whole runs; runs record of the second pass |
-| Scan flush | every chain | all 21 chains flush; 4 top reset-synchronizer flops off chains | `scripts/scan_flush.py`, first pass (top-segment-first chains) |
+| Setup at SS, top (sign-off) | 0 ps | +5.2 ps | top-signoff-2 |
+| Hold, top (sign-off) | 0 ps | -0.4 ps FF at one scan endpoint; +3.9 ps after the ECO stage (`--only slack`) | top-signoff-2 |
+| Flat timing, both levels | met at SS and FF | setup -30.6 ps SS (+190.0 FF); hold +12.5 ps SS, -0.4 ps FF | `scripts/flat_timing.py`, top-route-5 before the ECO |
+| Budgets on all placements | slice 394 ps, top 449 ps | slice at most 347.5 ps; top 481.5 ps (far-slice requests), 461.9 and 459.7 ps (far-slice results) at SS; all met at FF | `scripts/flat_timing.py`, top-route-5 |
+| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 125.6 ps SS, 100.5 ps FF in all; top within 30.04 ps SS, 28.8 ps FF; slices up to +73.3 ps SS from their pooled mean; means 19.2 ps SS, 7.7 ps FF | `scripts/port_skew.py`, top-route-5 |
+| Static IR drop | 0.6% slice, 2.4% top | slice 0.38% (slice-signoff-7); top 1.62% VDD, 1.63% VSS (top-signoff-2) | whole runs |
+| Scan flush | every chain | all 21 chains flush (16 slice-first core chains, APB chain, 4 slice chains); 4 top reset-synchronizer flops off chains | `scripts/scan_flush.py`, slice-route-6 and top-route-5 |
 | No unknown control output after reset | 0 | 0 | `scripts/reset_x_sim.py` |
-| SIGNOFF PASS at both levels | required | slice PASS (slice-signoff-7); top FAIL (first pass), third-pass top not routed yet | whole runs |
+| SIGNOFF PASS at both levels | required | slice PASS (slice-signoff-7); top FAIL (top-signoff-2): real misses are hold -0.4 ps and clock-pin slew on 4 pins, and 7 checks that passed failed only on stale pending rows | whole runs |
 
 Cells at first synthesis: 9,057 a slice with `ADJ_WAYS` = 4 (11 macros, 44 in all) and about
-14,365 at the top's own level; 80,943 standard cells as routed, all levels, far below the estimates of 23,000 and 16,000. No logic is added
+14,365 at the top's own level; 83,118 standard cells as routed, all levels (slice-route-6 and top-route-5), far below the estimates of 23,000 and 16,000. No logic is added
 to reach a size (see the plan, section Sizing).
 
 Every open item stands in `signoff/pending` with its figure.

@@ -15,7 +15,7 @@ setup -9.8 ps at SS (``tw_table[1]`` into the gate enable of the interface buffe
 setup endpoint.
 
 Reading sign-off's own SPEF into the flow's timer gave the same +12.0 ps, so the wires were not
-the cause. The port delay was: the stage read ``5_route.sdc``, in which the input delays count
+the cause. The port delays were: the stage read ``5_route.sdc``, in which the input delays count
 from ``u_entry_tables.encap_word[103]``, the register that was at the mean arrival when the
 tree was built. On the routed tree that register arrives at 310.2 ps while the mean is
 332.0 ps, which is where sign-off's reference register sits::
@@ -26,8 +26,7 @@ tree was built. On the routed tree that register arrives at 310.2 ps while the m
 The stage now reads the SDC after the SPEF, so ``at_mean_arrival`` picks its register on the
 extracted tree (commit aa5cf4d). The hold swaps now look at 500 paths in place of 50; with 50
 the stage had left this endpoint's flop alone, while its worst hold (-27.6 ps) lay on input
-paths that the flow holds 30 ps harder than sign-off. A
-new step tries the faster twin of every cell on a failing setup path, the endpoint's clock
+paths that the flow holds 30 ps harder than sign-off. A new step tries the faster twin of every cell on a failing setup path, the endpoint's clock
 gate included, and keeps it only where no endpoint's hold gets worse (input paths counted at
 sign-off's minimum delay). The clock gate's LVT twin has a setup time about 16 ps shorter at
 SS than the RVT one::
@@ -61,9 +60,11 @@ drc, lvs, routing          not run               pass, 0 router violations
 verdict                    PARTIAL (--only)      PASS
 =========================  ====================  ====================
 
-Sign-off's mean clock arrival at SS is 306.5 ps, 25.8 ps above the abstract run's 280.7 ps,
-because sign-off's SDC drives the clock port through the BUFx4 of ``set_driving_cell``, which
-the views leave out on purpose.
+Sign-off's mean clock arrival at SS is 306.5 ps, 25.8 ps above the abstract run's 280.7 ps. We
+take the difference to be the BUFx4 that the SDC's ``set_driving_cell`` puts on the clock port,
+which the views leave out on purpose, but did not measure it on its own. A second whole run of
+the same database with ``--record`` (slice-signoff-8) also says ``SIGNOFF PASS`` and wrote the
+slice's figures to ``runs/signoff.csv``.
 
 Top power grid over the strips
 ------------------------------
@@ -136,7 +137,7 @@ Item                       top-signoff-1                       top-signoff-2
 setup, func SS             -18.1 ps; -58.7 ps at scan_out[15]  met
 hold                       -4.2 ps SS, -6.6 ps FF              -0.4 ps FF, 1 of 7863 endpoints
 slew, SS                   0.478 ns on 69 pins                 met
-clock-pin slew, TT         met                                 153.5 ps on 4 of 3622 pins
+clock-pin slew, TT         not a listed miss                   153.5 ps on 4 of 3622 pins
 equiv, rtl                 16 slice scan_in pins differ        pass
 structure, crossings       fail before the [[allow]] entries   pass
 IR drop (limit 2.4%)       3.17% VDD, 2.70% VSS                1.62% VDD, 1.63% VSS

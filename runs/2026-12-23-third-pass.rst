@@ -192,3 +192,22 @@ These ran on the database before the ECO stage.
   off the chains, as before.
 - SLVT share 0%, channels 11.9 um, pin order (1,548 north pins in order) and the four-state
   reset simulation pass.
+
+Leaf split at the top, tried to global route
+--------------------------------------------
+
+We tried the slice's leaf split in the top's tree hook on a copy of top-route-5's placement,
+with the leaf buffer itself counted in the gaps and up to three rounds, so that the leaf in the
+spine lost both its south register and its three north-strip registers to twins::
+
+    [INFO FLW-0993] eor_top_cts_post.tcl: 1 of 4 registers on clknet_leaf_87_core_clk_regs moved to clkbuf_split_3 across a 118.0 um gap
+    [INFO FLW-0993] eor_top_cts_post.tcl: 3 of 3 registers on clknet_leaf_87_core_clk_regs moved to clkbuf_split_6 across a 43.0 um gap
+    [INFO FLW-0994] eor_top_cts_post.tcl: 7 leaf nets split
+
+At global route (slow corner, estimated wires) no register clock pin was over 80 ps any longer,
+against 130 to 134 ps on the four pins before. But the clock pins of the result gates
+(``gen_result[*].u_result_gate.u_icg/CLK``) rose from up to 163 ps to up to 215 ps, since the
+twins load the nets above the leaves, and setup fell from +5.2 ps to -32.4 ps at
+``epoch_in_data[37]`` into ``u_epoch_ctrl.message_q[37]``. The change was not kept. A split for
+the top has to buffer the parent net as well, and the epoch inputs' budget moves with the
+registers' mean arrival, which the split shifts.

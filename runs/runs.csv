@@ -48,3 +48,5 @@ top-route-5,2026-12-23,eor_top,final,5.2,0.0,-4.0,0,0,93522,b13d0ec,flow's final
 top-signoff-2,2026-12-23,eor_top,signoff,5.2,,-0.4,,0,93522,b13d0ec,whole run (--record): SIGNOFF FAIL; hold FF -0.4 ps at req_data_q[245] to res2_data[262]/SI; clock-pin slew 153.5 ps on 4 pins; IR 1.62%/1.63%; 346.1 mW; 7 checks failed only on stale pending rows
 top-eco-5,2026-12-23,eor_top,eco,5.2,,4.1,,,,bdda148,ECO stage on a copy of top-route-5: 13 flops to RVT and 2 inverters to LVT (flow view)
 top-eco-5-slack,2026-12-23,eor_top,signoff,5.2,,3.9,,,,bdda148,--only slack electrical on the ECO result: every item passed
+top-split-1,2026-12-23,eor_top,grt,-1.7,,10.2,0,,,a5f48a7,leaf split in the top's tree hook (one round, gaps between registers only): req_valid_q[1] off the spine leaf, three north-strip registers still 89 ps at SS; not kept
+top-split-2,2026-12-23,eor_top,grt,-32.4,,10.5,0,,,a5f48a7,leaf split with the buffer counted in the gaps, three rounds: no register clock pin over 80 ps at SS, result gates' clock pins up to 215 ps, setup -32.4 ps at epoch_in_data[37]; not kept

@@ -11,7 +11,8 @@ SLICE_RESULTS := build/eor_slice/results/asap7/eor_slice/base
 TOP_RESULTS   := build/eor_top/results/asap7/eor_top/base
 
 .PHONY: all check test-model bench mutants slice-place slice-final slice-abstract top-synth top-place \
-        top-final handoff power-sources pin-order model signoff signoff-slice signoff-top own-checks clean
+        top-final handoff power-sources pin-order model signoff signoff-slice signoff-top own-checks \
+        $(OWN_CHECKS) clean
 
 all: handoff
 
@@ -91,17 +92,21 @@ handoff: top-final
 	cp flow/eor_top/pin_order.txt $(HANDOFF)/
 
 # SIGN-OFF
-# The slice's run goes beside the top's flow, and the top's run after both, since its levels
-# check reads the slice's run. Every step runs, and the target fails at the end if any failed.
+# The slice's run goes beside the top's flow. The top's run goes after both, since its levels
+# check reads the slice's run, and the own checks beside it. Every step runs, and the target
+# fails at the end if any failed.
 SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 8
+CHECK_JOBS ?= 4
 signoff:
 	rm -f $(SLICE_VIEWS)
 	$(MAKE) $(SLICE_VIEWS)
 	$(MAKE) signoff-slice & slice=$$!; \
 	$(MAKE) handoff; top=$$?; \
 	wait $$slice; slice=$$?; \
-	$(MAKE) signoff-top; signoff=$$?; \
-	$(MAKE) -k own-checks; checks=$$?; \
+	$(MAKE) -k -j $(CHECK_JOBS) own-checks & checks=$$!; \
+	$(MAKE) signoff-top SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS); signoff=$$?; \
+	wait $$checks; checks=$$?; \
 	echo "make signoff: slice sign-off $$slice, hand-off $$top, top sign-off $$signoff, own checks $$checks"; \
 	test $$slice -eq 0 -a $$top -eq 0 -a $$signoff -eq 0 -a $$checks -eq 0
 
@@ -120,14 +125,26 @@ signoff-top:
 	tail -n +3 $(POWER_SOURCES) | cmp - $(TOP_RESULTS)/power_sources.toml
 	signoff run signoff/eor_top.toml -j $(SIGNOFF_JOBS)
 
-own-checks:
+# Each own check is a target of its own, so that make -j runs them side by side.
+OWN_CHECKS := check-flat check-skew check-slvt check-channels check-pin-order check-scan-slice \
+              check-scan-top check-reset-x
+own-checks: $(OWN_CHECKS)
+
+check-flat:
 	$(PYTHON) scripts/flat_timing.py
+check-skew:
 	$(PYTHON) scripts/port_skew.py
+check-slvt:
 	$(PYTHON) scripts/slvt_share.py
+check-channels:
 	$(PYTHON) scripts/check_channels.py
+check-pin-order:
 	$(PYTHON) scripts/check_pin_order.py $(TOP_RESULTS)/6_final.odb
+check-scan-slice:
 	$(PYTHON) scripts/scan_flush.py --level eor_slice
+check-scan-top:
 	$(PYTHON) scripts/scan_flush.py --level eor_top
+check-reset-x:
 	$(PYTHON) scripts/reset_x_sim.py
 
 pin-order:

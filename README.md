@@ -63,8 +63,8 @@ early check. It prints `N passed, N failed` and fails on any failed step.
 | `make slice-final`, `make slice-abstract` | the slice to GDS through the ECO stage on its routed database, then its LEF and one Liberty view a corner |
 | `make top-final` | the top to GDS with the four placed slices, through the same ECO stage as the slice |
 | `make handoff` (default) | the hand-off views in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC, pin order |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels (the slice's beside the top's flow, `SIGNOFF_JOBS` cores each), and our own scripts; routing repeats exactly only at the same `NUM_CORES` (our runs use 8) |
-| `make own-checks` | our own scripts on the final databases |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels (the slice's beside the top's flow on `SIGNOFF_JOBS` cores, the top's on `TOP_SIGNOFF_JOBS`), and our own scripts beside the top's run (`CHECK_JOBS` at once); routing repeats exactly only at the same `NUM_CORES` (our runs use 8) |
+| `make own-checks` | our own scripts on the final databases (each also a target of its own, `check-flat` and so on) |
 
 Needed tools: `signoff` (the machine's sign-off command, which judges every level),
 OpenROAD-flow-scripts with OpenROAD, Yosys and KLayout, OpenSTA (`sta`), Verilator, Icarus

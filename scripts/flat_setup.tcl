@@ -77,7 +77,62 @@ if {$flat_parasitics} {
 if {$flat_propagated} {
   set ::clock_tree_built 1
 }
-read_sdc [flat_file FLAT_SDC]
+# The top's port budgets count from the mean arrival at the top's own registers, as in the top's
+# sign-off, where the slices are blocks. Read flat, the SDC's at_mean_arrival would average the
+# slices' registers in too and move the reference some 20 ps later, so a copy of the SDC takes
+# the mean over the top's registers only.
+proc flat_top_mean_arrival {clock} {
+  global flat_instances
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set top_pins {}
+  set sums {}
+  dict for {pin corners} $pins {
+    set instance [lindex [split [sta::get_full_name $pin] /] 0]
+    if {$instance in $flat_instances} continue
+    dict set top_pins $pin $corners
+    dict for {corner time} $corners {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+    }
+  }
+  if {![dict size $top_pins]} {
+    flat_fail "no register of the top on $name"
+  }
+  set top_means [dict map {corner sum} $sums {expr {$sum / [dict size $top_pins]}}]
+  set ranked {}
+  dict for {pin corners} $top_pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set offset 0.0
+    dict for {corner time} [dict get $rising $name] {
+      set offset [expr {max($offset, abs($time - [dict get $top_means $corner]))}]
+    }
+    lappend ranked [list $offset [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    flat_fail "every register of the top on $name is clocked inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin
+  puts "FLAT INFO reference of $name $label, mean of [dict size $top_pins] top registers"
+  return [list -clock $name -reference_pin $pin]
+}
+
+set sdc_text [read [set sdc_file [open [flat_file FLAT_SDC]]]]
+close $sdc_file
+set references [regsub -all {\[at_mean_arrival } $sdc_text {[flat_top_mean_arrival } sdc_text]
+if {!$references} {
+  flat_fail "[flat_setting FLAT_SDC] has no at_mean_arrival"
+}
+set sdc_copy [file join [flat_setting FLAT_OUT] [file tail [flat_setting FLAT_SDC]]]
+set sdc_file [open $sdc_copy w]
+puts -nonewline $sdc_file $sdc_text
+close $sdc_file
+read_sdc $sdc_copy
 if {$flat_propagated} {
   set_propagated_clock [all_clocks]
 }

@@ -50,3 +50,9 @@ top-eco-5,2026-12-23,eor_top,eco,5.2,,4.1,,,,bdda148,ECO stage on a copy of top-
 top-eco-5-slack,2026-12-23,eor_top,signoff,5.2,,3.9,,,,bdda148,--only slack electrical on the ECO result: every item passed
 top-split-1,2026-12-23,eor_top,grt,-1.7,,10.2,0,,,a5f48a7,leaf split in the top's tree hook (one round, gaps between registers only): req_valid_q[1] off the spine leaf, three north-strip registers still 89 ps at SS; not kept
 top-split-2,2026-12-23,eor_top,grt,-32.4,,10.5,0,,,a5f48a7,leaf split with the buffer counted in the gaps, three rounds: no register clock pin over 80 ps at SS, result gates' clock pins up to 215 ps, setup -32.4 ps at epoch_in_data[37]; not kept
+rebuild-1-slice,2026-12-23,eor_slice,signoff,14.5,,4.5,,0,,a9642c2,clean rebuild (make signoff NUM_CORES=8 on a fresh clone): whole run SIGNOFF PASS as slice-signoff-8; slice to views 65 min
+rebuild-1-top,2026-12-23,eor_top,route,,,,0,0,,a9642c2,clean rebuild: same router counts as top-route-5 (7479 1341 1279 64 28 20 20 0) in 59 min; ECO stage the same 15 swaps; top to GDS 89 min
+top-signoff-3,2026-12-23,eor_top,signoff,5.2,,3.9,,0,93522,a9642c2,clean rebuild's whole run: SIGNOFF FAIL; real miss clock-pin slew 153.5 ps at TT on 4 pins; slack failed only on its stale pending row; IR 1.63%; 346.0 mW; make signoff took 13196 s in all
+top-leafmove-1,2026-12-23,eor_top,grt,-20.5,-20.5,3.7,0,,,11fa62b,tree hook patch (not committed): far sinks to near leaves and slices aimed at 10 ps; slices -2.8 to +9.8 ps of the top; req_data_q[19] to scan_out[6] late through 143 ps slew at clkbuf_leaf_0; not kept
+top-eco-clock-1,2026-12-23,eor_top,eco,,,,,62,,11fa62b,routed ECO on top-route-5 (script not committed): 4 clock sinks moved and routed incrementally; DRT-1231 on two scan-enable pins then 62 violations after 57 iterations in 81 min; not kept
+top-leafmove-2,2026-12-23,eor_top,grt,-16.9,-19.4,5.1,0,,,11fa62b,tree hook patch (not committed): far-sink move only; tree as top-route-5 (+7.4/+9.8 ps); same scan_out path through 148 ps slew at clkbuf_leaf_0; not routed

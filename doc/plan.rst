@@ -682,9 +682,12 @@ since they keep every routed wire, and reads the SDC after extraction, so that t
 count from the routed tree's mean arrival.
 
 The top (top-route-5, with M7 pairs over the slices only and a 6.48 um port band above the
-register fence) routed with 0 violations. Its whole run before the ECO stage missed hold by
-0.4 ps at one scan endpoint and clock-pin slew on 4 pins under one leaf of the register tree,
-and passed the rest that had run when this was written. The ECO stage closes the hold miss
-(``--only slack`` on its result); the leaf needs a split in the top's tree hook. Flat timing
-and skew at the port registers still miss on the far slices' paths and on the near slices'
-late clock.
+register fence) routed with 0 violations. A clean rebuild of commit a9642c2 (``make signoff``,
+3 h 40 min at 8 threads) repeated both levels exactly. Its whole run of the top after the ECO
+stage (top-signoff-3) met setup and hold at every corner and missed only clock-pin slew, on 4
+pins under one leaf of the register tree that reaches 120 um. Moving those sinks to nearer
+leaves cleared them but changed the route of the parent net in the north strip, and a scan
+output path in functional mode then missed at global route, so the leaf needs a fix that
+keeps that net. Flat timing meets setup and hold at both corners, but the top's share of the
+far slices' paths misses its 449 ps budget, and skew at the port registers misses the split
+between the levels.

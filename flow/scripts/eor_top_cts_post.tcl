@@ -31,9 +31,10 @@ proc eor_ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
-proc eor_pin_arrival {pin corner} {
+proc eor_pin_arrival {pin corner {clock core_clk}} {
+  sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [dict get $times core_clk $corner]
+  return [dict get $times $clock $corner]
 }
 
 proc eor_top_means {} {
@@ -347,6 +348,81 @@ repair_timing_helper -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose
+
+# FAR SINKS
+# The builder can leave a few registers far from their leaf buffer. In top-route-5 one leaf in
+# the spine drove three north-strip registers 82 um away and one 118 um south, and their clock
+# pins slewed 153 ps at TT against sign-off's 60. Each such sink moves to the nearest leaf of
+# the same tree, kept only where its arrival changes by less than 30 ps at the slow corner.
+# This comes after repair and adds no cell, so placement and every other net stay as they were.
+# Made earlier in the hook, the move changed the repair and the global route of the north
+# strip's parent net, whose detour launched a scan output path 17 ps late (top-leafmove-2).
+proc eor_leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc eor_distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver [eor_leaf_driver $net]
+  if {$driver eq "NULL"} continue
+  regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> tree
+  lappend leaves [list $net $driver $tree]
+}
+estimate_parasitics -placement
+set far_limit [expr {40 * $dbu}]
+set near_limit [expr {30 * $dbu}]
+foreach leaf $leaves {
+  lassign $leaf net driver tree
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set sink [$iterm getInst]
+    if {[$sink isBlock] || [regexp {^(BUF|CKINV|INV)} [[$sink getMaster] getName]]} continue
+    lassign [$sink getLocation] x y
+    if {[eor_distance $driver $x $y] <= $far_limit} continue
+    set best ""
+    foreach other $leaves {
+      lassign $other other_net other_driver other_tree
+      if {$other_tree ne $tree || $other_net eq $net} continue
+      set distance [eor_distance $other_driver $x $y]
+      if {$distance <= $near_limit && ($best eq "" || $distance < $best_distance)} {
+        set best $other_net
+        set best_distance $distance
+      }
+    }
+    set name [$sink getName]
+    if {$best eq ""} {
+      utl::warn FLW 993 "eor_top_cts_post.tcl: $name is [expr {[eor_distance $driver $x $y] / $dbu}] um from its leaf, none nearer"
+      continue
+    }
+    set clock [expr {[string match apb_pclk* $tree] ? "apb_pclk" : "core_clk"}]
+    set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+    set before [eor_pin_arrival $pin slow $clock]
+    $iterm disconnect
+    $iterm connect $best
+    estimate_parasitics -placement
+    set after [eor_pin_arrival $pin slow $clock]
+    if {abs($after - $before) < 30e-12} {
+      utl::info FLW 994 "eor_top_cts_post.tcl: $name moved to [$best getName], [expr {$best_distance / $dbu}] um,\
+        arrival [eor_ps $before] -> [eor_ps $after] ps slow"
+    } else {
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      utl::warn FLW 993 "eor_top_cts_post.tcl: $name kept on [$net getName], [$best getName] would move it\
+        [eor_ps [expr {$after - $before}]] ps"
+    }
+  }
+}
 
 estimate_parasitics -placement
 eor_report_offsets "repaired"

@@ -342,8 +342,10 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 # LONG WIRES
 # The far slices' results climb about 190 um of spine to the north strip. Estimates passed
 # all but 7 of those nets on slew, but extraction put 69 pins over the 320 ps limit at SS, up
-# to 478 ps, so every net is buffered at least each 100 um.
-repair_design -max_wire_length 100 -slew_margin 20
+# to 478 ps, so every net is buffered at least each 100 um. The slew margin is 30%, because in the
+# clean rebuild at 6fe424d extraction read 321.9 ps on an 81 um scan hop that the estimates put
+# at 235 to 239 ps, under the 256 ps that a 20% margin allows.
+repair_design -max_wire_length 100 -slew_margin 30
 repair_timing_helper -max_buffer_percent 40
 
 detailed_placement

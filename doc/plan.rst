@@ -682,12 +682,12 @@ since they keep every routed wire, and reads the SDC after extraction, so that t
 count from the routed tree's mean arrival.
 
 The top (top-route-5, with M7 pairs over the slices only and a 6.48 um port band above the
-register fence) routed with 0 violations. A clean rebuild of commit a9642c2 (``make signoff``,
-3 h 40 min at 8 threads) repeated both levels exactly. Its whole run of the top after the ECO
-stage (top-signoff-3) met setup and hold at every corner and missed only clock-pin slew, on 4
-pins under one leaf of the register tree that reaches 120 um. Moving those sinks to nearer
-leaves cleared them but changed the route of the parent net in the north strip, and a scan
-output path in functional mode then missed at global route, so the leaf needs a fix that
-keeps that net. Flat timing meets setup and hold at both corners, but the top's share of the
-far slices' paths misses its 449 ps budget, and skew at the port registers misses the split
-between the levels.
+register fence) routed with 0 violations. Its tree hook now moves a register that stands far
+from its leaf to the nearest leaf, after repair, so that no placement or other net changes. A
+clean rebuild of commit 6fe424d (``make signoff``, 4 h 15 min at 8 threads) closed the
+clock-pin slew miss (52.0 ps against 60) and met setup and hold at every corner, but its whole
+run of the top (top-signoff-4) missed slew at one data pin by 1.9 ps, on a scan hop of 81 um
+that the estimates read 37% low. The hook's repair margin for slew is now 30%, which buffers
+that hop at global route, but no whole run includes it yet. Flat timing meets setup and hold
+at both corners, but the top's share of the far slices' paths misses its 449 ps budget, and
+skew at the port registers misses the split between the levels.

@@ -56,3 +56,9 @@ top-signoff-3,2026-12-23,eor_top,signoff,5.2,,3.9,,0,93522,a9642c2,clean rebuild
 top-leafmove-1,2026-12-23,eor_top,grt,-20.5,-20.5,3.7,0,,,11fa62b,tree hook patch (not committed): far sinks to near leaves and slices aimed at 10 ps; slices -2.8 to +9.8 ps of the top; req_data_q[19] to scan_out[6] late through 143 ps slew at clkbuf_leaf_0; not kept
 top-eco-clock-1,2026-12-23,eor_top,eco,,,,,62,,11fa62b,routed ECO on top-route-5 (script not committed): 4 clock sinks moved and routed incrementally; DRT-1231 on two scan-enable pins then 62 violations after 57 iterations in 81 min; not kept
 top-leafmove-2,2026-12-23,eor_top,grt,-16.9,-19.4,5.1,0,,,11fa62b,tree hook patch (not committed): far-sink move only; tree as top-route-5 (+7.4/+9.8 ps); same scan_out path through 148 ps slew at clkbuf_leaf_0; not routed
+top-leafend-1,2026-12-23,eor_top,grt,1.2,0,5.5,0,,,6fe424d,tree hook moves far sinks after repair: 3 north-strip registers to clknet_leaf_1 (10 um) and req_valid_q[1] to clknet_leaf_71 (21 um); their estimated clock-pin slew 130 to 30 ps at SS; parent net route 165 um as before; kept
+top-leafmove-3,2026-12-23,eor_top,grt,,,-10.1,,,,6fe424d,as top-leafend-1 with the latest slice aimed at 10 ps after the top (slices -2.8 to +8.9 ps at the tree); hold repair at global route stalled at -10.1 ps on req_valid_q[0] SI; stopped; not kept
+rebuild-2-slice,2026-12-23,eor_slice,signoff,14.5,,4.5,,0,,6fe424d,second clean rebuild (make signoff NUM_CORES=8 on a fresh clone): whole run SIGNOFF PASS with the figures of slice-signoff-8
+rebuild-2-top,2026-12-23,eor_top,route,,,,0,0,,6fe424d,second clean rebuild: global route as top-leafend-1 (+1.2 ps); router 7202 1179 1223 57 18 14 14 1 1 1 1 1 1 0 in 66 min; ECO stage 13 swaps (hold -2.9 to +4.3 ps) with one net left at 321.9 ps slew
+top-signoff-4,2026-12-23,eor_top,signoff,10.8,,3.3,,0,93393,6fe424d,second clean rebuild's whole run: SIGNOFF FAIL; clock-pin slew 52.0 ps (limit 60) so clocks failed only on its stale pending row; electrical 321.9 ps slew at SS on res1_data[254]/SI (limit 320); IR 1.63%; 346.0 mW; make signoff took 15297 s with trials beside it
+top-slewmargin-1,2026-12-23,eor_top,grt,-0.8,-0.8,5.1,0,,,6fe424d,tree hook repair at 30% slew margin (committed after 6fe424d) on the rebuild's placement: 1036 repair buffers (930); res1_data[254]/SI estimated 41 ps (235); scan_out[6] -0.8 ps

@@ -103,7 +103,9 @@ route then read -0.8 ps on the scan-output path of the fourth-pass record::
     scan_out[6] (output)                 1145.97 1146.80   -0.83 (VIOLATED)
 
 In the rebuild, the same group stood at +1.2 ps at global route and at +10.8 ps or better at
-sign-off, so we committed the margin and started detailed routing on top-slewmargin-1.
+sign-off, so we committed the margin. Detailed routing of top-slewmargin-1 was started but stopped
+in its first round (7133 violations after 35 minutes, shared with the CI check), because it
+could not reach the ECO stage and a whole run within the session.
 
 Own scripts in the rebuild
 --------------------------
@@ -126,7 +128,8 @@ reset X
 Not run
 -------
 
-- top-slewmargin-1 has no whole sign-off run, and no clean rebuild includes the new margin.
+- top-slewmargin-1 was not routed, has no whole sign-off run, and no clean rebuild includes the
+  new margin.
 - The 18 scan inputs over 200 ps at global route were not each read after extraction.
 - The far slices' budgets, the slices' spread in skew and the reset synchronizers' scan were
   not worked on in this pass.

@@ -62,3 +62,6 @@ rebuild-2-slice,2026-12-23,eor_slice,signoff,14.5,,4.5,,0,,6fe424d,second clean 
 rebuild-2-top,2026-12-23,eor_top,route,,,,0,0,,6fe424d,second clean rebuild: global route as top-leafend-1 (+1.2 ps); router 7202 1179 1223 57 18 14 14 1 1 1 1 1 1 0 in 66 min; ECO stage 13 swaps (hold -2.9 to +4.3 ps) with one net left at 321.9 ps slew
 top-signoff-4,2026-12-23,eor_top,signoff,10.8,,3.3,,0,93393,6fe424d,second clean rebuild's whole run: SIGNOFF FAIL; clock-pin slew 52.0 ps (limit 60) so clocks failed only on its stale pending row; electrical 321.9 ps slew at SS on res1_data[254]/SI (limit 320); IR 1.63%; 346.0 mW; make signoff took 15297 s with trials beside it
 top-slewmargin-1,2026-12-23,eor_top,grt,-0.8,-0.8,5.1,0,,,bb240d9,tree hook repair at 30% slew margin (committed after 6fe424d) on the rebuild's placement: 1036 repair buffers (930); res1_data[254]/SI estimated 41 ps (235); scan_out[6] -0.8 ps; detailed routing stopped in its first round at the session's end
+rebuild-3-slice,2026-12-23,eor_slice,signoff,14.5,,4.5,,0,,f281af0,third clean rebuild (make signoff NUM_CORES=8 on a fresh clone and an empty build folder; 161 min with trials beside it): slice whole run SIGNOFF PASS with the figures of slice-signoff-8
+rebuild-3-top,2026-12-23,eor_top,route,,,,0,0,,f281af0,third clean rebuild: global route as top-slewmargin-1 (-0.8 ps on scan_out[6]); router 7133 1243 1067 71 23 23 13 9 5 2 ... 1 0 in 56 min; ECO stage 9 swaps (its own view: setup -2.7 to +3.6 ps; hold +0.0 to +4.3 ps)
+top-signoff-5,2026-12-23,eor_top,signoff,3.6,,4.5,,0,93419,f281af0,third clean rebuild's whole run: SIGNOFF FAIL; clocks 68.9 ps clock-pin slew at TT on the APB reset synchronizer's two flops (limit 60); electrical failed only on its stale pending row (worst slew 298.6 ps at SS against 320); hold +21.7 ps SS; IR 1.63%; 346.1 mW

@@ -72,3 +72,24 @@ Our own scripts on that build:
 
 The pending rows now carry these figures. ``eor_top:electrical`` is removed and
 ``eor_top:clocks`` is back with the new pins.
+
+A twin leaf for sinks with no leaf near
+---------------------------------------
+
+The hook's far-sink move only reconnects a sink to another leaf of its own tree within 30 um.
+The APB clock has no such leaf near the reset synchronizer, so the hook now puts a twin of the
+sinks' leaf buffer beside them, fed from the leaf's own input net, and keeps it only where no
+arrival moves by 30 ps or more at the slow corner. This adds one cell and one detailed
+placement after repair. top-twin-1 ran the tree and global route again on the rebuild's
+placement, at 4 threads::
+
+    [INFO FLW-0918] eor_top_cts_post.tcl: clkbuf_top_twin_0 beside 2 sinks of clknet_leaf_15_apb_pclk, arrival 247.7 -> 253.7 ps slow
+
+=====================================  ====================  ====================
+At global route, slow corner           rebuild at f281af0    top-twin-1
+=====================================  ====================  ====================
+``u_apb_reset_sync`` clock-pin slew    68.6 ps               14.2 ps
+worst other register clock-pin slew    40.0 ps               40.0 ps
+setup WNS                              -0.83 ps              -0.83 ps
+hold WNS                               +4.93 ps              +4.93 ps
+=====================================  ====================  ====================

@@ -65,3 +65,4 @@ top-slewmargin-1,2026-12-23,eor_top,grt,-0.8,-0.8,5.1,0,,,bb240d9,tree hook repa
 rebuild-3-slice,2026-12-23,eor_slice,signoff,14.5,,4.5,,0,,f281af0,third clean rebuild (make signoff NUM_CORES=8 on a fresh clone and an empty build folder; 161 min with trials beside it): slice whole run SIGNOFF PASS with the figures of slice-signoff-8
 rebuild-3-top,2026-12-23,eor_top,route,,,,0,0,,f281af0,third clean rebuild: global route as top-slewmargin-1 (-0.8 ps on scan_out[6]); router 7133 1243 1067 71 23 23 13 9 5 2 ... 1 0 in 56 min; ECO stage 9 swaps (its own view: setup -2.7 to +3.6 ps; hold +0.0 to +4.3 ps)
 top-signoff-5,2026-12-23,eor_top,signoff,3.6,,4.5,,0,93419,f281af0,third clean rebuild's whole run: SIGNOFF FAIL; clocks 68.9 ps clock-pin slew at TT on the APB reset synchronizer's two flops (limit 60); electrical failed only on its stale pending row (worst slew 298.6 ps at SS against 320); hold +21.7 ps SS; IR 1.63%; 346.1 mW
+top-twin-1,2026-12-23,eor_top,grt,-0.8,-0.8,4.9,0,,,f281af0,tree hook gives sinks with no leaf near a twin of their leaf buffer (committed after f281af0); on the rebuild's placement at 4 threads: APB reset synchronizer clock-pin slew 68.6 to 14.2 ps estimated at SS; setup and hold as the rebuild's global route

@@ -381,6 +381,7 @@ foreach net [$block getNets] {
   lappend leaves [list $net $driver $tree]
 }
 estimate_parasitics -placement
+set alone {}
 set far_limit [expr {40 * $dbu}]
 set near_limit [expr {30 * $dbu}]
 foreach leaf $leaves {
@@ -404,6 +405,7 @@ foreach leaf $leaves {
     set name [$sink getName]
     if {$best eq ""} {
       utl::warn FLW 993 "eor_top_cts_post.tcl: $name is [expr {[eor_distance $driver $x $y] / $dbu}] um from its leaf, none nearer"
+      dict lappend alone [$net getName] $iterm
       continue
     }
     set clock [expr {[string match apb_pclk* $tree] ? "apb_pclk" : "core_clk"}]
@@ -424,6 +426,60 @@ foreach leaf $leaves {
         [eor_ps [expr {$after - $before}]] ps"
     }
   }
+}
+
+# FAR SINKS WITH NO LEAF NEAR
+# The APB reset synchronizer's two flops stand some 85 um from the only leaf of their tree,
+# and in the clean rebuild at f281af0 their clock pins slewed 68.9 ps at TT against 60. Sinks
+# like these get a twin of their leaf buffer beside them, fed from the leaf's own input, kept
+# only where no arrival changes by 30 ps or more at the slow corner.
+set twins 0
+dict for {net_name iterms} $alone {
+  set net [$block findNet $net_name]
+  set driver [[eor_driver $net] getInst]
+  set xs {}
+  set ys {}
+  set pins {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  set clock [expr {[string match *apb_pclk* $net_name] ? "apb_pclk" : "core_clk"}]
+  set before [lmap pin $pins {eor_pin_arrival $pin slow $clock}]
+  set name "clkbuf_top_twin_$twins"
+  set twin_net [eor_add_buffer [[$driver getMaster] getName] $name $x $y [[eor_input $driver] getNet]]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  estimate_parasitics -placement
+  set after [lmap pin $pins {eor_pin_arrival $pin slow $clock}]
+  set change 0.0
+  foreach first $before second $after {
+    set change [expr {max($change, abs($second - $first))}]
+  }
+  if {$change < 30e-12} {
+    utl::info FLW 918 "eor_top_cts_post.tcl: $name beside [llength $iterms] sinks of $net_name,\
+      arrival [eor_ps [lindex $before 0]] -> [eor_ps [lindex $after 0]] ps slow"
+    incr twins
+  } else {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set buffer [$block findInst $name]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $twin_net
+    utl::warn FLW 993 "eor_top_cts_post.tcl: sinks of $net_name kept, a twin would move them [eor_ps $change] ps"
+  }
+}
+if {$twins} {
+  detailed_placement
+  check_placement -verbose
 }
 
 estimate_parasitics -placement

@@ -509,6 +509,15 @@ insertion delay, read from the routed slice's views at each corner. The top's tr
 balances the slice's registers against its own. The SRAM clock pins are hung on the register
 tree after CTS. ``apb_pclk`` has its own tree in the south strip.
 
+Inside the slice the clock enters west of the interface macro, and branches to the east of it
+are routed round its north end, which the builder's straight-wire estimate does not see. The
+builder therefore places a buffer every 50 um, and the slice's tree hook runs one global route
+to learn how much later each clock pin will be than the placement estimate says. Against that
+corrected estimate it removes the builder's delay buffers above a late branch, and trims the
+clock gates, the ungated register tree and any leaf more than 15 ps early towards the mean.
+A register of the top that stands far from every leaf of its tree gets a twin of its leaf
+buffer beside it.
+
 The 100 ps skew limit at port registers is split between the levels:
 
 * the port registers of each level lie within 30 ps of that level's mean arrival,

@@ -93,3 +93,102 @@ worst other register clock-pin slew    40.0 ps               40.0 ps
 setup WNS                              -0.83 ps              -0.83 ps
 hold WNS                               +4.93 ps              +4.93 ps
 =====================================  ====================  ====================
+
+top-twin-1 was then routed at 8 threads (router 7106 1202 1169 104 13 6 5 5 0 in 37 min),
+passed the ECO stage (10 swaps) and finish, and was run whole as top-signoff-6, against the
+rebuild's slice and its passing run. Its first whole run was stopped: the GDS merge of the trial
+folder had resolved the slice's LEF by a path relative to the rebuild's build folder, did not
+find it, and placed the two mirrored slices one slice width west, which LVS caught. With the
+path resolved, the merge matched the rebuild's, and the run said::
+
+    SIGNOFF PASS eor_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+=========================  ========================  ========================
+Item                       top-signoff-5 (f281af0)   top-signoff-6 (c6e8471)
+=========================  ========================  ========================
+setup, func SS             +3.6 ps                   +2.8 ps
+hold, func SS / FF         +21.7 ps / +4.5 ps        +21.7 ps / +4.7 ps
+worst data slew            298.6 ps SS               309.3 ps FF
+clock-pin slew, TT         68.9 ps (2 pins over)     35.5 ps
+IR drop                    1.63%                     1.63%
+power                      346.1 mW                  346.1 mW
+verdict                    FAIL                      PASS
+=========================  ========================  ========================
+
+This is not a clean build. The top ran its tree stage and everything after it again, from the
+clean rebuild's placement, with the hook of c6e8471; the stages before the tree and the slice
+are the rebuild's own.
+
+The slice's clock tree balanced on routed wires
+-----------------------------------------------
+
+Each slice's own port registers spread over 79 ps at SS in every clean rebuild, against the 30
+ps about its mean that the plan gives each level. We read the slice's tree at global route in
+the rebuild (``estimate_parasitics -global_routing`` on ``5_1_grt.odb``, slow corner, the 712
+registers on the slice's data ports). They lay from 300.7 to 397.3 ps, mean 338.1 ps, and the
+late ones were all the write buffers' registers behind their load gates (adjacency buffer mean
+379.2 ps, encap buffer 369.4 ps), while the ungated intake and the result registers sat near
+320 ps. Over the whole slice the clock-gate groups' means ran from 319 to 390 ps.
+
+The builder had balanced those gates to within a few picoseconds, on its own estimate of
+straight M5 wires. The level-one net ``clknet_1_1__leaf_core_clk`` drives two buffers 21 and 31
+um east of it across the interface macro, 37 um of half-perimeter, and the builder saw
+10.75 fF on it. Its global route leaves the macro's west side, climbs round the macro's north
+end to y = 135 um and comes back down, and carries 25.4 fF. The stage behind it grew from 35.5
+to 81.7 ps, and every gate east of the macro (both write buffers, the word gate, the adjacency
+read gates) came out 40 to 70 ps late.
+
+Four trials ran the tree and global route again on the rebuild's placement, at 4 threads:
+
+- slice-bal-1: the hook measures every clock pin once at global route and adds each pin's
+  difference from the placement estimate to every later estimate, so that its SRAM feed and
+  clock-gate trims balance the routed tree. A late gate may also lose the builder's delay
+  buffers above it. Four were removed. The port registers came to 303.2 to 370.3 ps, but the
+  ungated register tree, which the trims did not cover, now reached 370 ps: its level-one net
+  drives 15 leaves across the slice (63 fF), and in this route its far leaves came 121 ps
+  behind the driver instead of 67.
+- slice-bal-2: as slice-bal-1, with the builder told to place a buffer every 50 um
+  (``-distance_between_buffers 50 -branching_point_buffers_distance 25``), so that no tree wire
+  is long enough for its route to matter this much. The hook put every gate within -7.6 to
+  +9.0 ps of the mean, and at global route the gates' means lay within 330 to 345 ps (one at
+  363 ps), but the ungated tree's mean sat at 360.5 ps.
+- slice-bal-3: the ungated tree joins the branches that the hook trims or relieves of delay
+  buffers. One delay buffer came off its root. Two leaves of intake registers (13 and 9) were
+  then some 40 ps early.
+- slice-bal-4: each leaf more than 15 ps early gets trims of its own.
+
+======================================  ============  ============  ============  ============  ============
+At global route, slow corner            rebuild       slice-bal-1   slice-bal-2   slice-bal-3   slice-bal-4
+======================================  ============  ============  ============  ============  ============
+port registers, range                   300.7-397.3   303.2-370.3   323.9-382.7   301.1-359.7   325.5-355.9
+port registers about their mean         -37.4/+59.2   -25.3/+41.8   -20.1/+38.7   -41.0/+17.6   -15.0/+15.4
+setup WNS                               -45.1 ps      -5.8 ps       +24.8 ps      +29.3 ps      +28.9 ps
+hold WNS                                -4.7 ps       -5.5 ps       -6.7 ps       -7.4 ps       -1.1 ps
+======================================  ============  ============  ============  ============  ============
+
+The setup miss at global route in the rebuild (-45.1 ps, the interface buffer's gate enable)
+is the same skew seen from the data side, and it went with the skew. The flow keeps
+slice-bal-4's hook and builder settings.
+
+slice-bal-4 was then routed at 8 threads and run whole (slice-bal-4-route). On extracted wires
+its port registers lay -21.6 to +11.2 ps about their mean at SS (-34.3 to +53.1 ps in the
+rebuild's slice, read the same way), and sign-off's own port skew read 16.0 ps. It failed on
+electrical alone::
+
+    fail slew/func/SS: 2 pins over; worst u_entry_tables.interface_bypass_codeword[69]$_DFF_P_/D 0.3612 ns (at most 0.32), u_entry_tables.interface_bypass_codeword[71]$_DFF_P_/D 0.3533 ns (at most 0.32)
+
+Those two nets left global route at 463 and 404 ps of estimated slew, behind a BUFx2 that
+drives 34.9 fF, although the slew repair of that stage had reported none left. Hold repair
+comes after it there and adds buffers and moves cells. The rebuild's own slice left the same
+stage with 382 ps on another bit of that bus, which its ECO stage brought under the limit. The
+slice's slew margin is now 30%, as in the top's tree hook. slice-bal-5 ran the whole slice
+flow again from the rebuild's floorplan with that margin and the balanced tree:
+
+=====================================  ====================  ====================
+At global route, slow corner           slice-bal-4           slice-bal-5
+=====================================  ====================  ====================
+port registers about their mean        -15.0/+15.4 ps        -16.3/+15.4 ps
+worst estimated input slew             463.4 ps              293.3 ps
+setup WNS                              +28.9 ps              +25.9 ps
+hold WNS                               -1.1 ps               +1.7 ps
+=====================================  ====================  ====================

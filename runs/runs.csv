@@ -66,3 +66,11 @@ rebuild-3-slice,2026-12-23,eor_slice,signoff,14.5,,4.5,,0,,f281af0,third clean r
 rebuild-3-top,2026-12-23,eor_top,route,,,,0,0,,f281af0,third clean rebuild: global route as top-slewmargin-1 (-0.8 ps on scan_out[6]); router 7133 1243 1067 71 23 23 13 9 5 2 ... 1 0 in 56 min; ECO stage 9 swaps (its own view: setup -2.7 to +3.6 ps; hold +0.0 to +4.3 ps)
 top-signoff-5,2026-12-23,eor_top,signoff,3.6,,4.5,,0,93419,f281af0,third clean rebuild's whole run: SIGNOFF FAIL; clocks 68.9 ps clock-pin slew at TT on the APB reset synchronizer's two flops (limit 60); electrical failed only on its stale pending row (worst slew 298.6 ps at SS against 320); hold +21.7 ps SS; IR 1.63%; 346.1 mW
 top-twin-1,2026-12-23,eor_top,grt,-0.8,-0.8,4.9,0,,,f281af0,tree hook gives sinks with no leaf near a twin of their leaf buffer (committed after f281af0); on the rebuild's placement at 4 threads: APB reset synchronizer clock-pin slew 68.6 to 14.2 ps estimated at SS; setup and hold as the rebuild's global route
+slice-bal-1,2026-12-23,eor_slice,grt,-5.8,,-5.5,0,,,f281af0,tree hook patch (not committed): route-corrected trims and delay-buffer removal above late gates; on the rebuild's placement at 4 threads: port registers 303.2 to 370.3 ps at SS (300.7 to 397.3 in the rebuild); the ungated tree now late
+slice-bal-2,2026-12-23,eor_slice,grt,24.8,,-6.7,0,,,f281af0,as slice-bal-1 with a builder buffer every 50 um: port registers 323.9 to 382.7 ps; the ungated tree's mean 360.5 ps against the gates' 330 to 345
+slice-bal-3,2026-12-23,eor_slice,grt,29.3,,-7.4,0,,,f281af0,as slice-bal-2 with the ungated tree among the balanced branches: port registers 301.1 to 359.7 ps; two intake leaves 40 ps early
+slice-bal-4,2026-12-23,eor_slice,grt,28.9,,-1.1,0,,,f281af0,as slice-bal-3 with trims on each leaf more than 15 ps early: port registers 325.5 to 355.9 ps at SS (-15.0 to +15.4 about their mean)
+slice-bal-4-route,2026-12-23,eor_slice,signoff,0.9,,3.6,,0,,f281af0,slice-bal-4 routed at 8 threads (router 5341 ... 3 0; ECO 35 swaps) and run whole: SIGNOFF FAIL on electrical alone (2 pins at 361.2 and 353.3 ps slew at SS); port registers -21.6 to +11.2 ps about their mean on extracted wires (-34.3 to +53.1 in the rebuild); sign-off's port skew 16.0 ps; hold +7.5 ps SS; IR 0.44%; 83.8 mW
+top-twin-1-route,2026-12-23,eor_top,route,,,,0,0,,c6e8471,top-twin-1 routed at 8 threads: router 7106 1202 1169 104 13 6 5 5 0 in 37 min; ECO stage 10 swaps (hold -0.2 to +4.3 ps in its own view)
+top-signoff-6,2026-12-23,eor_top,signoff,2.8,,4.7,,0,93420,c6e8471,top-twin-1-route's whole run against the clean rebuild's slice: SIGNOFF PASS (29 passed); clock-pin slew 35.5 ps; worst slew 309.3 ps at FF; IR 1.63%; 346.1 mW; not a clean build (tree stage onward on the rebuild's placement)
+slice-bal-5,2026-12-23,eor_slice,grt,25.9,,1.7,0,,,c6e8471,slice-bal-4's tree with a 30% slew margin in every stage from placement (the flow of the next commit): port registers -16.3 to +15.4 ps about their mean at SS; worst estimated input slew 293.3 ps (463.4 in slice-bal-4)

@@ -509,14 +509,15 @@ insertion delay, read from the routed slice's views at each corner. The top's tr
 balances the slice's registers against its own. The SRAM clock pins are hung on the register
 tree after CTS. ``apb_pclk`` has its own tree in the south strip.
 
-Inside the slice the clock enters west of the interface macro, and branches to the east of it
-are routed round its north end, which the builder's straight-wire estimate does not see. The
-builder therefore places a buffer every 50 um, and the slice's tree hook runs one global route
-to learn how much later each clock pin will be than the placement estimate says. Against that
-corrected estimate it removes the builder's delay buffers above a late branch, and trims the
-clock gates, the ungated register tree and any leaf more than 15 ps early towards the mean.
 A register of the top that stands far from every leaf of its tree gets a twin of its leaf
 buffer beside it.
+
+Inside the slice the clock enters west of the interface macro, and branches to the east of it
+are routed round its north end, which the builder's straight-wire estimate does not see. The
+write buffers' gated registers, behind those branches, arrive up to 50 ps after the slice's
+mean at SS. A tree hook that balances on a global-route estimate brought the slice's port
+registers within 16 ps of their mean at global route (runs record of the sixth pass), but its
+trial missed hold at FF by 0.1 ps, so the flow does not use it yet.
 
 The 100 ps skew limit at port registers is split between the levels:
 
@@ -691,12 +692,11 @@ since they keep every routed wire, and reads the SDC after extraction, so that t
 count from the routed tree's mean arrival.
 
 The top (top-route-5, with M7 pairs over the slices only and a 6.48 um port band above the
-register fence) routed with 0 violations. Its tree hook now moves a register that stands far
-from its leaf to the nearest leaf, after repair, so that no placement or other net changes. A
-clean rebuild of commit 6fe424d (``make signoff``, 4 h 15 min at 8 threads) closed the
-clock-pin slew miss (52.0 ps against 60) and met setup and hold at every corner, but its whole
-run of the top (top-signoff-4) missed slew at one data pin by 1.9 ps, on a scan hop of 81 um
-that the estimates read 37% low. The hook's repair margin for slew is now 30%, which buffers
-that hop at global route, but no whole run includes it yet. Flat timing meets setup and hold
-at both corners, but the top's share of the far slices' paths misses its 449 ps budget, and
-skew at the port registers misses the split between the levels.
+register fence) routed with 0 violations. A clean rebuild of commit f281af0 (``make signoff``,
+161 min at 8 threads) passed the slice and closed the top's data slew (298.6 ps against 320),
+but the top's whole run (top-signoff-5) missed clock-pin slew on the two flops of the APB reset
+synchronizer, 85 um from the only leaf of their tree. The top's tree hook now gives such sinks
+a twin of their leaf buffer. Run again from the tree stage on the rebuild's placement, the top
+passed its whole run (top-signoff-6), but no clean build includes the change yet. Flat timing
+meets setup and hold at both corners, but the top's share of the far slices' paths misses its
+449 ps budget, and skew at the port registers misses the split between the levels.

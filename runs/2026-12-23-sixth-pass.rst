@@ -192,3 +192,45 @@ worst estimated input slew             463.4 ps              293.3 ps
 setup WNS                              +28.9 ps              +25.9 ps
 hold WNS                               -1.1 ps               +1.7 ps
 =====================================  ====================  ====================
+
+slice-bal-5 was routed at 8 threads (router 5490 979 649 36 10 10 0), passed the ECO stage (9
+swaps) and was run whole (slice-bal-5-route). Electrical passed, at most 320 ps everywhere, but
+slack failed by a tenth of a picosecond::
+
+    fail hold/func/FF: -0.000107 ns (at least 0), taken_7$_DFF_P_/QN to taken_8$_DFF_P_/D; 1 of 6057 endpoints miss, by 0.000107 ns in all
+    SIGNOFF FAIL eor_slice (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The ECO stage's own view of hold ended at +2.88 ps, so it did not see that miss. Sign-off's
+own port skew read 23.2 ps at SS and 29.8 ps at FF (41.7 ps at SS in slice-signoff-7), setup
++8.2 ps at SS, hold +16.3 ps at SS, IR 0.42%.
+
+Since HEAD must stay the flow that passes, the balanced tree and the 30% slew margin were taken
+back out of the slice's flow in the commit after a755c9b, which holds them. They come back with
+a fix for that hold path.
+
+Own checks on the passing pair
+------------------------------
+
+Our own scripts ran on top-twin-1-route with the rebuild's slice, the pair that passed at both
+levels:
+
+- Flat timing met in both modes at both corners (func setup +3.7 ps SS and +202.5 ps FF, hold
+  +12.5 ps SS and +4.7 ps FF). The top's share of the far slices' paths still misses 449 ps at
+  SS: 481.5 ps into ``u_slice1`` requests, 460.7 ps into ``u_slice2`` requests, 458.9 and
+  450.3 ps on their results. The slice's share is at most 347.9 ps.
+- Skew at port registers: top within +29.8 ps of its mean at SS, slices up to +70.9 ps from
+  their pooled mean, 122.5 ps in all (99.3 ps at FF).
+
+The same skew script on the top of top-twin-1-route with slice-bal-5's netlist and parasitics in
+each slice (a mixed estimate, since the top's tree was built for the older slice's views) read
+91.0 ps in all at SS and FF, but the pooled slice level still missed by -44.6 ps at SS and
++52.4 ps at FF. The slices' means spread over 44 ps at SS (540.7 to 584.2 ps), with the near
+pair late, and that part belongs to the top's tree.
+
+What was not done
+-----------------
+
+- No clean build includes c6e8471. top-signoff-6 ran the top's tree stage onward at 8 threads
+  on the rebuild's placement, while its tree and global route were made at 4 threads.
+- The top's flow still does not constrain its share of the far slices' budgets.
+- The hold path of slice-bal-5 was not fixed, and the balanced tree was not run at the top.

@@ -74,3 +74,4 @@ slice-bal-4-route,2026-12-23,eor_slice,signoff,0.9,,3.6,,0,,f281af0,slice-bal-4 
 top-twin-1-route,2026-12-23,eor_top,route,,,,0,0,,c6e8471,top-twin-1 routed at 8 threads: router 7106 1202 1169 104 13 6 5 5 0 in 37 min; ECO stage 10 swaps (hold -0.2 to +4.3 ps in its own view)
 top-signoff-6,2026-12-23,eor_top,signoff,2.8,,4.7,,0,93420,c6e8471,top-twin-1-route's whole run against the clean rebuild's slice: SIGNOFF PASS (29 passed); clock-pin slew 35.5 ps; worst slew 309.3 ps at FF; IR 1.63%; 346.1 mW; not a clean build (tree stage onward on the rebuild's placement)
 slice-bal-5,2026-12-23,eor_slice,grt,25.9,,1.7,0,,,c6e8471,slice-bal-4's tree with a 30% slew margin in every stage from placement (the flow of the next commit): port registers -16.3 to +15.4 ps about their mean at SS; worst estimated input slew 293.3 ps (463.4 in slice-bal-4)
+slice-bal-5-route,2026-12-23,eor_slice,signoff,8.2,,-0.1,,0,,a755c9b,slice-bal-5 routed at 8 threads (router 5490 979 649 36 10 10 0; ECO 9 swaps) and run whole: SIGNOFF FAIL on slack alone (hold -0.107 ps at FF on taken_7 to taken_8); electrical passed; sign-off port skew 23.2 ps SS; IR 0.42%; balanced tree and 30% margin taken back out of the flow after a755c9b

@@ -1,5 +1,5 @@
-Sixth pass: third clean rebuild, the slice's tree balanced on routed wires
-=========================================================================
+Sixth pass: third clean rebuild, a twin leaf at the top, a balanced slice tree tried
+====================================================================================
 
 The fifth pass left the top one data pin over the slew limit and raised the tree hook's repair
 margin for slew from 20% to 30% without a whole run. This pass rebuilt everything from a clean
@@ -70,8 +70,8 @@ Our own scripts on that build:
   same results as in the fifth pass. The 4 reset-synchronizer flops of the top are still off
   the chains.
 
-The pending rows now carry these figures. ``eor_top:electrical`` is removed and
-``eor_top:clocks`` is back with the new pins.
+The pending rows took these figures. ``eor_top:electrical`` was removed, and
+``eor_top:clocks`` came back with the new pins and left again once top-signoff-6 passed.
 
 A twin leaf for sinks with no leaf near
 ---------------------------------------
@@ -122,7 +122,7 @@ are the rebuild's own.
 The slice's clock tree balanced on routed wires
 -----------------------------------------------
 
-Each slice's own port registers spread over 79 ps at SS in every clean rebuild, against the 30
+Each slice's own port registers spread over 79 ps at SS in the last two clean rebuilds, against the 30
 ps about its mean that the plan gives each level. We read the slice's tree at global route in
 the rebuild (``estimate_parasitics -global_routing`` on ``5_1_grt.odb``, slow corner, the 712
 registers on the slice's data ports). They lay from 300.7 to 397.3 ps, mean 338.1 ps, and the
@@ -167,8 +167,8 @@ hold WNS                                -4.7 ps       -5.5 ps       -6.7 ps     
 ======================================  ============  ============  ============  ============  ============
 
 The setup miss at global route in the rebuild (-45.1 ps, the interface buffer's gate enable)
-is the same skew seen from the data side, and it went with the skew. The flow keeps
-slice-bal-4's hook and builder settings.
+is the same skew seen from the data side, and it went with the skew. Commit a755c9b took
+slice-bal-4's hook and builder settings into the flow.
 
 slice-bal-4 was then routed at 8 threads and run whole (slice-bal-4-route). On extracted wires
 its port registers lay -21.6 to +11.2 ps about their mean at SS (-34.3 to +53.1 ps in the
@@ -180,9 +180,9 @@ electrical alone::
 Those two nets left global route at 463 and 404 ps of estimated slew, behind a BUFx2 that
 drives 34.9 fF, although the slew repair of that stage had reported none left. Hold repair
 comes after it there and adds buffers and moves cells. The rebuild's own slice left the same
-stage with 382 ps on another bit of that bus, which its ECO stage brought under the limit. The
-slice's slew margin is now 30%, as in the top's tree hook. slice-bal-5 ran the whole slice
-flow again from the rebuild's floorplan with that margin and the balanced tree:
+stage with 382 ps on another bit of that bus, and its whole run passed electrical. Commit
+a755c9b also set the slice's slew margin to 30%, as in the top's tree hook. slice-bal-5 ran the
+whole slice flow again from the rebuild's floorplan with that margin and the balanced tree:
 
 =====================================  ====================  ====================
 At global route, slow corner           slice-bal-4           slice-bal-5

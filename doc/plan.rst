@@ -519,6 +519,16 @@ the level above get a twin of that net's driver beside them, where a global rout
 this brings the port registers under them nearer the mean. A register of the top that stands
 far from every leaf of its tree gets a twin of its leaf buffer beside it.
 
+Both estimates read the top's own tree slower than extraction does. On the routed top of
+top-align-4 the placement estimate put the top's port register mean 54 ps later than the
+extracted wires at SS, and the slice feeds 27 to 37 ps later, so the slices came out 22 to
+46 ps after the top. The top's ECO stage therefore measures the offsets again on the extracted
+wires and gives buffers on the unshared clock paths their RVT twins, one at a time, while that
+brings the slices nearer the top's port registers at both corners
+(``flow/scripts/eor_eco_clock.tcl``). The candidates are the chain ahead of the top's tree and
+each slice's feed, but not the pin buffer, because the slice's views do not follow the slew at
+its clock pin. A twin keeps the cell's outline and pins, so the routing stays as it is.
+
 Inside the slice the clock enters west of the interface macro, and branches to the east of it
 are routed round its north end, which the builder's straight-wire estimate does not see. The
 builder therefore places a buffer every 50 um, and the slice's tree hook runs one global route
@@ -548,6 +558,15 @@ come out of the period first:
   of input and output delay (943 - 30 - 394).
 * The top gets 843 - 394 = 449 ps from its register to the slice pin and checks that figure
   itself. The 519 ps seen by the slice is those 449 ps plus the 40 ps offset and 30 ps OCV.
+
+The slice's real views let the top use whatever the slice leaves of its 394 ps, and in the
+seventh pass the top's share of the far slices' paths reached 488 ps. The top's flow therefore
+reads a budget view of the slice at the slow corner (``flow/scripts/eor_budget_view.py``,
+written with the slow view). In it every setup arc is raised to at least 394 + 70 ps less the
+slice's insertion delay, and every clock-to-output arc to at least 394 + 70 ps plus the
+insertion delay, divided by the SDC's 5% late derate, so that the top's repair closes only
+when its own share is within 449 ps. The scan ports keep their real arcs, since the chains
+reach them from the chip's ports. Sign-off and our flat timing read the real views.
 
 Flat timing across both levels with extracted parasitics checks the set at the SS and FF
 corners on all four placements. At the north edge, the external delays of the requirements

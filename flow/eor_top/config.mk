@@ -10,9 +10,11 @@ export NUM_CORES ?= 4
 
 # SLICE ABSTRACT
 # One LEF serves all four placements. The Liberty views are the slice flow's, one per corner.
+# At the slow corner the flow reads the budget view, in which the slice uses its whole 394 ps
+# and the clock terms, so that repair holds the top to its 449 ps on every boundary path.
 SLICE_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/eor_slice/results/asap7/eor_slice/base
 SLICE_LEF          ?= $(SLICE_ABSTRACT_DIR)/eor_slice.lef
-SLICE_LIB_SLOW     ?= $(SLICE_ABSTRACT_DIR)/eor_slice_slow.lib
+SLICE_LIB_SLOW     ?= $(SLICE_ABSTRACT_DIR)/eor_slice_slow_budget.lib
 SLICE_LIB_FAST     ?= $(SLICE_ABSTRACT_DIR)/eor_slice_fast.lib
 
 export ADDITIONAL_LEFS += $(SLICE_LEF)
@@ -98,6 +100,11 @@ export HOLD_SLACK_MARGIN      = 10
 # the global-route estimates that repair works from.
 export SETUP_SLACK_MARGIN     = 30
 export SLEW_MARGIN            = 20
+
+# ECO
+# The ECO stage first brings the slices' feeds level with the top's port registers on the
+# extracted wires (eor_eco_clock.tcl).
+export EOR_ECO_CLOCK_ALIGN = 1
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/eor_top_final_pre.tcl

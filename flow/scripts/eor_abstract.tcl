@@ -71,12 +71,21 @@ if {$routed} {
 # drives this slice's clock pin early by it.
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  utl::info FLW 962 "eor_abstract.tcl: $view_corner insertion delay of $name [format %.1f [mean_clock_arrival $name]] ps"
+  set insertion($name) [mean_clock_arrival $name]
+  utl::info FLW 962 "eor_abstract.tcl: $view_corner insertion delay of $name [format %.1f $insertion($name)] ps"
 }
 
 # VIEWS
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner $views/$::env(DESIGN_NAME)_$view_corner.lib
+
+# The top's flow times the slice at the slow corner on a copy that uses the slice's whole
+# budget, so that the top keeps to its own share. Sign-off reads the real views.
+if {$view_corner eq "slow"} {
+  set budget_script [file join [file dirname [info script]] eor_budget_view.py]
+  utl::info FLW 908 [exec python3 $budget_script $views/$::env(DESIGN_NAME)_slow.lib \
+    $views/$::env(DESIGN_NAME)_slow_budget.lib --insertion $insertion(core_clk)]
+}
 if {[info exists ::env(EOR_WRITE_LEF)] && $::env(EOR_WRITE_LEF)} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }

@@ -57,10 +57,23 @@ proc eor_worst {kind corner pins} {
   return $worst
 }
 
-# Slower twins along each short path, kept where they help and cost no setup margin. Paths
-# are read out as names first, since a swap invalidates the timer's path objects.
 set swaps 0
 set swap_list {}
+
+# CLOCK ALIGNMENT
+# At the top, the slices' clock feeds are brought level with the top's port registers first,
+# so that the repairs below see the final clock.
+if {[info exists ::env(EOR_ECO_CLOCK_ALIGN)] && $::env(EOR_ECO_CLOCK_ALIGN)} {
+  source [file join [file dirname [info script]] eor_eco_clock.tcl]
+}
+
+# At the top the result gates clock port registers, and a twin of a gate would take its 288
+# registers out of line with the others (18 ps at SS on the far results in a trial of the
+# clock alignment), so the gates keep their cells there.
+set keep_gates [expr {[info exists ::env(EOR_ECO_CLOCK_ALIGN)] && $::env(EOR_ECO_CLOCK_ALIGN)}]
+
+# Slower twins along each short path, kept where they help and cost no setup margin. Paths
+# are read out as names first, since a swap invalidates the timer's path objects.
 set short_paths {}
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 500] {
   set names {}
@@ -80,6 +93,7 @@ foreach entry $short_paths {
     set inst [get_cells -quiet $name]
     if {$inst eq ""} continue
     set master [get_property $inst ref_name]
+    if {$keep_gates && [string match ICG* $master]} continue
     set twin [eor_twin $master L R]
     if {$twin eq ""} continue
     set before [eor_worst min fast $endpoint]
@@ -139,6 +153,7 @@ foreach entry $long_paths {
     set inst [get_cells -quiet $name]
     if {$inst eq ""} continue
     set master [get_property $inst ref_name]
+    if {$keep_gates && [string match ICG* $master]} continue
     set twin [eor_twin $master R L]
     if {$twin eq ""} continue
     set before [eor_worst max slow $endpoint]

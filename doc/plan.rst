@@ -728,8 +728,13 @@ every leaf of its tree a twin of its leaf buffer. A clean rebuild of commit 8e45
 and hold at both corners, but the top's share of the far slices' paths misses its 449 ps
 budget, and skew at the port registers misses the split between the levels.
 
-The tree hooks described in the clock plan came after that build. Run from synthesis of the
-top and from the slice's tree stage, but not as a clean build, they passed the slice's whole
-sign-off run (slice-bal-7-route), and the top's (top-align-4) failed only the checks that need
-the slice's run inside the project folder (runs record of the seventh pass). Skew at the port
-registers then misses only the pooled slice level at SS, by 6 ps.
+A clean rebuild of commit 3c8460d, which holds the tree hooks described in the clock plan
+(147 min), passed the whole sign-off run at both levels again (rebuild-5-slice and
+rebuild-5-top, runs record of the eighth pass). There flat timing meets setup and hold, the
+top's share of the far slices reaches 488.2 ps against 449, and the pooled slice level of
+skew misses at SS by 6 ps.
+
+The budget view and the ECO stage's clock alignment came after that build. As a trial
+(top-budget-1-eco against slice-bal-7-route, not a clean build) they bring every budget in,
+with the top's share at most 390.9 ps, and the pooled slice level within 24.6 ps, but the
+top's own port registers spread to +41.0 ps at SS. Each open item stands in the pending list.

@@ -88,3 +88,11 @@ slice-bal-7,2026-12-24,eor_slice,grt,-5.9,,0.6,0,,,8e45184,slice-bal-6's tree ba
 slice-bal-7-route,2026-12-24,eor_slice,signoff,2.7,,2.4,,0,,8e45184,slice-bal-7 routed at 4 threads (router 5271 998 724 32 6 6 0; ECO 280 swaps) and run whole: SIGNOFF PASS (27 passed); hold SS +8.9 ps; sign-off port skew 22.6 ps SS and 15.1 ps FF; clock-pin slew 48.1 ps; IR 0.41%; 83.8 mW
 top-align-4,2026-12-24,eor_top,grt,21.8,0.0,9.4,0,,,8e45184,top-align-3's hook from synthesis against slice-bal-7 at 4 threads; no late-leaf twin kept (furthest port register 27.7 ps at global route)
 top-align-4-route,2026-12-24,eor_top,signoff,4.7,,5.8,,0,,8e45184,top-align-4 routed at 8 threads (router 7079 1119 1128 57 17 16 16 1 1 0 in 48 min; ECO 9 swaps) and run whole against slice-bal-7-route: SIGNOFF FAIL on levels and record alone (27 passed); the trial's slice results lay outside the project folder so its run names no GDS digest, and without it the slices' power is missing from the record; hold SS +28.4 ps; clock-pin slew 37.8 ps; sign-off port skew 31.4 ps; worst slew 284.8 ps; IR 1.59%
+rebuild-5-slice,2026-12-24,eor_slice,signoff,2.7,,2.4,0,0,2177,3c8460d,fifth clean rebuild (make signoff NUM_CORES=8 on a fresh clone; 147 min in all): SIGNOFF PASS (27 passed); every figure as slice-bal-7-route (hold SS +8.9 ps; sign-off port skew 22.6 ps; clock-pin slew 48.1 ps; IR 0.41%; 83.8 mW)
+rebuild-5-top,2026-12-24,eor_top,signoff,4.7,,5.8,0,0,93528,3c8460d,fifth clean rebuild's whole run: SIGNOFF PASS (29 passed) with top-align-4-route's figures (hold SS +28.4 ps; port skew 31.4 ps; IR 1.63%; 345.9 mW); own scripts miss the far-slice budgets (488.2 ps) and the pooled slice skew level (+36.0 ps SS) and 4 flops stay off the scan chains
+top-align-4-eco-1,2026-12-24,eor_top,eco,,,5.7,,,,3c8460d,ECO stage with clock alignment and no guard on top-align-4's routed database (budget view loaded): 11 clock swaps brought the slices to -9.0 to -0.2 ps SS from the top; flat setup -18.2 ps SS on scan_in[13] into u_slice3; top port registers +35.1 ps SS after the far result gates went to LVT; gates kept and a guard added
+top-align-4-eco-2,2026-12-24,eor_top,eco,,,,,,,3c8460d,as top-align-4-eco-1 with a 10 ps guard on the scan-port paths: the stage's own view read 52.0 ps on them and took the same swaps; stopped
+top-align-4-eco-3,2026-12-24,eor_top,eco,,,,,,,3c8460d,guard margin 40 ps: one swap on the top's chain (wire9459) and then every top-chain candidate refused by the guard; the slices 11.0 to 35.2 ps SS after the top; the cost then weighed their spread first
+top-budget-1,2026-12-24,eor_top,grt,-3.5,-12.9,,0,,93565,e6e077d,top flow with the slice's budget view at SS from synthesis against slice-bal-7's views at 6 threads; the tree stage's repair left -51.5 ps on the budget view; worst u_epoch_ctrl.message_q[24]; the tree hook read the top's furthest port register at 50.2 ps (one late-leaf twin kept)
+top-budget-1-route,2026-12-24,eor_top,route,,,4.8,,0,93565,e6e077d,top-budget-1 routed at 8 threads (router 7164 1229 1201 109 8 5 5 0 in 36 min at 14.3 GB); ECO with the cost of squared offsets: 0 clock swaps and 101 swaps; flat timing PASS (top share at most 390.9 ps; setup +10.2 ps SS; hold +2.4 ps FF); own skew top +41.0 ps and pooled slices -35.0 ps SS
+top-budget-1-eco,2026-12-24,eor_top,signoff,10.2,,5.1,,0,93565,e6e077d,top-budget-1's router database through the committed ECO stage (1 clock swap on u_slice0's feed and 102 others) and run whole against slice-bal-7-route: levels and record fail only because the trial's slice lies outside the project folder; port skew 43.5 ps (limit 47.15); hold SS +30.3 ps; clock-pin slew 37.2 ps; own: flat timing PASS; skew top +41.0 ps SS and +36.3 ps FF (limit 30); pooled slices within 24.6 ps; means +32.2 ps SS

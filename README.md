@@ -12,7 +12,7 @@ Each slice resolves one request per cycle at 1.06 GHz (943 ps) in ASAP7.
 
 ## Targets and results
 
-**Not signed off.** `make signoff NUM_CORES=8` on a clean checkout of commit 8e45184 took 164 min, with trials running beside it (runs of 2026-12-24, seventh pass). In that one build both levels say `SIGNOFF PASS`: the slice (rebuild-4-slice) with 27 checks passed and the top (top-signoff-7) with 29. Of our own scripts, flat timing meets setup and hold but misses the top's budget on the far slices' paths, skew at the port registers misses the plan's split between the levels and 100 ps in all at SS, and 4 reset-synchronizer flops are off the scan chains, so the design is not signed off as a whole. The commit after that build changes the clock-tree hooks of both levels (the slice balanced on a global-route estimate at both corners, each slice's feed at the top aligned with the top's port registers on a global route, twins for late leaves) and works the slice's ECO stage to 10 ps of hold. Run from synthesis of the top and the slice's tree stage onward, not as a clean build, that flow passed the slice's whole run (slice-bal-7-route), and the top's (top-align-4) failed only the levels and record checks, because the trial's slice lay outside the project folder, where its run lists no GDS; with it skew at the port registers came to 86.5 ps in all at SS, with only the pooled slice level over its 30 ps (+36.0 ps). No clean build of that flow has been run yet.
+**Not signed off.** `make signoff NUM_CORES=8` on a clean checkout of commit 3c8460d took 147 min (runs of 2026-12-24, eighth pass). In that one build both levels say `SIGNOFF PASS`: the slice (rebuild-5-slice) with 27 checks passed and the top (rebuild-5-top) with 29, as in the clean rebuild at 8e45184 before it. Of our own scripts, flat timing meets setup and hold but misses the top's 449 ps budget on the far slices' paths (488.2 ps at SS), skew at the port registers misses the 30 ps of the pooled slice level at SS (+36.0 ps), and 4 reset-synchronizer flops are off the scan chains, so the design is not signed off as a whole. The commit after that build gives the top's flow a budget view of the slice at SS, so that repair holds the top to its own share, and aligns the slices' clock feeds on the extracted wires in the top's ECO stage. As a trial (top-budget-1-eco against slice-bal-7-route, not a clean build) that flow meets every budget (the top's share at most 390.9 ps) and the pooled slice level (24.6 ps), and its whole run failed only the levels and record checks that need the slice inside the project folder; but the top's own port registers now spread to +41.0 ps SS from their mean (limit 30).
 
 The RTL is frozen at commit 778f33c. The runs of this pass called for no RTL change, and from now
 on an RTL change needs a reason from a report, a review finding or a failing test.
@@ -24,22 +24,22 @@ on an RTL change needs a reason from a report, a review finding or a failing tes
 | Window latency | at most 4 cycles | 3 | bench `+test=workload` |
 | Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | 10 of 10 runs; top 29/30 and 20/20, slice 30/30 and 20/20; top 99.7% lines, 99.3% branches, slice 100% | CI, commit 2af9165 |
 | Slice starting utilization | 54% | 54.0% (58.1% routed) | `scripts/check_floorplan.py`; slice whole run |
-| Channel between slices | at most 12 um | 11.9 um | `scripts/check_channels.py`, clean rebuild at 8e45184 |
-| North-edge pin order | the pin-order file | 1,548 pins in order | `scripts/check_pin_order.py`, clean rebuild at 8e45184 |
-| SLVT share | at most 32% | 0% (LVT and RVT only) | `scripts/slvt_share.py`, clean rebuild at 8e45184 |
-| Setup at SS, slice (sign-off) | 0 ps | +14.5 ps | slice-signoff-7 and the clean rebuilds at 6fe424d, f281af0 and 8e45184 |
-| Hold at SS and FF, slice (sign-off) | 0 ps | +8.2 ps SS, +4.5 ps FF | slice-signoff-7 and the clean rebuilds at 6fe424d, f281af0 and 8e45184 |
-| Setup at SS, top (sign-off) | 0 ps | +2.8 ps | top-signoff-7 (clean rebuild at 8e45184) |
-| Hold, top (sign-off) | 0 ps | +21.7 ps SS, +4.7 ps FF after the ECO stage | top-signoff-7 (clean rebuild at 8e45184) |
-| Flat timing, both levels | met at SS and FF | func setup +3.7 ps SS, +202.5 ps FF; hold +12.5 ps SS, +4.7 ps FF; shift met at both | `scripts/flat_timing.py`, clean rebuild at 8e45184 |
-| Budgets on all placements | slice 394 ps, top 449 ps | slice at most 347.9 ps; top 481.5 and 460.7 ps (far-slice requests), 458.9 and 450.3 ps (far-slice results) at SS; all met at FF | `scripts/flat_timing.py`, clean rebuild at 8e45184 |
-| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 122.5 ps SS, 99.3 ps FF in all; top within 29.8 ps SS, 28.5 ps FF; slices up to +70.9 ps SS from their pooled mean; means 24.3 ps SS, 12.6 ps FF | `scripts/port_skew.py`, clean rebuild at 8e45184 |
-| Static IR drop | 0.6% slice, 2.4% top | slice 0.38%, top 1.63% | whole runs of the clean rebuilds at f281af0 and 8e45184 |
-| Scan flush | every chain | all 21 chains flush (16 slice-first core chains, APB chain, 4 slice chains); 4 top reset-synchronizer flops off chains | `scripts/scan_flush.py`, clean rebuild at 8e45184 |
+| Channel between slices | at most 12 um | 11.9 um | `scripts/check_channels.py`, clean rebuild at 3c8460d |
+| North-edge pin order | the pin-order file | 1,548 pins in order | `scripts/check_pin_order.py`, clean rebuild at 3c8460d |
+| SLVT share | at most 32% | 0% (LVT and RVT only) | `scripts/slvt_share.py`, clean rebuild at 3c8460d |
+| Setup at SS, slice (sign-off) | 0 ps | +2.7 ps | rebuild-5-slice (clean rebuild at 3c8460d) |
+| Hold at SS and FF, slice (sign-off) | 0 ps | +8.9 ps SS, +2.4 ps FF | rebuild-5-slice (clean rebuild at 3c8460d) |
+| Setup at SS, top (sign-off) | 0 ps | +4.7 ps; +10.2 ps in the trial top-budget-1-eco | rebuild-5-top (clean rebuild at 3c8460d) |
+| Hold, top (sign-off) | 0 ps | +28.4 ps SS, +5.8 ps FF after the ECO stage | rebuild-5-top (clean rebuild at 3c8460d) |
+| Flat timing, both levels | met at SS and FF | func setup +4.7 ps SS, +218.9 ps FF; hold +13.2 ps SS, +2.4 ps FF; shift met at both | `scripts/flat_timing.py`, clean rebuild at 3c8460d |
+| Budgets on all placements | slice 394 ps, top 449 ps | slice at most 355.8 ps; top 453.5 and 488.2 ps (far-slice requests), 458.6 and 470.8 ps (far-slice results) at SS, all met at FF; with the budget view, top at most 390.9 ps (trial top-budget-1-eco) | `scripts/flat_timing.py`, clean rebuild at 3c8460d |
+| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 86.5 ps SS, 48.7 ps FF in all; top within 28.4 ps SS; slices up to +36.0 ps SS from their pooled mean; means 36.7 ps SS, 18.0 ps FF; the trial top-budget-1-eco: slices within 24.6 ps, top +41.0 ps | `scripts/port_skew.py`, clean rebuild at 3c8460d |
+| Static IR drop | 0.6% slice, 2.4% top | slice 0.41%, top 1.63% | whole runs of the clean rebuild at 3c8460d |
+| Scan flush | every chain | all 21 chains flush (16 slice-first core chains, APB chain, 4 slice chains); 4 top reset-synchronizer flops off chains | `scripts/scan_flush.py`, clean rebuild at 3c8460d |
 | No unknown control output after reset | 0 | 0 | `scripts/reset_x_sim.py` |
-| Clock-pin slew, top (sign-off) | 60 ps | 35.5 ps at TT | top-signoff-7 (clean rebuild at 8e45184) |
-| Data slew, top (sign-off) | 320 ps | 309.3 ps (worst at FF) | top-signoff-7 (clean rebuild at 8e45184) |
-| SIGNOFF PASS at both levels | required, in one clean build | both levels pass in the clean rebuild at 8e45184 (rebuild-4-slice, top-signoff-7) | `make signoff`, 164 min |
+| Clock-pin slew, top (sign-off) | 60 ps | 37.8 ps at TT | rebuild-5-top (clean rebuild at 3c8460d) |
+| Data slew, top (sign-off) | 320 ps | 284.8 ps (worst at SS) | rebuild-5-top (clean rebuild at 3c8460d) |
+| SIGNOFF PASS at both levels | required, in one clean build | both levels pass in the clean rebuilds at 8e45184 and 3c8460d (rebuild-5-slice, rebuild-5-top) | `make signoff`, 147 min |
 
 Cells at first synthesis: 9,057 a slice with `ADJ_WAYS` = 4 (11 macros, 44 in all) and about
 14,365 at the top's own level; 83,118 standard cells as routed, all levels (slice-route-6 and top-route-5), far below the estimates of 23,000 and 16,000. No logic is added

@@ -140,8 +140,22 @@ on their own (``--only size,equiv,gatesim``) and passed, 28 items in all.
 Sixth clean rebuild
 -------------------
 
-A clean rebuild of e6e077d, the commit with the budget view and the clock alignment, was
-started on a fresh clone after the trials. Its figures are not in this record.
+``make signoff NUM_CORES=8`` on a fresh clone of e6e077d, the commit with the budget view and
+the clock alignment, took 152 min::
+
+    SIGNOFF PASS eor_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS eor_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    make signoff: slice sign-off 0, hand-off 0, top sign-off 0, own checks 2
+
+Our own scripts now meet every budget and the pooled slice level of skew, and fail on:
+
+- flat hold at FF, -3.4 ps (TNS -4.6 ps), a new miss,
+- the top's own port registers at -33.8 ps SS and -31.3 ps FF from their mean, at
+  ``res1_data[191]`` (limit 30),
+- the 4 reset-synchronizer flops off the scan chains.
+
+The rebuilt top is not the same as top-budget-1-eco, which was run on a worktree. We did not
+have time in this pass to find where the two part, or to read the hold path.
 
 Not done
 --------

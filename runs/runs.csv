@@ -96,3 +96,5 @@ top-align-4-eco-3,2026-12-24,eor_top,eco,,,,,,,3c8460d,guard margin 40 ps: one s
 top-budget-1,2026-12-24,eor_top,grt,-3.5,-12.9,,0,,93565,e6e077d,top flow with the slice's budget view at SS from synthesis against slice-bal-7's views at 6 threads; the tree stage's repair left -51.5 ps on the budget view; worst u_epoch_ctrl.message_q[24]; the tree hook read the top's furthest port register at 50.2 ps (one late-leaf twin kept)
 top-budget-1-route,2026-12-24,eor_top,route,,,4.8,,0,93565,e6e077d,top-budget-1 routed at 8 threads (router 7164 1229 1201 109 8 5 5 0 in 36 min at 14.3 GB); ECO with the cost of squared offsets: 0 clock swaps and 101 swaps; flat timing PASS (top share at most 390.9 ps; setup +10.2 ps SS; hold +2.4 ps FF); own skew top +41.0 ps and pooled slices -35.0 ps SS
 top-budget-1-eco,2026-12-24,eor_top,signoff,10.2,,5.1,,0,93565,e6e077d,top-budget-1's router database through the committed ECO stage (1 clock swap on u_slice0's feed and 102 others) and run whole against slice-bal-7-route: levels and record fail only because the trial's slice lies outside the project folder; port skew 43.5 ps (limit 47.15); hold SS +30.3 ps; clock-pin slew 37.2 ps; own: flat timing PASS; skew top +41.0 ps SS and +36.3 ps FF (limit 30); pooled slices within 24.6 ps; means +32.2 ps SS
+rebuild-6-slice,2026-12-24,eor_slice,signoff,2.7,,2.4,0,0,2177,e6e077d,sixth clean rebuild (make signoff NUM_CORES=8 on a fresh clone; 152 min in all): SIGNOFF PASS (27 passed); slice as rebuild-5-slice
+rebuild-6-top,2026-12-24,eor_top,signoff,,,,0,0,,e6e077d,sixth clean rebuild's whole run with the budget view and ECO clock alignment: SIGNOFF PASS (29 passed); own: every budget and the pooled slice skew level met; flat hold FF -3.4 ps; top port registers -33.8 ps SS and -31.3 ps FF from their mean at res1_data[191]; 4 flops off the scan chains

@@ -12,7 +12,7 @@ Each slice resolves one request per cycle at 1.06 GHz (943 ps) in ASAP7.
 
 ## Targets and results
 
-**Not signed off.** `make signoff NUM_CORES=8` on a clean checkout of commit 3c8460d took 147 min (runs of 2026-12-24, eighth pass). In that one build both levels say `SIGNOFF PASS`: the slice (rebuild-5-slice) with 27 checks passed and the top (rebuild-5-top) with 29, as in the clean rebuild at 8e45184 before it. Of our own scripts, flat timing meets setup and hold but misses the top's 449 ps budget on the far slices' paths (488.2 ps at SS), skew at the port registers misses the 30 ps of the pooled slice level at SS (+36.0 ps), and 4 reset-synchronizer flops are off the scan chains, so the design is not signed off as a whole. The commit after that build gives the top's flow a budget view of the slice at SS, so that repair holds the top to its own share, and aligns the slices' clock feeds on the extracted wires in the top's ECO stage. As a trial (top-budget-1-eco against slice-bal-7-route, not a clean build) that flow meets every budget (the top's share at most 390.9 ps) and the pooled slice level (24.6 ps), and its whole run failed only the levels and record checks that need the slice inside the project folder; but the top's own port registers now spread to +41.0 ps SS from their mean (limit 30).
+**Not signed off.** `make signoff NUM_CORES=8` on a clean checkout of commit 3c8460d took 147 min (runs of 2026-12-24, eighth pass). In that one build both levels say `SIGNOFF PASS`: the slice (rebuild-5-slice) with 27 checks passed and the top (rebuild-5-top) with 29, as in the clean rebuild at 8e45184 before it. Of our own scripts, flat timing meets setup and hold but misses the top's 449 ps budget on the far slices' paths (488.2 ps at SS), skew at the port registers misses the 30 ps of the pooled slice level at SS (+36.0 ps), and 4 reset-synchronizer flops are off the scan chains, so the design is not signed off as a whole. The commit after that build gives the top's flow a budget view of the slice at SS, so that repair holds the top to its own share, and aligns the slices' clock feeds on the extracted wires in the top's ECO stage. As a trial (top-budget-1-eco against slice-bal-7-route, not a clean build) that flow meets every budget (the top's share at most 390.9 ps) and the pooled slice level (24.6 ps), and its whole run failed only the levels and record checks that need the slice inside the project folder; but the top's own port registers now spread to +41.0 ps SS from their mean (limit 30). A clean rebuild of that commit (e6e077d, 152 min) passed both whole runs again; there every budget and the pooled slice level are met, but flat hold at FF misses by 3.4 ps and the top's port registers spread to -33.8 ps SS.
 
 The RTL is frozen at commit 778f33c. The runs of this pass called for no RTL change, and from now
 on an RTL change needs a reason from a report, a review finding or a failing test.

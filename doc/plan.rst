@@ -738,3 +738,8 @@ The budget view and the ECO stage's clock alignment came after that build. As a 
 (top-budget-1-eco against slice-bal-7-route, not a clean build) they bring every budget in,
 with the top's share at most 390.9 ps, and the pooled slice level within 24.6 ps, but the
 top's own port registers spread to +41.0 ps at SS. Each open item stands in the pending list.
+
+A clean rebuild of commit e6e077d, with both, passed the whole sign-off run at both levels
+(152 min, rebuild-6-slice and rebuild-6-top). There every budget and the pooled slice level of
+skew are met, but flat hold at FF misses by 3.4 ps and the top's port registers spread to
+-33.8 ps at SS.

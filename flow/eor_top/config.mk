@@ -102,9 +102,12 @@ export SETUP_SLACK_MARGIN     = 30
 export SLEW_MARGIN            = 20
 
 # ECO
-# The ECO stage first brings the slices' feeds level with the top's port registers on the
-# extracted wires (eor_eco_clock.tcl).
+# The ECO stage first brings the top's port registers together and the slices' feeds level
+# with them on the extracted wires (eor_eco_clock.tcl).
 export EOR_ECO_CLOCK_ALIGN = 1
+# In the sixth clean rebuild flat timing read a hold path from u_slice0 into res0 at -3.4 ps
+# at FF, where this stage's worst hold was +0.65 ps, so the stage works to 10 ps.
+export EOR_ECO_HOLD_MARGIN = 10
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/eor_top_final_pre.tcl

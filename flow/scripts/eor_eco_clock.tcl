@@ -54,9 +54,17 @@ if {![llength $slices]} {
   utl::error FLW 925 "eor_eco_clock.tcl: no eor_slice instance"
 }
 
+# The top's port registers are those one stage from a north-edge port, as the skew check takes
+# them. The north strip fence leaves out the request and epoch valid registers.
+set north_inputs [get_ports {req* epoch_in_valid epoch_in_data* epoch_out_ready}]
+set north_outputs [get_ports {res* epoch_in_ready epoch_out_valid epoch_out_data*}]
 set port_registers {}
-foreach inst [[$block findGroup north_strip] getInsts] {
-  dict set port_registers [string map {\\ {}} [$inst getName]] 1
+foreach pin [concat [get_fanout -from $north_inputs -endpoints_only -flat] \
+               [get_fanin -to $north_outputs -startpoints_only -flat]] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+    dict set port_registers [string map {\\ {}} [$inst getName]] $inst
+  }
 }
 
 # UNSHARED CLOCK BUFFERS
@@ -195,6 +203,213 @@ proc eor_clock_guard_holds {before after} {
   return [expr {$setup_after >= min($setup_before, $guard_setup_margin) - 0.1
                 && $hold_after >= min($hold_before, $hold_margin) - 0.1}]
 }
+
+# PORT REGISTERS
+# The result gates hang at the far ends of long wires from the gate level of the top's tree,
+# and on extracted wires their subtrees part from the other port registers by more than the
+# estimates show. In the sixth clean rebuild the 288 registers of res1 came 28 ps ahead of the
+# mean at SS, one of them 33.8 ps against the 30 ps limit, and the late res0 registers left a
+# hold path from u_slice0 3.4 ps short at FF. Before the slices are aligned, the cells on the
+# clock paths of port registers more than 6 ps from the mean take a twin, RVT where the
+# register is early and LVT where it is late, one swap a round. The cost is the squared excess
+# over 6 ps, summed over the port registers and both corners. A swap is kept while the
+# registers that the cell clocks keep their setup slack at SS and hold slack at FF above the
+# margins, or no worse than before. The chain ahead of the top's tree moves every register of
+# the top alike, so it is left to the slice alignment. On the sixth rebuild's routed top
+# (top-portbal-1) eight swaps brought the furthest port register from 33.8 to 28.4 ps at SS.
+set top_chain {}
+foreach candidate $candidates {
+  lassign $candidate group name
+  if {$group eq "top"} {
+    dict set top_chain $name 1
+  }
+}
+
+proc eor_port_offsets {} {
+  global port_registers
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set arrivals {}
+  set sums {slow 0.0 fast 0.0}
+  dict for {pin corners} $pins {
+    set inst [string map {\\ {}} [get_full_name [$pin instance]]]
+    if {![dict exists $port_registers $inst]} continue
+    dict set arrivals $inst $corners
+    foreach corner {slow fast} {
+      dict set sums $corner [expr {[dict get $sums $corner] + [dict get $corners $corner]}]
+    }
+  }
+  set count [dict size $arrivals]
+  if {!$count} {
+    utl::error FLW 926 "eor_eco_clock.tcl: no port register on core_clk"
+  }
+  set offsets {}
+  dict for {inst corners} $arrivals {
+    foreach corner {slow fast} {
+      dict set offsets $inst $corner \
+        [expr {([dict get $corners $corner] - [dict get $sums $corner] / $count) * 1e12}]
+    }
+  }
+  return $offsets
+}
+
+# Offsets beyond 24 ps weigh 50 times more, so that a lone register near the limit is not
+# outweighed by many near the band.
+set port_band 6.0
+set port_near 24.0
+proc eor_port_cost {offsets} {
+  global port_band port_near
+  set cost 0.0
+  set furthest 0.0
+  dict for {inst corners} $offsets {
+    foreach corner {slow fast} {
+      set offset [expr {abs([dict get $corners $corner])}]
+      set furthest [expr {max($furthest, $offset)}]
+      if {$offset > $port_band} {
+        set cost [expr {$cost + ($offset - $port_band) ** 2}]
+      }
+      if {$offset > $port_near} {
+        set cost [expr {$cost + 50.0 * ($offset - $port_near) ** 2}]
+      }
+    }
+  }
+  return [list $cost $furthest]
+}
+
+# Buffers and gates from the register's clock pin back to the chain ahead of the tree.
+proc eor_clock_path {inst} {
+  global top_chain
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [eor_clock_driver [$iterm getNet]]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[dict exists $top_chain [$cell getName]] || ![regexp {^(BUF|ICG)} $master]} break
+    lappend cells [$cell getName]
+    if {[string match ICG* $master]} {
+      set iterm [$cell findITerm CLK]
+    } else {
+      set iterm [eor_clock_input $cell]
+    }
+  }
+  return $cells
+}
+
+# Registers under a clock cell, for the guard.
+proc eor_clocked_registers {name} {
+  set block [ord::get_db_block]
+  set registers {}
+  set nets [list [[eor_clock_output [$block findInst $name]] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|ICG)} $master]} {
+        set output [eor_clock_output $load]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {![$load isBlock]} {
+        lappend registers [$load getName]
+      }
+    }
+  }
+  return [get_cells $registers]
+}
+
+proc eor_port_guard {registers} {
+  set setup 1e9
+  set hold 1e9
+  foreach direction {-from -to} {
+    foreach path [find_timing_paths -path_delay max -corner slow $direction $registers -group_path_count 1] {
+      set setup [expr {min($setup, [get_property $path slack])}]
+    }
+    foreach path [find_timing_paths -path_delay min -corner fast $direction $registers -group_path_count 1] {
+      set hold [expr {min($hold, [get_property $path slack])}]
+    }
+  }
+  return [list $setup $hold]
+}
+
+# Each round tries the 16 moves with the most excess offset under them.
+set port_setup_margin 20.0
+set port_tries 16
+set port_offsets [eor_port_offsets]
+lassign [eor_port_cost $port_offsets] port_cost furthest
+utl::info FLW 933 [format "eor_eco_clock.tcl: %d port registers, cost %.0f ps2, furthest %.1f ps from their mean" \
+  [dict size $port_offsets] $port_cost $furthest]
+set port_swaps 0
+while {$port_cost > 0.0} {
+  set moves {}
+  dict for {inst corners} $port_offsets {
+    foreach corner {slow fast} {
+      set offset [dict get $corners $corner]
+      if {abs($offset) <= $port_band} continue
+      set direction [expr {$offset < 0 ? "slower" : "faster"}]
+      set excess [expr {abs($offset) - $port_band + 50.0 * max(0.0, abs($offset) - $port_near)}]
+      foreach name [eor_clock_path [dict get $port_registers $inst]] {
+        set move [list $name $direction]
+        if {![dict exists $moves $move]} {
+          dict set moves $move 0.0
+        }
+        dict set moves $move [expr {[dict get $moves $move] + $excess}]
+      }
+    }
+  }
+  set ranked [lsort -real -decreasing -stride 2 -index 1 $moves]
+  set trials {}
+  foreach {move excess} [lrange $ranked 0 [expr {2 * $port_tries - 1}]] {
+    lassign $move name direction
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} continue
+    set master [get_property $cell ref_name]
+    if {$direction eq "slower"} {
+      set twin [eor_twin $master L R]
+    } else {
+      set twin [eor_twin $master R L]
+    }
+    if {$twin eq ""} continue
+    replace_cell $cell $twin
+    set trial_offsets [eor_port_offsets]
+    replace_cell $cell $master
+    lassign [eor_port_cost $trial_offsets] trial_cost trial_furthest
+    if {$trial_cost < $port_cost - 20.0} {
+      lappend trials [list $trial_cost $trial_furthest $name $master $twin]
+    }
+  }
+  set kept 0
+  foreach trial [lsort -real -index 0 $trials] {
+    lassign $trial trial_cost trial_furthest name master twin
+    set registers [eor_clocked_registers $name]
+    lassign [eor_port_guard $registers] setup_before hold_before
+    replace_cell [get_cells $name] $twin
+    lassign [eor_port_guard $registers] setup_after hold_after
+    if {$setup_after < min($setup_before, $port_setup_margin) - 0.1
+        || $hold_after < min($hold_before, $hold_margin) - 0.1} {
+      replace_cell [get_cells $name] $master
+      utl::info FLW 934 [format "eor_eco_clock.tcl: %s left as %s, its registers %.1f -> %.1f ps setup, %.1f -> %.1f ps hold" \
+        $name $master $setup_before $setup_after $hold_before $hold_after]
+      continue
+    }
+    set port_cost $trial_cost
+    set kept 1
+    incr port_swaps
+    incr swaps
+    lappend swap_list [list $name $twin]
+    utl::info FLW 935 [format "eor_eco_clock.tcl: %s to %s for the port registers, cost %.0f ps2, furthest %.1f ps" \
+      $name $twin $trial_cost $trial_furthest]
+    break
+  }
+  if {!$kept} break
+  set port_offsets [eor_port_offsets]
+}
+lassign [eor_port_cost [eor_port_offsets]] port_cost furthest
+utl::info FLW 933 [format "eor_eco_clock.tcl: after %d swaps, cost %.0f ps2, furthest %.1f ps from their mean" \
+  $port_swaps $port_cost $furthest]
 
 # SWAPS
 # Each round tries every candidate and keeps the one that lowers the cost most and passes the

@@ -11,8 +11,8 @@ SLICE_RESULTS := build/eor_slice/results/asap7/eor_slice/base
 TOP_RESULTS   := build/eor_top/results/asap7/eor_top/base
 
 .PHONY: all check test-model bench mutants slice-place slice-final slice-abstract top-synth top-place \
-        top-final handoff power-sources pin-order model signoff signoff-slice signoff-top own-checks \
-        $(OWN_CHECKS) clean
+        top-final handoff handoff-reports power-sources pin-order model signoff signoff-slice signoff-top \
+        own-checks $(OWN_CHECKS) clean
 
 all: handoff
 
@@ -107,8 +107,9 @@ signoff:
 	$(MAKE) -k -j $(CHECK_JOBS) own-checks & checks=$$!; \
 	$(MAKE) signoff-top SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS); signoff=$$?; \
 	wait $$checks; checks=$$?; \
-	echo "make signoff: slice sign-off $$slice, hand-off $$top, top sign-off $$signoff, own checks $$checks"; \
-	test $$slice -eq 0 -a $$top -eq 0 -a $$signoff -eq 0 -a $$checks -eq 0
+	$(MAKE) handoff-reports; reports=$$?; \
+	echo "make signoff: slice sign-off $$slice, hand-off $$top, top sign-off $$signoff, own checks $$checks, reports $$reports"; \
+	test $$slice -eq 0 -a $$top -eq 0 -a $$signoff -eq 0 -a $$checks -eq 0 -a $$reports -eq 0
 
 signoff-slice:
 	signoff run signoff/eor_slice.toml -j $(SIGNOFF_JOBS)
@@ -125,13 +126,30 @@ signoff-top:
 	tail -n +3 $(POWER_SOURCES) | cmp - $(TOP_RESULTS)/power_sources.toml
 	signoff run signoff/eor_top.toml -j $(SIGNOFF_JOBS)
 
+# The flat timing and IR reports join the hand-off once the sign-off runs and our own
+# scripts have written them.
+REPORTS := $(HANDOFF)/reports
+handoff-reports:
+	mkdir -p $(REPORTS)/flat_timing $(REPORTS)/ir
+	cp build/own_checks/flat_timing.txt $(REPORTS)/flat_timing/summary.txt
+	for run in build/own_checks/flat_timing/*_*; do \
+	  mkdir -p $(REPORTS)/flat_timing/$$(basename $$run) && cp $$run/*.rpt $(REPORTS)/flat_timing/$$(basename $$run)/ || exit 1; \
+	done
+	for level in eor_slice eor_top; do for rail in VDD VSS; do \
+	  cp build/signoff/$$level/ir/$$rail.log $(REPORTS)/ir/$${level}_$$rail.log && \
+	  cp build/signoff/$$level/ir/$$rail.voltage.csv $(REPORTS)/ir/$${level}_$$rail.voltage.csv || exit 1; \
+	done; done
+
 # Each own check is a target of its own, so that make -j runs them side by side.
 OWN_CHECKS := check-flat check-skew check-slvt check-channels check-pin-order check-scan-slice \
               check-scan-top check-reset-x
 own-checks: $(OWN_CHECKS)
 
+# Flat timing keeps its verdict lines for the hand-off.
 check-flat:
-	$(PYTHON) scripts/flat_timing.py
+	mkdir -p build/own_checks
+	$(PYTHON) scripts/flat_timing.py > build/own_checks/flat_timing.txt; status=$$?; \
+	cat build/own_checks/flat_timing.txt; exit $$status
 check-skew:
 	$(PYTHON) scripts/port_skew.py
 check-slvt:

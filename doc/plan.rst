@@ -529,6 +529,16 @@ brings the slices nearer the top's port registers at both corners
 each slice's feed, but not the pin buffer, because the slice's views do not follow the slew at
 its clock pin. A twin keeps the cell's outline and pins, so the routing stays as it is.
 
+Before the slices are aligned, the same stage brings the top's own port registers together.
+The result gates hang at the far ends of long wires from the gate level of the top's tree, and
+on extracted wires their subtrees can part from the rest by more than the estimates show (the
+288 registers of ``res1`` 30 ps early on average at SS in the sixth clean rebuild). Cells on the clock paths
+of port registers more than 6 ps from the mean take an RVT twin where the registers are early
+and an LVT twin where they are late, one a round, while that lowers the squared excess over
+6 ps and the registers that the cell clocks keep their setup and hold slack. The port registers
+are taken as the skew script takes them, one stage from a north-edge port. The top's ECO stage
+works to 10 ps of hold at FF, as the slice's does.
+
 Inside the slice the clock enters west of the interface macro, and branches to the east of it
 are routed round its north end, which the builder's straight-wire estimate does not see. The
 builder therefore places a buffer every 50 um, and the slice's tree hook runs one global route
@@ -743,3 +753,9 @@ A clean rebuild of commit e6e077d, with both, passed the whole sign-off run at b
 (152 min, rebuild-6-slice and rebuild-6-top). There every budget and the pooled slice level of
 skew are met, but flat hold at FF misses by 3.4 ps and the top's port registers spread to
 -33.8 ps at SS.
+
+A clean rebuild of commit fe64c56, which adds the ECO stage's port-register step, passed the
+whole sign-off run at both levels (168 min, rebuild-7-slice and rebuild-7-top, runs record of
+the ninth pass). There flat timing meets setup and hold at both corners in both modes with
+every budget, and skew at the port registers meets its split at both levels and corners. The
+one open item is the 4 reset-synchronizer flops of the top that stay off the scan chains.

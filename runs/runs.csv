@@ -97,4 +97,7 @@ top-budget-1,2026-12-24,eor_top,grt,-3.5,-12.9,,0,,93565,e6e077d,top flow with t
 top-budget-1-route,2026-12-24,eor_top,route,,,4.8,,0,93565,e6e077d,top-budget-1 routed at 8 threads (router 7164 1229 1201 109 8 5 5 0 in 36 min at 14.3 GB); ECO with the cost of squared offsets: 0 clock swaps and 101 swaps; flat timing PASS (top share at most 390.9 ps; setup +10.2 ps SS; hold +2.4 ps FF); own skew top +41.0 ps and pooled slices -35.0 ps SS
 top-budget-1-eco,2026-12-24,eor_top,signoff,10.2,,5.1,,0,93565,e6e077d,top-budget-1's router database through the committed ECO stage (1 clock swap on u_slice0's feed and 102 others) and run whole against slice-bal-7-route: levels and record fail only because the trial's slice lies outside the project folder; port skew 43.5 ps (limit 47.15); hold SS +30.3 ps; clock-pin slew 37.2 ps; own: flat timing PASS; skew top +41.0 ps SS and +36.3 ps FF (limit 30); pooled slices within 24.6 ps; means +32.2 ps SS
 rebuild-6-slice,2026-12-24,eor_slice,signoff,2.7,,2.4,0,0,2177,e6e077d,sixth clean rebuild (make signoff NUM_CORES=8 on a fresh clone; 152 min in all): SIGNOFF PASS (27 passed); slice as rebuild-5-slice
-rebuild-6-top,2026-12-24,eor_top,signoff,,,,0,0,,e6e077d,sixth clean rebuild's whole run with the budget view and ECO clock alignment: SIGNOFF PASS (29 passed); own: every budget and the pooled slice skew level met; flat hold FF -3.4 ps; top port registers -33.8 ps SS and -31.3 ps FF from their mean at res1_data[191]; 4 flops off the scan chains
+rebuild-6-top,2026-12-24,eor_top,signoff,4.4,,1.0,0,0,93553,e6e077d,sixth clean rebuild's whole run with the budget view and ECO clock alignment: SIGNOFF PASS (29 passed; hold SS +31.1 ps; port skew 31.4 ps; worst slew 296.2 ps; IR 1.63%; 346.0 mW); own: every budget and the pooled slice skew level met; flat hold FF -3.4 ps; top port registers -33.8 ps SS and -31.3 ps FF from their mean at res1_data[191]; 4 flops off the scan chains
+top-portbal-1,2026-12-24,eor_top,eco,1.6,,4.6,,,,fe64c56,rebuild-6-top's router database (5_3_fillcell) through the ECO stage with the port-register step and 10 ps of hold (8 port swaps; 3 slice-feed swaps; 111 in all) and the finish stage; sign-off --only slack clocks electrical: all pass (setup +1.6 ps SS at epoch_in_data[28]; hold +30.6 SS and +4.6 FF; port skew 27.9 ps against 31.4); own: flat timing PASS (setup +1.6 SS; hold +2.4 FF; res0_data[124] path -3.4 -> +3.2); skew PASS (top -28.4 SS and -26.8 FF at req_valid_q; pooled slices -26.9 SS; means +13.6 SS and -2.5 FF)
+rebuild-7-slice,2026-12-24,eor_slice,signoff,2.7,,2.4,0,0,2177,fe64c56,seventh clean rebuild (make signoff NUM_CORES=8 on a fresh clone; 168 min in all): SIGNOFF PASS (27 passed); slice the same as rebuild-6-slice
+rebuild-7-top,2026-12-24,eor_top,signoff,1.6,,4.6,0,0,93553,fe64c56,seventh clean rebuild's whole run with the ECO stage's port-register step: SIGNOFF PASS (29 passed; hold SS +30.6 ps; port skew 27.9 ps; worst slew 296.2 ps; clock-pin slew 30.3 ps; IR 1.63%; 346.0 mW); same swaps as top-portbal-1; own: flat timing PASS (setup +1.6 SS; hold +2.4 FF; every budget met); skew PASS (top -28.4 SS; pooled slices -26.9 SS; means +13.6 SS); 4 flops off the scan chains

@@ -207,7 +207,7 @@ proc eor_clock_guard_holds {before after} {
 # PORT REGISTERS
 # The result gates hang at the far ends of long wires from the gate level of the top's tree,
 # and on extracted wires their subtrees part from the other port registers by more than the
-# estimates show. In the sixth clean rebuild the 288 registers of res1 came 28 ps ahead of the
+# estimates show. In the sixth clean rebuild the 288 registers of res1 came 30 ps ahead of the
 # mean at SS, one of them 33.8 ps against the 30 ps limit, and the late res0 registers left a
 # hold path from u_slice0 3.4 ps short at FF. Before the slices are aligned, the cells on the
 # clock paths of port registers more than 6 ps from the mean take a twin, RVT where the

@@ -8,11 +8,11 @@ interface and encapsulation tables kept in four identical copies. Four mirrored 
 north-edge port registers, the epoch controller, the APB table-write engine and the counters.
 Each slice resolves one request per cycle at 1.06 GHz (943 ps) in ASAP7.
 
-<img src="runs/eor_top_route.png" width="300" alt="eor_top with its four slices (clean rebuild at 8e45184)">
+<img src="runs/eor_top_route.png" width="300" alt="eor_top with its four slices (clean rebuild at fe64c56)">
 
 ## Targets and results
 
-**Not signed off.** `make signoff NUM_CORES=8` on a clean checkout of commit 3c8460d took 147 min (runs of 2026-12-24, eighth pass). In that one build both levels say `SIGNOFF PASS`: the slice (rebuild-5-slice) with 27 checks passed and the top (rebuild-5-top) with 29, as in the clean rebuild at 8e45184 before it. Of our own scripts, flat timing meets setup and hold but misses the top's 449 ps budget on the far slices' paths (488.2 ps at SS), skew at the port registers misses the 30 ps of the pooled slice level at SS (+36.0 ps), and 4 reset-synchronizer flops are off the scan chains, so the design is not signed off as a whole. The commit after that build gives the top's flow a budget view of the slice at SS, so that repair holds the top to its own share, and aligns the slices' clock feeds on the extracted wires in the top's ECO stage. As a trial (top-budget-1-eco against slice-bal-7-route, not a clean build) that flow meets every budget (the top's share at most 390.9 ps) and the pooled slice level (24.6 ps), and its whole run failed only the levels and record checks that need the slice inside the project folder; but the top's own port registers now spread to +41.0 ps SS from their mean (limit 30). A clean rebuild of that commit (e6e077d, 152 min) passed both whole runs again; there every budget and the pooled slice level are met, but flat hold at FF misses by 3.4 ps and the top's port registers spread to -33.8 ps SS.
+**Not signed off.** `make signoff NUM_CORES=8` on a clean checkout of commit fe64c56 took 168 min (runs of 2026-12-24, ninth pass). In that one build both levels say `SIGNOFF PASS`: the slice (rebuild-7-slice) with 27 checks passed and the top (rebuild-7-top) with 29. Our own scripts meet flat timing at SS and FF in both modes with every budget on all four placements, skew at the port registers at both levels and corners, SLVT share, channels, pin order and the reset simulation. One miss remains: 4 reset-synchronizer flops of the top are off the scan chains, because no ASAP7 scan flop has an asynchronous reset, so the design is not signed off as a whole. The margins are thin: flat setup at SS +1.6 ps on `epoch_in_data[28]`, and the furthest port register of the top 28.4 ps from its mean against 30.
 
 The RTL is frozen at commit 778f33c. The runs of this pass called for no RTL change, and from now
 on an RTL change needs a reason from a report, a review finding or a failing test.
@@ -24,22 +24,22 @@ on an RTL change needs a reason from a report, a review finding or a failing tes
 | Window latency | at most 4 cycles | 3 | bench `+test=workload` |
 | Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | 10 of 10 runs; top 29/30 and 20/20, slice 30/30 and 20/20; top 99.7% lines, 99.3% branches, slice 100% | CI, commit 2af9165 |
 | Slice starting utilization | 54% | 54.0% (58.1% routed) | `scripts/check_floorplan.py`; slice whole run |
-| Channel between slices | at most 12 um | 11.9 um | `scripts/check_channels.py`, clean rebuild at 3c8460d |
-| North-edge pin order | the pin-order file | 1,548 pins in order | `scripts/check_pin_order.py`, clean rebuild at 3c8460d |
-| SLVT share | at most 32% | 0% (LVT and RVT only) | `scripts/slvt_share.py`, clean rebuild at 3c8460d |
-| Setup at SS, slice (sign-off) | 0 ps | +2.7 ps | rebuild-5-slice (clean rebuild at 3c8460d) |
-| Hold at SS and FF, slice (sign-off) | 0 ps | +8.9 ps SS, +2.4 ps FF | rebuild-5-slice (clean rebuild at 3c8460d) |
-| Setup at SS, top (sign-off) | 0 ps | +4.7 ps; +10.2 ps in the trial top-budget-1-eco | rebuild-5-top (clean rebuild at 3c8460d) |
-| Hold, top (sign-off) | 0 ps | +28.4 ps SS, +5.8 ps FF after the ECO stage | rebuild-5-top (clean rebuild at 3c8460d) |
-| Flat timing, both levels | met at SS and FF | func setup +4.7 ps SS, +218.9 ps FF; hold +13.2 ps SS, +2.4 ps FF; shift met at both | `scripts/flat_timing.py`, clean rebuild at 3c8460d |
-| Budgets on all placements | slice 394 ps, top 449 ps | slice at most 355.8 ps; top 453.5 and 488.2 ps (far-slice requests), 458.6 and 470.8 ps (far-slice results) at SS, all met at FF; with the budget view, top at most 390.9 ps (trial top-budget-1-eco) | `scripts/flat_timing.py`, clean rebuild at 3c8460d |
-| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 86.5 ps SS, 48.7 ps FF in all; top within 28.4 ps SS; slices up to +36.0 ps SS from their pooled mean; means 36.7 ps SS, 18.0 ps FF; the trial top-budget-1-eco: slices within 24.6 ps, top +41.0 ps | `scripts/port_skew.py`, clean rebuild at 3c8460d |
-| Static IR drop | 0.6% slice, 2.4% top | slice 0.41%, top 1.63% | whole runs of the clean rebuild at 3c8460d |
-| Scan flush | every chain | all 21 chains flush (16 slice-first core chains, APB chain, 4 slice chains); 4 top reset-synchronizer flops off chains | `scripts/scan_flush.py`, clean rebuild at 3c8460d |
+| Channel between slices | at most 12 um | 11.9 um | `scripts/check_channels.py`, clean rebuild at fe64c56 |
+| North-edge pin order | the pin-order file | 1,548 pins in order | `scripts/check_pin_order.py`, clean rebuild at fe64c56 |
+| SLVT share | at most 32% | 0% (LVT and RVT only) | `scripts/slvt_share.py`, clean rebuild at fe64c56 |
+| Setup at SS, slice (sign-off) | 0 ps | +2.7 ps | rebuild-7-slice (clean rebuild at fe64c56) |
+| Hold at SS and FF, slice (sign-off) | 0 ps | +8.9 ps SS, +2.4 ps FF | rebuild-7-slice (clean rebuild at fe64c56) |
+| Setup at SS, top (sign-off) | 0 ps | +1.6 ps | rebuild-7-top (clean rebuild at fe64c56) |
+| Hold, top (sign-off) | 0 ps | +30.6 ps SS, +4.6 ps FF after the ECO stage | rebuild-7-top (clean rebuild at fe64c56) |
+| Flat timing, both levels | met at SS and FF | func setup +1.6 ps SS, +210.1 ps FF; hold +13.2 ps SS, +2.4 ps FF; shift met at both | `scripts/flat_timing.py`, clean rebuild at fe64c56 |
+| Budgets on all placements | slice 394 ps, top 449 ps | slice at most 353.7 ps, top at most 384.1 ps at SS; all met at FF | `scripts/flat_timing.py`, clean rebuild at fe64c56 |
+| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 66.8 ps SS, 45.4 ps FF in all; top within 28.4 ps SS, 26.8 ps FF; slices within 26.9 ps SS, 21.2 ps FF of their pooled mean; means 13.6 ps SS, 2.5 ps FF apart | `scripts/port_skew.py`, clean rebuild at fe64c56 |
+| Static IR drop | 0.6% slice, 2.4% top | slice 0.41%, top 1.63% | whole runs of the clean rebuild at fe64c56 |
+| Scan flush | every chain | all 21 chains flush (16 slice-first core chains, APB chain, 4 slice chains); 4 top reset-synchronizer flops off chains | `scripts/scan_flush.py`, clean rebuild at fe64c56 |
 | No unknown control output after reset | 0 | 0 | `scripts/reset_x_sim.py` |
-| Clock-pin slew, top (sign-off) | 60 ps | 37.8 ps at TT | rebuild-5-top (clean rebuild at 3c8460d) |
-| Data slew, top (sign-off) | 320 ps | 284.8 ps (worst at SS) | rebuild-5-top (clean rebuild at 3c8460d) |
-| SIGNOFF PASS at both levels | required, in one clean build | both levels pass in the clean rebuilds at 8e45184 and 3c8460d (rebuild-5-slice, rebuild-5-top) | `make signoff`, 147 min |
+| Clock-pin slew, top (sign-off) | 60 ps | 30.3 ps at TT | rebuild-7-top (clean rebuild at fe64c56) |
+| Data slew, top (sign-off) | 320 ps | 296.2 ps (worst at SS) | rebuild-7-top (clean rebuild at fe64c56) |
+| SIGNOFF PASS at both levels | required, in one clean build | both levels pass in the clean rebuild at fe64c56 (rebuild-7-slice, rebuild-7-top), as at 8e45184, 3c8460d and e6e077d | `make signoff`, 168 min |
 
 Cells at first synthesis: 9,057 a slice with `ADJ_WAYS` = 4 (11 macros, 44 in all) and about
 14,365 at the top's own level; 83,118 standard cells as routed, all levels (slice-route-6 and top-route-5), far below the estimates of 23,000 and 16,000. No logic is added
@@ -64,7 +64,8 @@ early check. It prints `N passed, N failed` and fails on any failed step.
 | `make model` | the two Murphi models (Debian package `rumur`; outside CI) |
 | `make slice-final`, `make slice-abstract` | the slice to GDS through the ECO stage on its routed database, then its LEF and one Liberty view a corner |
 | `make top-final` | the top to GDS with the four placed slices, through the same ECO stage as the slice |
-| `make handoff` (default) | the hand-off views in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, SDC, pin order |
+| `make handoff` (default) | the hand-off views in `build/handoff`: GDS, LEF, Liberty (with the slice's budget view at SS), netlists, SPEF, SDC, pin order |
+| `make handoff-reports` | the flat timing reports and both levels' IR reports into `build/handoff/reports`, once `make signoff` has made them (its last step) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels (the slice's beside the top's flow on `SIGNOFF_JOBS` cores, the top's on `TOP_SIGNOFF_JOBS`), and our own scripts beside the top's run (`CHECK_JOBS` at once); routing repeats exactly only at the same `NUM_CORES` (our runs use 8) |
 | `make own-checks` | our own scripts on the final databases (each also a target of its own, `check-flat` and so on) |
 

@@ -133,6 +133,19 @@ Our own scripts, beside the top's run:
 - scan flush FAIL: every chain flushes, but 4 top flops are off the chains
   (``u_apb_reset_sync.rst_out_n`` and the other reset-synchronizer stages).
 
+Hand-off reports and CI
+-----------------------
+
+The commit after this build adds ``make handoff-reports`` as the last step of ``make signoff``.
+It copies the flat timing reports, with the verdict lines that ``check-flat`` now keeps, and
+both levels' IR reports into ``build/handoff/reports``. It was run on the rebuild's folder with
+``make check-flat handoff-reports`` (flat timing PASS again, 4 timing folders and 8 IR files).
+A bad input was tried once: with the verdict file missing, the target stops with an error. The
+rebuild itself ran the Makefile of fe64c56, without this step.
+
+``.ci/run`` on a clean clone of that commit, with an empty HOME, gave 12 passed and 0 failed in
+14.9 min.
+
 Why the sixth rebuild's top was not top-budget-1
 -------------------------------------------------
 

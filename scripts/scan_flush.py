@@ -21,6 +21,8 @@ TOP_APB_CHAIN = 16
 FLUSH_CYCLES = 200              # compared bits per chain after the first bit comes out
 
 SCAN_FLOP = re.compile(r"^SDF")
+SCAN_MUX = re.compile(r"^AO22")         # scan mux in front of a reset synchronizer flop
+ASYNC_FLOP = re.compile(r"^DFFASR")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
@@ -182,6 +184,17 @@ class Graph:
             return None
         return self.module.alias(bits[len(bits) - 1 - bit])
 
+    def muxed_flop(self, instance):
+        """The asynchronous flop whose D the scan mux drives, if that is all it drives."""
+        output = self.output_net(instance, "Y")
+        loads = [load for load in self.loads.get(output, []) if load[0] != instance] if output is not None else []
+        if len(loads) != 1 or output in self.port_nets:
+            return None
+        flop, pin, bit = loads[0]
+        if pin != "D" or not ASYNC_FLOP.match(self.module.instances[flop][0]):
+            return None
+        return flop
+
     def continuations(self, net, slice_master):
         """Chain elements reached from a net through buffers and inverters, with their inversion."""
         found = []
@@ -198,6 +211,10 @@ class Graph:
                 master = self.module.instances[instance][0]
                 if SCAN_FLOP.match(master) and pin == "SI":
                     found.append(("flop", instance, parity))
+                elif SCAN_MUX.match(master) and pin == "A2":
+                    flop = self.muxed_flop(instance)
+                    if flop is not None:
+                        found.append(("flop", flop, parity))
                 elif master == slice_master and pin == "scan_in":
                     found.append(("slice", (instance, bit), parity))
                 elif PASS_CELL.match(master) and pin == "A":

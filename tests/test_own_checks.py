@@ -109,6 +109,22 @@ def test_scan_trace_broken(tmp_path):
         scan_flush.trace_chain(graph, 0)
 
 
+def test_scan_trace_reset_synchronizer():
+    graph = scan_flush.Graph(scan_flush.read_netlist(CASES / "scan_chain_mux.v")["eor_top"])
+    chain = scan_flush.trace_chain(graph, 0)
+    assert chain["segments"] == [("flops", ["first$_DFF_P_", "sync.stage1_q$_DFF_PN0_"])]
+    assert chain["parity"] == 0
+
+
+def test_scan_trace_mux_on_wrong_pin(tmp_path):
+    broken = tmp_path / "broken.v"
+    text = (CASES / "scan_chain_mux.v").read_text()
+    broken.write_text(text.replace(".A2(net1)", ".A2(net5)").replace(".B2(net5)", ".B2(net1)"))
+    graph = scan_flush.Graph(scan_flush.read_netlist(broken)["eor_top"])
+    with pytest.raises(scan_flush.ChainError, match="breaks"):
+        scan_flush.trace_chain(graph, 0)
+
+
 def test_scan_compare():
     rows = [(format(bit, "01b"), "x") for bit in (1, 0, 0, 1, 1)]
     shifted = [(rows[cycle][0], rows[cycle - 1][0] if cycle else "x") for cycle in range(len(rows))]

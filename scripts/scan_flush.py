@@ -433,8 +433,8 @@ def trace_top(report, modules, slice_chains):
         if chain == TOP_APB_CHAIN:
             report.check(name, shape == ["flops"], f"APB chain: {described}, target top flops only")
         else:
-            report.check(name, shape == ["slice", "flops"],
-                         f"{traced['length']} flops ({described}), target one slice chain followed by a top segment")
+            report.check(name, shape == ["flops", "slice", "flops"],
+                         f"{traced['length']} flops ({described}), target a top head, one slice chain, then a top segment")
     repeated = sorted({entry for entry in used if used.count(entry) > 1})
     report.check("trace/eor_top/slice_chains", len(set(used)) == TOP_CORE_CHAINS and not repeated,
                  f"{len(set(used))} slice chains used" + (f", {repeated[0]} twice" if repeated else ""))

@@ -303,11 +303,15 @@ for {set shift 0} {$shift < $core_chains} {incr shift} {
   }
 }
 
-# The slice chain comes first and the top segment after it, so that the long way between a
-# near slice and the south edge is taken on the scan_in side, where the slice's late clock
-# leaves room. The other way round, scan_out[15] missed its output budget by 59 ps at SS in
-# functional mode. The slice's scan_in keeps the RTL's connection to its port; the port
-# buffer of scan_out[c] is moved from the slice's scan_out to the segment's last flop.
+# Each chain starts with one top flop next to the slice's scan_in pin, then runs through the
+# slice chain and the rest of the top segment. The long way between a near slice and the south
+# edge is then taken from scan_in[c] to a top flop, which the top times alone. Straight from
+# the port into the slice, scan_in[14] missed setup by 23.1 ps at SS in functional mode in flat
+# timing (top-scanmux-1), with some 255 ps of hold buffers inside the slice before its first
+# flop. With the whole segment ahead of the slice, scan_out[15] missed its output budget by
+# 59 ps at SS, so the rest of the segment stays behind the slice. The head flop takes the
+# net of the slice's scan_in pin, and the port buffer of scan_out[c] is moved from the slice's
+# scan_out to the segment's last flop.
 proc eor_port_buffer_input {port_name} {
   set net [[[ord::get_db_block] findBTerm $port_name] getNet]
   foreach iterm [$net getITerms] {
@@ -331,11 +335,22 @@ for {set run 0} {$run < $core_chains} {incr run} {
   set head [$port_input getNet]
   $port_input disconnect
 
-  lassign [eor_pin_xy $slice_output] x y
+  set slice_input [$slice findITerm "scan_in\[[expr {$chain % 4}]\]"]
+  set input_net [$slice_input getNet]
+  if {$input_net eq "NULL"} {
+    utl::error FLW 909 "eor_top_scan_stitch.tcl: [$slice getName] scan_in\[[expr {$chain % 4}]\] is open"
+  }
+  lassign [eor_pin_xy $slice_input] x y
   set units [eor_nearest_order [lindex $runs $run] $x $y]
+  $slice_input disconnect
+  lassign [eor_stitch $input_net [lrange $units 0 0]] head_output head_count
+  $slice_input connect $head_output
+
+  lassign [eor_pin_xy $slice_output] x y
+  set units [eor_nearest_order [lrange $units 1 end] $x $y]
   lassign [eor_stitch $head $units] last count
   $port_input connect $last
-  utl::info FLW 982 "eor_top_scan_stitch.tcl: chain $chain runs through [$slice getName] scan_in\[[expr {$chain % 4}]\], then $count top flops"
+  utl::info FLW 982 "eor_top_scan_stitch.tcl: chain $chain runs through $head_count top flops, [$slice getName] scan_in\[[expr {$chain % 4}]\], then $count top flops"
 }
 
 # APB CHAIN

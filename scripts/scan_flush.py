@@ -185,15 +185,23 @@ class Graph:
         return self.module.alias(bits[len(bits) - 1 - bit])
 
     def muxed_flop(self, instance):
-        """The asynchronous flop whose D the scan mux drives, if that is all it drives."""
-        output = self.output_net(instance, "Y")
-        loads = [load for load in self.loads.get(output, []) if load[0] != instance] if output is not None else []
-        if len(loads) != 1 or output in self.port_nets:
-            return None
-        flop, pin, bit = loads[0]
-        if pin != "D" or not ASYNC_FLOP.match(self.module.instances[flop][0]):
-            return None
-        return flop
+        """The asynchronous flop whose D the scan mux drives, through hold buffers, with their
+        inversion; (None, 0) if the mux drives anything else."""
+        net = self.output_net(instance, "Y")
+        parity = 0
+        while net is not None and net not in self.port_nets:
+            loads = [load for load in self.loads.get(net, []) if load[0] != instance]
+            if len(loads) != 1:
+                break
+            instance, pin, bit = loads[0]
+            master = self.module.instances[instance][0]
+            if pin == "D" and ASYNC_FLOP.match(master):
+                return instance, parity
+            if pin != "A" or not PASS_CELL.match(master):
+                break
+            parity ^= bool(INVERTING.match(master))
+            net = self.output_net(instance, "Y")
+        return None, 0
 
     def continuations(self, net, slice_master):
         """Chain elements reached from a net through buffers and inverters, with their inversion."""
@@ -212,9 +220,9 @@ class Graph:
                 if SCAN_FLOP.match(master) and pin == "SI":
                     found.append(("flop", instance, parity))
                 elif SCAN_MUX.match(master) and pin == "A2":
-                    flop = self.muxed_flop(instance)
+                    flop, inversion = self.muxed_flop(instance)
                     if flop is not None:
-                        found.append(("flop", flop, parity))
+                        found.append(("flop", flop, parity ^ inversion))
                 elif master == slice_master and pin == "scan_in":
                     found.append(("slice", (instance, bit), parity))
                 elif PASS_CELL.match(master) and pin == "A":

@@ -116,6 +116,17 @@ def test_scan_trace_reset_synchronizer():
     assert chain["parity"] == 0
 
 
+def test_scan_trace_reset_synchronizer_hold_inverter(tmp_path):
+    held = tmp_path / "held.v"
+    text = (CASES / "scan_chain_mux.v").read_text()
+    held.write_text(text.replace(".D(net6),", ".D(net9),").replace(
+        " DFFASRHQNx1", " wire net9;\n INVx1_ASAP7_75t_R hold1 (.A(net6),\n    .Y(net9));\n DFFASRHQNx1", 1))
+    graph = scan_flush.Graph(scan_flush.read_netlist(held)["eor_top"])
+    chain = scan_flush.trace_chain(graph, 0)
+    assert chain["segments"] == [("flops", ["first$_DFF_P_", "sync.stage1_q$_DFF_PN0_"])]
+    assert chain["parity"] == 1
+
+
 def test_scan_trace_mux_on_wrong_pin(tmp_path):
     broken = tmp_path / "broken.v"
     text = (CASES / "scan_chain_mux.v").read_text()

@@ -101,3 +101,6 @@ rebuild-6-top,2026-12-24,eor_top,signoff,4.4,,1.0,0,0,93553,e6e077d,sixth clean 
 top-portbal-1,2026-12-24,eor_top,eco,1.6,,4.6,,,,fe64c56,rebuild-6-top's router database (5_3_fillcell) through the ECO stage with the port-register step and 10 ps of hold (8 port swaps; 3 slice-feed swaps; 111 in all) and the finish stage; sign-off --only slack clocks electrical: all pass (setup +1.6 ps SS at epoch_in_data[28]; hold +30.6 SS and +4.6 FF; port skew 27.9 ps against 31.4); own: flat timing PASS (setup +1.6 SS; hold +2.4 FF; res0_data[124] path -3.4 -> +3.2); skew PASS (top -28.4 SS and -26.8 FF at req_valid_q; pooled slices -26.9 SS; means +13.6 SS and -2.5 FF)
 rebuild-7-slice,2026-12-24,eor_slice,signoff,2.7,,2.4,0,0,2177,fe64c56,seventh clean rebuild (make signoff NUM_CORES=8 on a fresh clone; 168 min in all): SIGNOFF PASS (27 passed); slice the same as rebuild-6-slice
 rebuild-7-top,2026-12-24,eor_top,signoff,1.6,,4.6,0,0,93553,fe64c56,seventh clean rebuild's whole run with the ECO stage's port-register step: SIGNOFF PASS (29 passed; hold SS +30.6 ps; port skew 27.9 ps; worst slew 296.2 ps; clock-pin slew 30.3 ps; IR 1.63%; 346.0 mW); same swaps as top-portbal-1; own: flat timing PASS (setup +1.6 SS; hold +2.4 FF; every budget met); skew PASS (top -28.4 SS; pooled slices -26.9 SS; means +13.6 SS); 4 flops off the scan chains
+top-scanmux-1,2026-12-24,eor_top,signoff,22.0,,7.4,0,,,16571b0,rebuild-7's slice and top placement to 3_2; stitch step adds a scan mux to the 4 reset-synchronizer flops; whole sign-off: 26 passed; DRC and LVS not run (trial finish wrote no GDS); record failed (excepted endpoints 1376 against 1380); own: flat FAIL (setup -23.1 ps SS at scan_in[14] into u_slice3; hold -6.1 ps FF at u_slice0/res_data[117] into res0); skew PASS; scan flush trace of the APB chain broke at a hold buffer after the mux (script fault)
+rebuild-8,2026-12-24,both,stopped,,,,,,,16571b0,clean rebuild stopped in the slice flow once top-scanmux-1 showed the flat misses
+top-scanhead-1,2026-12-24,eor_top,eco,2.5,,8.6,0,,,724893d,as top-scanmux-1 with one top flop ahead of each slice chain; sign-off --only size placement routing slack clocks electrical constrained exceptions: all pass (setup +2.5 ps SS inside the core; recorded figures renewed); own: flat PASS (setup +2.5 SS; hold +2.4 FF and +13.2 SS; top share at most 391.9 ps; slice share at most 352.4 ps); skew PASS (top +27.6 SS; pooled slices -26.2 SS; means +4.4 SS and +7.6 FF); scan flush PASS on all 17 chains with the trace fix of c12742b

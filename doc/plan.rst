@@ -318,25 +318,19 @@ Scan and clock gating
 ---------------------
 
 The design has full scan. Flops are swapped to SDFH scan flops after the floorplan and stitched
-after global placement by our own hook scripts, at each level. No scan flop has an asynchronous
-reset, so the four flops of the two reset synchronizers keep their cells and get a scan mux at D
-(an AO22 of ``scan_en`` and its inverse) when the chains are stitched. ``scan_en`` is ORed into
-their reset, which holds it off while the chains shift. With ``scan_en`` low both cells pass the
-functional signal, so equivalence and the functional timing see the synchronizer as written.
-Clock gates are ``eor_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` with the test
+after global placement by our own hook scripts, at each level. The four flops of the two reset
+synchronizers keep their asynchronous reset and stay off the chains, because no scan flop has
+one. Clock gates are ``eor_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` with the test
 enable on ``scan_en``. Gated flops shift with the gate open.
 
 * A slice has four chains on ``core_clk``.
-* The top has 17 chains. Core chain ``c`` (0 to 15) starts at ``scan_in[c]`` with one top
-  flop beside the scan_in pin of slice ``c / 4``, runs through that slice's chain ``c mod 4``
-  and ends in a top segment that drives ``scan_out[c]``. Chain 16 is the APB chain on
-  ``apb_pclk``.
-* The head flop keeps the long wire between the south edge and a near slice (some 370 um) on
-  a path that the top times alone. Straight from the port into the slice, that wire met the
-  slice's first flop behind some 255 ps of hold buffers, and ``scan_in[14]`` missed setup by
-  23.1 ps at SS in functional mode in flat timing (top-scanmux-1). With the whole top segment
-  ahead of the slice, the wire fell on the output side after the slice's late clock, and
-  ``scan_out[15]`` missed its functional-mode output budget by 59 ps at SS (top-route-2).
+* The top has 17 chains. Core chain ``c`` (0 to 15) enters chain ``c mod 4`` of slice
+  ``c / 4`` from ``scan_in[c]`` and ends in a top segment that drives ``scan_out[c]``.
+  Chain 16 is the APB chain on ``apb_pclk``.
+* The slice comes first because a near slice lies some 370 um from the south edge. With the
+  top segment first, that wire fell on the output side after the slice's late clock, and
+  ``scan_out[15]`` missed its functional-mode output budget by 59 ps at SS (run top-route-2).
+  On the input side the same late clock gives it room.
 * No chain mixes clocks or ends on the first stage of a synchronizer.
 
 The scan ports of the slice stand in its RTL, and the LEF and the RTL agree.

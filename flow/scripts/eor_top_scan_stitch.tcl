@@ -5,87 +5,6 @@ set ::eor_center_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
 set core_chains 16
 set apb_chain 16
 
-# RESET SYNCHRONIZER SCAN
-# No scan flop has an asynchronous reset, so the reset synchronizers keep their flops, each with
-# a scan mux in front of D (AO22 of scan_en and its inverse), and scan_en holds their reset off
-# while shifting. With scan_en low both are transparent, which is how func and equivalence see them.
-# scan_en has its port buffer by now, so the new cells take the net that the scan flops use.
-set scan_enable NULL
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set scan_enable [[$inst findITerm SE] getNet]
-    break
-  }
-}
-if {$scan_enable eq "NULL"} {
-  utl::error FLW 936 "eor_top_scan_stitch.tcl: no scan_en net on the scan flops"
-}
-set ::eor_scan_mux {}
-set reset_syncs {}
-foreach inst [$block getInsts] {
-  if {![string match DFFASRHQN* [[$inst getMaster] getName]]} continue
-  if {![regexp {^(u_(core|apb)_reset_sync)\.} [$inst getName] -> sync]} {
-    utl::error FLW 937 "eor_top_scan_stitch.tcl: [$inst getName] has an asynchronous reset outside the reset synchronizers"
-  }
-  dict lappend reset_syncs $sync $inst
-}
-if {[dict size $reset_syncs] != 2} {
-  utl::error FLW 938 "eor_top_scan_stitch.tcl: [dict size $reset_syncs] reset synchronizers found, expected 2"
-}
-
-set db [ord::get_db]
-dict for {sync flops} $reset_syncs {
-  lassign [[lindex $flops 0] getLocation] x y
-  set reset [[[lindex $flops 0] findITerm RESETN] getNet]
-
-  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] "${sync}_scan_en_inverter"]
-  set scan_enable_n [odb::dbNet_create $block "${sync}_scan_en_n"]
-  [$inverter findITerm A] connect $scan_enable
-  [$inverter findITerm Y] connect $scan_enable_n
-
-  set gate [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_R] "${sync}_scan_reset_gate"]
-  set gated_reset [odb::dbNet_create $block "${sync}_scan_reset_n"]
-  [$gate findITerm A] connect $reset
-  [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $gated_reset
-
-  set placed [list $inverter $gate]
-  foreach flop $flops {
-    if {[[$flop findITerm RESETN] getNet] ne $reset} {
-      utl::error FLW 939 "eor_top_scan_stitch.tcl: the flops of $sync have different resets"
-    }
-    [$flop findITerm RESETN] disconnect
-    [$flop findITerm RESETN] connect $gated_reset
-
-    regexp {\.([a-z0-9_]+)} [$flop getName] -> register
-    set mux [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_R] "${sync}_${register}_scan_mux"]
-    set data [[$flop findITerm D] getNet]
-    set muxed [odb::dbNet_create $block "${sync}_${register}_scan_d"]
-    [$flop findITerm D] disconnect
-    [$mux findITerm A1] connect $scan_enable
-    [$mux findITerm B1] connect $scan_enable_n
-    [$mux findITerm B2] connect $data
-    [$mux findITerm Y] connect $muxed
-    [$flop findITerm D] connect $muxed
-    dict set ::eor_scan_mux [$flop getName] $mux
-    lappend placed $mux
-  }
-
-  foreach inst $placed {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  utl::info FLW 940 "eor_top_scan_stitch.tcl: $sync takes a scan mux on [llength $flops] flops and scan_en on its reset"
-}
-
-# The scan input of a chain element: SI of a scan flop, or the scan leg of a synchronizer's mux.
-proc eor_scan_input {flop} {
-  if {[dict exists $::eor_scan_mux [$flop getName]]} {
-    return [[dict get $::eor_scan_mux [$flop getName]] findITerm A2]
-  }
-  return [$flop findITerm SI]
-}
-
 # CLOCK DOMAINS
 # Each flop takes the domain of the clock port that reaches it through buffers, inverters and
 # clock gates.
@@ -112,8 +31,7 @@ proc eor_domain_flops {port_name} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      set scan_flop [expr {[string match SDFH* $master] || [dict exists $::eor_scan_mux [$inst getName]]}]
-      if {$scan_flop && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend flops $inst
       } elseif {[regexp {^(ICG|BUF|INV|CKINV|HB)} $master]} {
         set next [eor_output_net $inst]
@@ -139,8 +57,7 @@ proc eor_units {flops} {
   dict for {name inst} $names {
     if {![string match *stage1_q* $name]} continue
     set follower ""
-    set candidates [list [string map {stage1_q q} $name] [string map {stage1_q stage2_q} $name] [string map {stage1_q rst_out_n} $name]]
-    foreach candidate $candidates {
+    foreach candidate [list [string map {stage1_q q} $name] [string map {stage1_q stage2_q} $name]] {
       if {[dict exists $names $candidate]} {
         set follower $candidate
         break
@@ -209,7 +126,7 @@ proc eor_stitch {first_net units} {
   set count 0
   foreach unit $units {
     foreach flop [lindex $unit 2] {
-      set scan_input [eor_scan_input $flop]
+      set scan_input [$flop findITerm SI]
       $scan_input disconnect
       $scan_input connect $previous
       set output [$flop findITerm QN]
@@ -303,15 +220,11 @@ for {set shift 0} {$shift < $core_chains} {incr shift} {
   }
 }
 
-# Each chain starts with one top flop next to the slice's scan_in pin, then runs through the
-# slice chain and the rest of the top segment. The long way between a near slice and the south
-# edge is then taken from scan_in[c] to a top flop, which the top times alone. Straight from
-# the port into the slice, scan_in[14] missed setup by 23.1 ps at SS in functional mode in flat
-# timing (top-scanmux-1), with some 255 ps of hold buffers inside the slice before its first
-# flop. With the whole segment ahead of the slice, scan_out[15] missed its output budget by
-# 59 ps at SS, so the rest of the segment stays behind the slice. The head flop takes the
-# net of the slice's scan_in pin, and the port buffer of scan_out[c] is moved from the slice's
-# scan_out to the segment's last flop.
+# The slice chain comes first and the top segment after it, so that the long way between a
+# near slice and the south edge is taken on the scan_in side, where the slice's late clock
+# leaves room. The other way round, scan_out[15] missed its output budget by 59 ps at SS in
+# functional mode. The slice's scan_in keeps the RTL's connection to its port; the port
+# buffer of scan_out[c] is moved from the slice's scan_out to the segment's last flop.
 proc eor_port_buffer_input {port_name} {
   set net [[[ord::get_db_block] findBTerm $port_name] getNet]
   foreach iterm [$net getITerms] {
@@ -335,22 +248,11 @@ for {set run 0} {$run < $core_chains} {incr run} {
   set head [$port_input getNet]
   $port_input disconnect
 
-  set slice_input [$slice findITerm "scan_in\[[expr {$chain % 4}]\]"]
-  set input_net [$slice_input getNet]
-  if {$input_net eq "NULL"} {
-    utl::error FLW 909 "eor_top_scan_stitch.tcl: [$slice getName] scan_in\[[expr {$chain % 4}]\] is open"
-  }
-  lassign [eor_pin_xy $slice_input] x y
-  set units [eor_nearest_order [lindex $runs $run] $x $y]
-  $slice_input disconnect
-  lassign [eor_stitch $input_net [lrange $units 0 0]] head_output head_count
-  $slice_input connect $head_output
-
   lassign [eor_pin_xy $slice_output] x y
-  set units [eor_nearest_order [lrange $units 1 end] $x $y]
+  set units [eor_nearest_order [lindex $runs $run] $x $y]
   lassign [eor_stitch $head $units] last count
   $port_input connect $last
-  utl::info FLW 982 "eor_top_scan_stitch.tcl: chain $chain runs through $head_count top flops, [$slice getName] scan_in\[[expr {$chain % 4}]\], then $count top flops"
+  utl::info FLW 982 "eor_top_scan_stitch.tcl: chain $chain runs through [$slice getName] scan_in\[[expr {$chain % 4}]\], then $count top flops"
 }
 
 # APB CHAIN
@@ -410,11 +312,6 @@ set open 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   if {[[$inst findITerm SI] getNet] eq "NULL"} {
-    incr open
-  }
-}
-dict for {name mux} $::eor_scan_mux {
-  if {[[$mux findITerm A2] getNet] eq "NULL"} {
     incr open
   }
 }

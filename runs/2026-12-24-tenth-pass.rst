@@ -95,3 +95,54 @@ electrical, constrained and exceptions (``--only``, all passed) and renewed the 
 figures with them. Its worst setup path is now inside the core (``u_core_regs.addr_q[4]`` to
 ``chan_rdata[5]``, +2.5 ps at SS). Flat timing, the skew script and scan flush passed. The other
 own checks and the rest of the sign-off run were left to the clean rebuild.
+
+Clean rebuild at 724893d, and the change withdrawn
+--------------------------------------------------
+
+``make signoff NUM_CORES=8`` ran on a fresh clone of 724893d with an empty build folder and an
+empty HOME (rebuild-9, 146 min). The slice's views, netlist and SPEF are the same as the
+seventh rebuild's (only the SPEF's date differs), and the top's databases through global
+routing are the same bytes as top-scanhead-1's. The ECO stage made the same 102 swaps::
+
+    SIGNOFF PASS eor_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF FAIL eor_top (not signed off): 27 passed; failed: equiv, rtl; not applicable: lock, frozen, antenna, rebuilt, faults
+    make signoff: slice sign-off 0, hand-off 0, top sign-off 2, own checks 2, reports 0
+
+    FAIL  equiv        5 of 6 items passed, 276 s
+            fail macros: 16 of 936 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], ...
+    FAIL  rtl          4 of 6 items passed, 1647 s
+            error registers: 8 of 3665 registers' next states are undecided, with differences elsewhere: u_table_writer.tw_data[0], ...
+            fail macros: 16 of 936 macro inputs differ from the RTL: u_slice3/scan_in[0], ...
+
+The RTL ties each slice's ``scan_in`` pins to the top's ``scan_in`` ports. Equivalence holds
+``scan_en`` low and compares every input of a hardened block, so the 16 pins that the head
+flops now drive differ from the RTL, although the slice ignores them in functional mode. The
+sign-off command lists only ports as rewired by insertion (a trial with ``u_slice*/scan_in*``
+in ``[[inserted]] ports`` was refused: it "matches no port of the final netlist"). The old
+stitch step kept the slice's ``scan_in`` on its RTL connection for this reason, and we had
+missed it.
+
+Our own scripts on that build: flat timing PASS (func setup +2.5 ps SS, hold +2.4 ps FF),
+skew PASS, SLVT share, channels, pin order and the reset simulation PASS. Scan flush failed in
+the build, because its script at 724893d lacked the trace fix. With the fix of c12742b it was
+run again on the same netlists and passed on all 17 top chains and the 4 slice chains, with no
+flop off the chains.
+
+A top that passes both sign-off and our scripts therefore needs the scan mux without the head
+flop, and top-scanmux-1 shows that this top misses flat timing by 23.1 ps at SS on the
+port-to-slice scan path. That path is in the RTL, so its fix is an RTL change: a register
+between each ``scan_in`` port and its slice, in the top's RTL, with the stitch step keeping it
+as the chain's head. That needs its own rebuild and was not started in this pass.
+
+The three commits were reverted (97103cd), so the flow, our scripts and the recorded sign-off
+figures are again those of the seventh clean rebuild at fe64c56, whose results stand. The
+scan-flush miss stays in the pending list with its figure from that build.
+
+=========================  ========================  ========================  ========================
+Item                       rebuild-7 (fe64c56)       top-scanmux-1             rebuild-9 (724893d)
+=========================  ========================  ========================  ========================
+top sign-off               PASS                      26 passed (no GDS)        FAIL: equiv, rtl
+flat setup SS / hold FF    +1.6 / +2.4 ps            -23.1 / -6.1 ps           +2.5 / +2.4 ps
+top port registers, SS     -28.4 ps                  -26.1 ps                  +27.6 ps
+scan flush                 4 flops off the chains    (script fault)            PASS with the fix
+=========================  ========================  ========================  ========================

@@ -104,3 +104,5 @@ rebuild-7-top,2026-12-24,eor_top,signoff,1.6,,4.6,0,0,93553,fe64c56,seventh clea
 top-scanmux-1,2026-12-24,eor_top,signoff,22.0,,7.4,0,,,16571b0,rebuild-7's slice and top placement to 3_2; stitch step adds a scan mux to the 4 reset-synchronizer flops; whole sign-off: 26 passed; DRC and LVS not run (trial finish wrote no GDS); record failed (excepted endpoints 1376 against 1380); own: flat FAIL (setup -23.1 ps SS at scan_in[14] into u_slice3; hold -6.1 ps FF at u_slice0/res_data[117] into res0); skew PASS; scan flush trace of the APB chain broke at a hold buffer after the mux (script fault)
 rebuild-8,2026-12-24,both,stopped,,,,,,,16571b0,clean rebuild stopped in the slice flow once top-scanmux-1 showed the flat misses
 top-scanhead-1,2026-12-24,eor_top,eco,2.5,,8.6,0,,,724893d,as top-scanmux-1 with one top flop ahead of each slice chain; sign-off --only size placement routing slack clocks electrical constrained exceptions: all pass (setup +2.5 ps SS inside the core; recorded figures renewed); own: flat PASS (setup +2.5 SS; hold +2.4 FF and +13.2 SS; top share at most 391.9 ps; slice share at most 352.4 ps); skew PASS (top +27.6 SS; pooled slices -26.2 SS; means +4.4 SS and +7.6 FF); scan flush PASS on all 17 chains with the trace fix of c12742b
+rebuild-9-slice,2026-12-24,eor_slice,signoff,2.7,,2.4,0,0,2177,724893d,ninth clean rebuild (make signoff NUM_CORES=8 on a fresh clone; 146 min in all): SIGNOFF PASS (27 passed); slice views, netlist and SPEF the same as rebuild-7-slice
+rebuild-9-top,2026-12-24,eor_top,signoff,2.5,,8.6,0,0,,724893d,ninth clean rebuild's whole run with the reset-synchronizer scan mux and the head flops: SIGNOFF FAIL on equiv and rtl (16 slice scan_in pins driven by the head flops instead of the RTL's scan_in ports); 27 passed; IR pass; 345.8 mW; own: flat PASS (setup +2.5 SS; hold +2.4 FF); skew PASS (top +27.6 SS); scan flush FAIL in the build (script without the trace fix), PASS when run again with c12742b's script; change reverted in 97103cd

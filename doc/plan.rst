@@ -759,3 +759,9 @@ whole sign-off run at both levels (168 min, rebuild-7-slice and rebuild-7-top, r
 the ninth pass). There flat timing meets setup and hold at both corners in both modes with
 every budget, and skew at the port registers meets its split at both levels and corners. The
 one open item is the 4 reset-synchronizer flops of the top that stay off the scan chains.
+
+A scan mux on those 4 flops, with one top flop ahead of each slice chain, met flat timing, skew
+and scan flush in a clean rebuild of 724893d. That top failed equivalence at the 16 slice
+``scan_in`` pins, which the RTL ties to the ports, and the change was withdrawn. Without the
+head flop the port-to-slice scan path missed flat setup by 23.1 ps at SS (top-scanmux-1), so
+the fix needs a register between each ``scan_in`` port and its slice in the top's RTL.

@@ -12,7 +12,7 @@ Each slice resolves one request per cycle at 1.06 GHz (943 ps) in ASAP7.
 
 ## Targets and results
 
-**Not signed off.** `make signoff NUM_CORES=8` on a clean checkout of commit fe64c56 took 168 min (runs of 2026-12-24, ninth pass). In that one build both levels say `SIGNOFF PASS`: the slice (rebuild-7-slice) with 27 checks passed and the top (rebuild-7-top) with 29. Our own scripts meet flat timing at SS and FF in both modes with every budget on all four placements, skew at the port registers at both levels and corners, SLVT share, channels, pin order and the reset simulation. One miss remains: 4 reset-synchronizer flops of the top are off the scan chains, because no ASAP7 scan flop has an asynchronous reset, so the design is not signed off as a whole. The margins are thin: flat setup at SS +1.6 ps on `epoch_in_data[28]`, and the furthest port register of the top 28.4 ps from its mean against 30.
+**Not signed off.** `make signoff NUM_CORES=8` on a clean checkout of commit fe64c56 took 168 min (runs of 2026-12-24, ninth pass). In that one build both levels say `SIGNOFF PASS`: the slice (rebuild-7-slice) with 27 checks passed and the top (rebuild-7-top) with 29. Our own scripts meet flat timing at SS and FF in both modes with every budget on all four placements, skew at the port registers at both levels and corners, SLVT share, channels, pin order and the reset simulation. One miss remains: 4 reset-synchronizer flops of the top are off the scan chains, because no ASAP7 scan flop has an asynchronous reset, so the design is not signed off as a whole. The margins are thin: flat setup at SS +1.6 ps on `epoch_in_data[28]`, and the furthest port register of the top 28.4 ps from its mean against 30. A later attempt put the reset synchronizers on the chains behind a scan mux, with one top flop ahead of each slice chain. Its clean rebuild at 724893d met flat timing, skew and scan flush, but the top failed sign-off's equivalence and RTL checks at the 16 slice `scan_in` pins, which the RTL ties to the ports. It was withdrawn, so every result here is still that of fe64c56 (runs of 2026-12-24, tenth pass).
 
 The RTL is frozen at commit 778f33c. The runs of this pass called for no RTL change, and from now
 on an RTL change needs a reason from a report, a review finding or a failing test.

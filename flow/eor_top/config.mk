@@ -74,6 +74,8 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# M7 stays clear of the slices' side edges, where its vias to M6 overlap the slice pins.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/eor_top_route_keepout.tcl
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60

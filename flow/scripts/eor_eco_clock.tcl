@@ -335,7 +335,10 @@ proc eor_port_guard {registers} {
   return [list $setup $hold]
 }
 
-# Each round tries the 16 moves with the most excess offset under them.
+# Each round tries the 16 moves with the most excess offset under them, among the cells that
+# have a twin in the move's direction. Ranked with the others, the late registers' cells, all
+# LVT already, filled the 16 tries in the twelfth clean rebuild, and the step stopped after two
+# swaps with the furthest register 38.1 ps from the mean.
 set port_setup_margin 20.0
 set port_tries 16
 set port_offsets [eor_port_offsets]
@@ -352,6 +355,13 @@ while {$port_cost > 0.0} {
       set direction [expr {$offset < 0 ? "slower" : "faster"}]
       set excess [expr {abs($offset) - $port_band + 50.0 * max(0.0, abs($offset) - $port_near)}]
       foreach name [eor_clock_path [dict get $port_registers $inst]] {
+        set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+        if {$direction eq "slower"} {
+          set twin [eor_twin $master L R]
+        } else {
+          set twin [eor_twin $master R L]
+        }
+        if {$twin eq ""} continue
         set move [list $name $direction]
         if {![dict exists $moves $move]} {
           dict set moves $move 0.0

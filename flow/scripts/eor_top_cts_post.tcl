@@ -600,6 +600,52 @@ if {$late_twins} {
   check_placement -verbose
 }
 
+# EARLY PORT REGISTERS
+# The request and epoch valid registers stand outside the north strip fence, and the far-sink
+# steps above can leave them well ahead of the other port registers. In the twelfth clean
+# rebuild u_epoch_ctrl.message_valid_q came out 38.2 ps and req_valid_q[1] 36.9 ps ahead of the
+# mean at SS, against 30 ps. Each port register outside the fence that is more than 10 ps early,
+# averaged over the corners, gets delay buffers ahead of its clock pin. Its input paths then
+# capture later, so hold is repaired again.
+set north_inputs [get_ports {req* epoch_in_valid epoch_in_data* epoch_out_ready}]
+set north_outputs [get_ports {res* epoch_in_ready epoch_out_valid epoch_out_data*}]
+set loose_registers {}
+foreach pin [concat [get_fanout -from $north_inputs -endpoints_only -flat] \
+               [get_fanin -to $north_outputs -startpoints_only -flat]] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $::eor_port_registers $name]} {
+    dict set loose_registers $name $inst
+  }
+}
+
+proc eor_register_offset {pin} {
+  set means [eor_top_means]
+  set offset 0.0
+  foreach corner {slow fast} {
+    set offset [expr {$offset + ([eor_pin_arrival $pin $corner] - [dict get $means $corner]) / 2}]
+  }
+  return $offset
+}
+
+set trims_before $::eor_trims
+dict for {name inst} $loose_registers {
+  set pin [get_pins "[$inst getName]/CLK"]
+  set offset [eor_register_offset $pin]
+  utl::info FLW 945 "eor_top_cts_post.tcl: port register $name [eor_ps $offset] ps from the mean"
+  if {$offset < -10e-12} {
+    eor_trim [$inst findITerm CLK] [list eor_register_offset $pin] $name
+  }
+}
+if {$::eor_trims > $trims_before} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing_helper -hold -max_buffer_percent 40
+  detailed_placement
+  check_placement -verbose
+}
+
 estimate_parasitics -placement
 eor_report_offsets "repaired"
 report_worst_slack -max

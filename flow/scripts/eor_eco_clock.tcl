@@ -341,6 +341,11 @@ proc eor_port_guard {registers} {
 # swaps with the furthest register 38.1 ps from the mean.
 set port_setup_margin 20.0
 set port_tries 16
+
+# A swap that moves many registers toward the mean can move a few others out. On rebuild-12's
+# routed top the cost fell from 2.0e6 to 2.5e5 ps2 over six swaps while the furthest register
+# went from 41.6 to 48.5 ps, so no swap may take the furthest past 28 ps or its value before.
+set port_furthest_limit 28.0
 set port_offsets [eor_port_offsets]
 lassign [eor_port_cost $port_offsets] port_cost furthest
 utl::info FLW 933 [format "eor_eco_clock.tcl: %d port registers, cost %.0f ps2, furthest %.1f ps from their mean" \
@@ -387,7 +392,7 @@ while {$port_cost > 0.0} {
     set trial_offsets [eor_port_offsets]
     replace_cell $cell $master
     lassign [eor_port_cost $trial_offsets] trial_cost trial_furthest
-    if {$trial_cost < $port_cost - 20.0} {
+    if {$trial_cost < $port_cost - 20.0 && $trial_furthest <= max($furthest, $port_furthest_limit)} {
       lappend trials [list $trial_cost $trial_furthest $name $master $twin]
     }
   }
@@ -406,6 +411,7 @@ while {$port_cost > 0.0} {
       continue
     }
     set port_cost $trial_cost
+    set furthest $trial_furthest
     set kept 1
     incr port_swaps
     incr swaps

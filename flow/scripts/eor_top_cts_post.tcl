@@ -470,6 +470,10 @@ if {$twins} {
 # at global route. The placement estimate put them within 19 ps, so this step judges on a
 # global route, rerouted incrementally after each change. Leaves more than 40 um from the
 # driver of their net get a twin of that driver beside them, fed from the driver's own input.
+# Leaves north and south of the driver are taken apart. Taken together, the far leaves of
+# clkbuf_3_6_0 in the twelfth clean rebuild, nine in the north strip and three in the spine 40 um
+# south of the driver, put the twin next to the driver, and their port registers stayed 34 ps
+# late at SS after extraction.
 # A twin stays only where the port registers under those leaves come nearer the mean and no
 # port register moves further from it than the furthest was. A net refused in the first round
 # is tried again in a second, since a twin elsewhere can have moved the furthest register.
@@ -526,17 +530,20 @@ foreach net [$block getNets] {
   set driver [$driver getInst]
   if {![string match clkbuf_*_core_clk_regs [$driver getName]] || [string match clkbuf_leaf_* [$driver getName]]} continue
   lassign [$driver getLocation] driver_x driver_y
-  set far {}
+  set far {north {} south {}}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set load [$iterm getInst]
     if {![string match clkbuf_leaf_* [$load getName]]} continue
     if {[eor_distance $load $driver_x $driver_y] > 40 * $dbu} {
-      lappend far $iterm
+      set side [expr {[lindex [$load getLocation] 1] > $driver_y ? "north" : "south"}]
+      dict lappend far $side $iterm
     }
   }
-  if {[llength $far]} {
-    lappend candidates [list $driver $far]
+  dict for {side iterms} $far {
+    if {[llength $iterms]} {
+      lappend candidates [list $driver $side $iterms]
+    }
   }
 }
 
@@ -546,13 +553,13 @@ set late_twins 0
 set twinned {}
 foreach round {1 2} {
   foreach candidate $candidates {
-    lassign $candidate driver far
-    if {[dict exists $twinned [$driver getName]]} continue
+    lassign $candidate driver side far
+    if {[dict exists $twinned [$driver getName] $side]} continue
     set far_nets [lmap iterm $far {eor_output_net [$iterm getInst]}]
     set pins [eor_port_pins $far_nets]
     if {![llength $pins]} continue
     lassign [eor_group_offset $pins $all_ports] before furthest_before
-    utl::info FLW 907 "eor_top_cts_post.tcl: [llength $far] leaves far from [$driver getName], their port registers\
+    utl::info FLW 907 "eor_top_cts_post.tcl: [llength $far] leaves far $side of [$driver getName], their port registers\
       [eor_ps $before] ps from the mean, the furthest of all [eor_ps $furthest_before] ps"
     if {$before < 15e-12} continue
     set xs {}
@@ -578,7 +585,7 @@ foreach round {1 2} {
       utl::info FLW 905 "eor_top_cts_post.tcl: $name beside [llength $far] leaves of [$source getName],\
         their port registers [eor_ps $before] -> [eor_ps $after] ps from the mean"
       incr late_twins
-      dict set twinned [$driver getName] 1
+      dict set twinned [$driver getName] $side 1
     } else {
       global_route -start_incremental
       foreach iterm $far {

@@ -334,6 +334,11 @@ Gated flops shift with the gate open.
   slice's first scan flop behind the slice's hold buffers, and missed flat setup by 23.1 ps at
   SS in func (top-scanmux-1). A head flop added only in the netlist failed equivalence at the
   slice's ``scan_in`` pins (rebuild-9-top).
+* The head registers stand beside their slice pins, at the end of long leaf wires, and the
+  routed clock reaches them later than the placement estimate. With the stock 10 ps of hold
+  margin ``scan_in[7]`` kept 1.1 ps of hold at FF in sign-off and missed by 0.2 ps in flat
+  timing of the shift mode (rebuild-12), so the flow's SDC gives the core scan inputs a
+  minimum delay 20 ps under sign-off's.
 * The slice comes before the top segment because a near slice lies some 370 um from the south
   edge. With the top segment first, that wire fell on the output side after the slice's late
   clock, and ``scan_out[15]`` missed its functional-mode output budget by 59 ps at SS (run
@@ -440,6 +445,11 @@ wires leave their pins in the spine's northern part and climb the last 87 um on 
 (708 x 0.048 = 34 um of tracks). Where the spine runs short of tracks, far-pair wires may cross
 the near slices on M7, which the slices leave free.
 
+M7 is kept out within one pitch (64 nm) of each slice's east and west edges. A wire that drops
+from M7 to M6 on the track at the edge puts the via's M6 pad over the slice's M6 pins, and the
+detailed router left one such short beside ``u_slice3``'s pin column in the twelfth clean
+rebuild. The keep-out costs two M7 tracks at each edge.
+
 Mirroring reverses each west slice's bit order against its neighbour's fixed pin order, so the
 crossings land in the spine and the north strip, inside the top's budget from register to slice
 pin.
@@ -523,8 +533,12 @@ routed slices up to 22 ps early, and corrects every later estimate by it. The to
 is then delayed until the latest slice is level with the top's port registers, and each slice
 that is early gets buffers ahead of its pin buffer. Leaves at the far end of a long net of
 the level above get a twin of that net's driver beside them, where a global route shows that
-this brings the port registers under them nearer the mean. A register of the top that stands
-far from every leaf of its tree gets a twin of its leaf buffer beside it.
+this brings the port registers under them nearer the mean. The leaves north and south of the
+driver are taken as two groups, so that each twin stands beside its own leaves. A register of
+the top that stands far from every leaf of its tree gets a twin of its leaf buffer beside it.
+The request and epoch valid registers stand outside the north strip fence, and where they
+end more than 10 ps ahead of the port registers' mean after these steps, they get delay
+buffers ahead of their clock pins, and hold is repaired again.
 
 Both estimates read the top's own tree slower than extraction does. On the routed top of
 top-align-4 the placement estimate put the top's port register mean 54 ps later than the
@@ -542,7 +556,9 @@ on extracted wires their subtrees can part from the rest by more than the estima
 288 registers of ``res1`` 30 ps early on average at SS in the sixth clean rebuild). Cells on the clock paths
 of port registers more than 6 ps from the mean take an RVT twin where the registers are early
 and an LVT twin where they are late, one a round, while that lowers the squared excess over
-6 ps and the registers that the cell clocks keep their setup and hold slack. The port registers
+6 ps and the registers that the cell clocks keep their setup and hold slack. Only cells that
+have a twin in the wanted direction are ranked, and no swap may take the furthest register past
+28 ps from the mean or past its value before. The port registers
 are taken as the skew script takes them, one stage from a north-edge port. The top's ECO stage
 works to 10 ps of hold at FF, as the slice's does.
 

@@ -448,7 +448,8 @@ the near slices on M7, which the slices leave free.
 M7 is kept out within one pitch (64 nm) of each slice's east and west edges. A wire that drops
 from M7 to M6 on the track at the edge puts the via's M6 pad over the slice's M6 pins, and the
 detailed router left one such short beside ``u_slice3``'s pin column in the twelfth clean
-rebuild. The keep-out costs two M7 tracks at each edge.
+rebuild. The keep-out costs two M7 tracks at each edge. It is added before detailed routing,
+since global routing with it took a long detour on the clock net of ``gen_result[0]``'s gate.
 
 Mirroring reverses each west slice's bit order against its neighbour's fixed pin order, so the
 crossings land in the spine and the north strip, inside the top's budget from register to slice

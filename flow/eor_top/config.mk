@@ -74,8 +74,11 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# M7 stays clear of the slices' side edges, where its vias to M6 overlap the slice pins.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/eor_top_route_keepout.tcl
+# M7 stays clear of the slices' side edges, where its vias to M6 overlap the slice pins. Global
+# route and its repair run without the keep-out. With it, global route took a detour on the
+# clock net to gen_result[0]'s gate that read 64 ps more delay at FF, and its hold repair met
+# 540 short endpoints instead of 312 (top-keepout-1).
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/eor_top_route_keepout.tcl
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60

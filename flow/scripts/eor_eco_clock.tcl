@@ -313,12 +313,12 @@ proc eor_clocked_registers {name} {
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
         }
-      } elseif {![$load isBlock]} {
+      } elseif {![$load isBlock] && [[$load getMaster] isSequential]} {
         lappend registers [$load getName]
       }
     }
   }
-  return [get_cells $registers]
+  return [get_cells -quiet $registers]
 }
 
 proc eor_port_guard {registers} {
@@ -399,7 +399,12 @@ while {$port_cost > 0.0} {
   set kept 0
   foreach trial [lsort -real -index 0 $trials] {
     lassign $trial trial_cost trial_furthest name master twin
+    # A cell with no register of its own below it cannot be guarded, so it keeps its cell.
     set registers [eor_clocked_registers $name]
+    if {![llength $registers]} {
+      utl::warn FLW 946 "eor_eco_clock.tcl: $name left as $master, no register below it to guard"
+      continue
+    }
     lassign [eor_port_guard $registers] setup_before hold_before
     replace_cell [get_cells $name] $twin
     lassign [eor_port_guard $registers] setup_after hold_after

@@ -314,10 +314,11 @@ proc eor_clocked_registers {name} {
           lappend nets [$output getNet]
         }
       } elseif {![$load isBlock] && [[$load getMaster] isSequential]} {
-        lappend registers [$load getName]
+        lappend registers [string map {\\ {}} [$load getName]]
       }
     }
   }
+  # The timer matches no escaped bus bracket in a list of names, so they go in bare.
   return [get_cells -quiet $registers]
 }
 

@@ -115,3 +115,4 @@ rebuild-12-slice,2026-12-25,eor_slice,signoff,2.7,,2.4,0,0,2177,c61c09c,twelfth 
 rebuild-12-top,2026-12-25,eor_top,signoff,14.6,,1.1,0,1,,c61c09c,twelfth clean rebuild's whole run with the scan head registers and the reset-synchronizer scan mux: SIGNOFF FAIL on routing alone (one M6 short of net _03895_ against u_slice3's pin column; 28 passed; hold SS +22.4 ps; port skew 46.1 ps of 47.15; clock-pin slew 44.6 ps; worst slew 296.3 ps; IR 1.67%; 345.9 mW); own: scan flush PASS with every flop on a chain; flat FAIL on shift hold FF -0.2 ps (scan_in[7] into scan_head_q[7]) with func setup +14.6 SS and hold +1.1 FF and every budget met; skew FAIL (top -38.2 SS at u_epoch_ctrl.message_valid_q and +38.0 FF at req_data_q[203]; pooled slices -25.7 SS; means +1.7 SS)
 top-keepout-1,2026-12-25,eor_top,global route,,,,,,,d459239,"rebuild-12's 3_place through the tree hook with late leaves split by side (clkbuf_top_late_1: 20.7 -> 4.8 ps) and the early valid registers trimmed (req_valid_q[1] -34.6 -> 0.3 ps), then hold repaired again (45 buffers, worst +10.0 ps); M7 keep-out before global route; stopped in global route's hold repair (540 endpoints, TNS -3122 ps at FF against -15 ps without the keep-out, gen_result[0]'s gate 129.5 ps against 65.6)"
 top-keepout-2,2026-12-25,eor_top,ECO,,,,0,0,,dd4a147,"top-keepout-1's tree with the M7 keep-out added before detailed routing instead: global route's hold repair met 123 endpoints; detailed routing ended with 0 violations in 35 min; the ECO stage's port-register step started at 16.9 ps (rebuild-12: 41.6) and made six swaps down to cost 2674 ps2, then stopped the stage on STA-0471 in its guard"
+top-keepout-3,2026-12-25,eor_top,ECO,,,,0,0,,f9b6156,"top-keepout-2's routed database through the ECO stage again: the guard found no register under any cell of the port registers' clock paths, since the timer matched none of a list of escaped names, so the port-register step made no swap (furthest 16.9 ps); slices aligned to within 4.7 ps SS and 12.2 ps FF of the top's port registers; stopped"

@@ -748,8 +748,9 @@ Both levels have been routed to GDS and have had a whole sign-off run (run recor
 * slice: die 129.546 x 174.150 um, core 2.970 to 126.576 um by 2.700 to 171.450 um,
 * top: die 311.252 x 395.300 um, core with a 1.08 um margin, channels 11.898 um, spine 49.95 um.
 
-The design is not signed off as a whole. Each open item stands in the pending list of the
-sign-off configuration with its figure.
+The design is signed off at both levels in the clean rebuild of commit 28580ff (rebuild-13,
+runs record of the twelfth pass), described at the end of this section. The earlier builds
+below lead up to it.
 
 The slice is signed off: the whole run of slice-route-6 after its ECO stage (slice-signoff-7,
 runs of 2026-12-23) says ``SIGNOFF PASS``. Both levels end in the same ECO stage on the routed
@@ -799,5 +800,13 @@ runs record of the eleventh pass) puts every flop of both levels on a chain, and
 chains flush. The slice passes the whole sign-off run. The top passes every check but routing,
 where the detailed router left one M6 short beside the pin column of ``u_slice3``. Flat timing
 misses shift hold at FF by 0.2 ps on ``scan_in[7]`` into its head register, and the top's port
-registers spread to 38.2 ps from their mean against 30. Each of these stands in the pending
-list.
+registers spread to 38.2 ps from their mean against 30.
+
+The M7 keep-out beside the slices, the scan inputs' flow-only hold margin, the tree hook's late
+leaves by side with the trim of early valid registers, and the repaired ECO port-register step
+came next. A clean rebuild of commit 28580ff (160 min, rebuild-13, runs record of the twelfth
+pass) gives ``SIGNOFF PASS`` at both levels, and every one of our own scripts passes. Flat timing
+meets setup and hold in both modes at SS and FF with every budget (slice at most 359.1 ps,
+top at most 395.1 ps at SS), the top's port registers lie within 16.1 ps of their mean and the
+slices' within 27.3 ps, and all 21 chains flush with every flop on a chain. The pending list
+holds no row.

@@ -94,3 +94,82 @@ RVT, so the ECO stage's swaps could not add delay. The flow's SDC now gives the 
 inputs a minimum input delay 20 ps below sign-off's (``flow/eor_top/func.sdc``, flow-only
 branch), so the repair at the clock-tree stage leaves that much more margin. Sign-off and our
 flat timing read the file without that branch.
+
+Trials
+------
+
+=============  ==================================================  ===============================
+Run            What changed                                        Outcome
+=============  ==================================================  ===============================
+top-keepout-1  tree hook changes, keep-out before global route     stopped in global route's repair
+top-keepout-2  keep-out before detailed routing                    0 violations; ECO stage stopped
+top-keepout-3  guard without the stop                              no port swap; stopped
+top-keepout-4  guard names fixed                                   whole run: only the stale row
+=============  ==================================================  ===============================
+
+Each ran from rebuild-12's ``3_place`` database at 8 threads against rebuild-12's slice, the
+later ones from the database of the one before. top-keepout-4 ran the whole sign-off: routing
+had 0 shorts and 0 violations and failed only on the pending row for it, which the command
+asks to remove once nothing fails under it. Every other check passed, with setup +2.5 ps at SS
+on ``res0_data[46]`` to ``scan_out[6]``, hold +1.5 ps at FF and sign-off's port skew at 32.0 ps.
+Our own scripts all passed on it. We then removed the routing row (d3dfda3).
+
+Clean rebuild at 28580ff
+------------------------
+
+``make signoff NUM_CORES=8`` ran on a fresh clone of 28580ff with an empty build folder and an
+empty HOME (rebuild-13, 160 min). While the slice flow ran, the clone was brought forward to
+d3dfda3, which removes the routing row from the pending list and adds run records, and changes
+no input of the flow. The top's databases through global route and its final netlist and
+database are the same bytes as top-keepout-4's, and the slice's netlist the same as
+rebuild-12's::
+
+    SIGNOFF PASS eor_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS eor_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    make signoff: slice sign-off 0, hand-off 0, top sign-off 0, own checks 0, reports 0
+
+Our own scripts on that build::
+
+    FLAT TIMING PASS: 0 checks failed
+    PASS  slack/shift/FF/hold: WNS 5.3 ps, TNS 0.0 ps
+    PASS  skew/SS/top: 1501 port registers, mean 575.6 ps, farthest -16.1 ps at u_epoch_ctrl.message_valid_q$_SDFF_PN0_/CLK, limit 30
+    PASS  skew/FF/top: 1501 port registers, mean 354.7 ps, farthest +12.9 ps at req_data_q[20]$_DFF_P_/CLK, limit 30
+    PORT SKEW PASS: 0 checks failed
+    SCAN FLUSH PASS: 0 checks failed
+
+===========================  ========================  ========================
+Item                         rebuild-12 (c61c09c)      rebuild-13 (28580ff)
+===========================  ========================  ========================
+slice sign-off               PASS, 27 passed           PASS, 27 passed
+top sign-off                 FAIL: routing, 1 short    PASS, 29 passed
+top setup SS (sign-off)      +14.6 ps                  +2.5 ps
+top hold FF (sign-off)       +1.1 ps                   +1.5 ps
+sign-off port skew, top      46.1 ps (limit 47.15)     32.0 ps
+top IR drop                  1.67%                     1.63%
+flat func setup SS           +14.6 ps                  +2.5 ps
+flat func hold FF            +1.1 ps                   +1.5 ps
+flat shift hold FF           -0.2 ps                   +5.3 ps
+top port registers, SS       -38.2 ps                  -16.1 ps
+top port registers, FF       +38.0 ps                  +12.9 ps
+hold buffers at global route 395                       123
+===========================  ========================  ========================
+
+The pending list holds no row after this build.
+
+Weak points
+-----------
+
+* The top's setup margin at SS fell from +14.6 to +2.5 ps. The worst path runs from
+  ``res0_data[46]`` to ``scan_out[6]`` in the functional mode, where the scan outputs keep the
+  shift mode's 40% of the cycle outside. The earlier tree and the trims moved the result
+  registers' clocks, and nothing in the flow aims at this output path beyond its 30 ps setup
+  margin at repair.
+* Hold at FF is +1.5 ps at the top in sign-off and in flat timing, on a scan hop inside the
+  table writer.
+* The ECO stage read -2.9 ps of hold at FF in its guard, on the flow's SDC, which gives the
+  scan inputs 20 ps less minimum delay than sign-off. We did not trace which path that was.
+* The sign-off command counts the 16 head registers as port registers. In this build the
+  furthest of its 1,519 is ``scan_head_q[3]``, 32.0 ps early against the 47.15 ps limit. Our
+  skew script leaves the scan ports out, as before.
+* The keep-out's effect on global route, a detour of one clock net, was seen but not
+  explained. It is now added after global route, where it cannot have that effect.

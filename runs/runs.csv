@@ -116,3 +116,6 @@ rebuild-12-top,2026-12-25,eor_top,signoff,14.6,,1.1,0,1,,c61c09c,twelfth clean r
 top-keepout-1,2026-12-25,eor_top,global route,,,,,,,d459239,"rebuild-12's 3_place through the tree hook with late leaves split by side (clkbuf_top_late_1: 20.7 -> 4.8 ps) and the early valid registers trimmed (req_valid_q[1] -34.6 -> 0.3 ps), then hold repaired again (45 buffers, worst +10.0 ps); M7 keep-out before global route; stopped in global route's hold repair (540 endpoints, TNS -3122 ps at FF against -15 ps without the keep-out, gen_result[0]'s gate 129.5 ps against 65.6)"
 top-keepout-2,2026-12-25,eor_top,ECO,,,,0,0,,dd4a147,"top-keepout-1's tree with the M7 keep-out added before detailed routing instead: global route's hold repair met 123 endpoints; detailed routing ended with 0 violations in 35 min; the ECO stage's port-register step started at 16.9 ps (rebuild-12: 41.6) and made six swaps down to cost 2674 ps2, then stopped the stage on STA-0471 in its guard"
 top-keepout-3,2026-12-25,eor_top,ECO,,,,0,0,,f9b6156,"top-keepout-2's routed database through the ECO stage again: the guard found no register under any cell of the port registers' clock paths, since the timer matched none of a list of escaped names, so the port-register step made no swap (furthest 16.9 ps); slices aligned to within 4.7 ps SS and 12.2 ps FF of the top's port registers; stopped"
+top-keepout-4,2026-12-25,eor_top,signoff,2.5,,1.5,0,0,,28580ff,"top-keepout-2's routed database through the ECO stage with the guard's names fixed: port-register step 16.9 -> 16.2 ps in 9 swaps; finish and whole run (28 passed): routing clean (0 shorts, 0 violations) and failed only on the pending row it no longer needed; setup +2.5 ps SS (res0_data[46] to scan_out[6]), hold +1.5 ps FF, port skew 32.0 ps of 47.15, IR 1.63%; own: flat, skew (top within 16.1 ps SS), scan flush, SLVT, channels, pin order PASS"
+rebuild-13-slice,2026-12-25,eor_slice,signoff,2.7,,2.4,0,0,2177,28580ff,thirteenth clean rebuild (make signoff NUM_CORES=8 on a fresh clone; 160 min in all): SIGNOFF PASS (27 passed); netlist the same bytes as rebuild-12-slice (IR 0.41%; 83.8 mW)
+rebuild-13-top,2026-12-25,eor_top,signoff,2.5,,1.5,0,0,,28580ff,"thirteenth clean rebuild, final databases the same bytes as top-keepout-4; checkout brought to d3dfda3 (pending list and records only) before the top's sign-off: SIGNOFF PASS (29 passed; setup +2.5 ps SS at res0_data[46] to scan_out[6]; hold +21.6 ps SS, +1.5 ps FF; port skew 32.0 ps of 47.15; clock-pin slew 46.0 ps; worst slew 297.0 ps; IR 1.63%; 345.8 mW); own scripts all PASS: flat (func setup +2.5 SS, hold +1.5 FF, shift hold +5.3 FF, budgets slice 359.1 top 395.1), skew (top 16.1 SS, slices 27.3 SS, means 3.8, 50.1 in all), scan flush, SLVT 0%, channels 11.9 um, pin order, reset X"

@@ -8,11 +8,11 @@ interface and encapsulation tables kept in four identical copies. Four mirrored 
 north-edge port registers, the epoch controller, the APB table-write engine and the counters.
 Each slice resolves one request per cycle at 1.06 GHz (943 ps) in ASAP7.
 
-<img src="runs/eor_top_route.png" width="300" alt="eor_top with its four slices (clean rebuild at c61c09c)">
+<img src="runs/eor_top_route.png" width="300" alt="eor_top with its four slices (clean rebuild at 28580ff)">
 
 ## Targets and results
 
-**Not signed off.** The latest clean rebuild, `make signoff NUM_CORES=8` on a fresh checkout of commit c61c09c (rebuild-12, runs of 2026-12-25, eleventh pass), is the first in which every flop of both levels is on a scan chain and every chain flushes. It gives `SIGNOFF PASS` for the slice (27 checks) and `SIGNOFF FAIL` for the top on one routing short that the detailed router left next to the pin column of `u_slice3`; the top's other 28 checks pass. Our own scripts pass scan flush, SLVT share, channels, pin order and the reset simulation. Flat timing meets func setup (+14.6 ps SS) and hold (+1.1 ps FF) with every budget, but misses shift hold at FF by 0.2 ps on `scan_in[7]` into its new head register. The top's port registers spread to 38.2 ps from their mean against 30. Each miss stands in `signoff/pending`. The last build with `SIGNOFF PASS` at both levels is the clean rebuild at fe64c56 (rebuild-7, ninth pass), whose only miss was the 4 reset-synchronizer flops off the scan chains.
+**Signed off at both levels in one clean build.** `make signoff NUM_CORES=8` on a fresh checkout of commit 28580ff (rebuild-13, runs of 2026-12-25, twelfth pass; the checkout was brought to d3dfda3, which changes only the pending list and the run records, before the top's sign-off began) gives `SIGNOFF PASS` for the slice (27 checks) and for the top (29 checks), and every one of our own scripts passes: flat timing in both modes at SS and FF with every budget, skew at the port registers, scan flush with every flop of both levels on a chain, SLVT share, channels, pin order and the reset simulation. The top's thinnest margins in that build are setup +2.5 ps at SS (`res0_data[46]` to `scan_out[6]` in the functional mode) and hold +1.5 ps at FF, and sign-off's port skew reads 32.0 ps against its 47.15.
 
 The RTL was frozen at commit 778f33c. One change came after it, in commit 59aef75: a register between each core `scan_in` port and its slice (`scan_head_q` in `eor_top`), because straight from the port the scan path into the slice missed flat setup by 23.1 ps at SS (top-scanmux-1) and a head flop added only in the netlist failed equivalence (rebuild-9-top). An RTL change still needs a reason from a report, a review finding or a failing test.
 
@@ -21,30 +21,30 @@ The RTL was frozen at commit 778f33c. One change came after it, in commit 59aef7
 | Resolutions per cycle (4 pipes) | 4 (4.24 G/s at 943 ps) | 4 | bench `+test=workload`, both whole runs |
 | Resolution latency | at most 12 cycles | 11 | bench `+test=workload` |
 | Window latency | at most 4 cycles | 3 | bench `+test=workload` |
-| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | 10 of 10 runs; top 29/30 and 20/20, slice 30/30 and 20/20; top 99.7% lines, 99.3% branches, slice 100% | top: `signoff run --only coverage,mutants` at 59aef75 and CI pre-check at c61c09c; slice: CI, commit 2af9165 |
+| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | 10 of 10 runs; top 29/30 and 20/20, slice 30/30 and 20/20; top 99.7% lines, 99.3% branches, slice 100% | whole runs of the clean rebuild at 28580ff; CI pre-check at d3dfda3 |
 | Slice starting utilization | 54% | 54.0% (58.1% routed) | `scripts/check_floorplan.py`; slice whole run |
-| Channel between slices | at most 12 um | 11.9 um | `scripts/check_channels.py`, clean rebuild at c61c09c |
-| North-edge pin order | the pin-order file | 1,548 pins in order | `scripts/check_pin_order.py`, clean rebuild at c61c09c |
-| SLVT share | at most 32% | 0% (LVT and RVT only) | `scripts/slvt_share.py`, clean rebuild at c61c09c |
-| Setup at SS, slice (sign-off) | 0 ps | +2.7 ps | rebuild-12-slice (clean rebuild at c61c09c), as rebuild-7-slice |
-| Hold at SS and FF, slice (sign-off) | 0 ps | +8.9 ps SS, +2.4 ps FF | rebuild-12-slice (clean rebuild at c61c09c) |
-| Setup at SS, top (sign-off) | 0 ps | +14.6 ps | rebuild-12-top (clean rebuild at c61c09c) |
-| Hold, top (sign-off) | 0 ps | +22.4 ps SS, +1.1 ps FF after the ECO stage | rebuild-12-top (clean rebuild at c61c09c) |
-| Flat timing, both levels | met at SS and FF | func setup +14.6 ps SS, +200.4 ps FF; func hold +13.2 ps SS, +1.1 ps FF; shift hold -0.2 ps FF (`scan_in[7]` into `scan_head_q[7]`), shift setup met | `scripts/flat_timing.py`, clean rebuild at c61c09c |
-| Budgets on all placements | slice 394 ps, top 449 ps | slice at most 355.2 ps, top at most 383.7 ps at SS; all met at FF | `scripts/flat_timing.py`, clean rebuild at c61c09c |
-| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 72.3 ps SS, 66.7 ps FF in all; top within 38.2 ps SS (`u_epoch_ctrl.message_valid_q`), 38.0 ps FF (`req_data_q[203]`), missed; slices within 25.7 ps SS, 24.3 ps FF of their pooled mean; means 1.7 ps SS, 1.9 ps FF apart | `scripts/port_skew.py`, clean rebuild at c61c09c |
-| Static IR drop | 0.6% slice, 2.4% top | slice 0.41%, top 1.67% | whole runs of the clean rebuild at c61c09c |
-| Scan flush | every chain | all 21 chains flush with every flop on a chain (16 core chains of head register, slice chain and top segment; APB chain; 4 slice chains) | `scripts/scan_flush.py`, clean rebuild at c61c09c |
+| Channel between slices | at most 12 um | 11.9 um | `scripts/check_channels.py`, clean rebuild at 28580ff |
+| North-edge pin order | the pin-order file | 1,548 pins in order | `scripts/check_pin_order.py`, clean rebuild at 28580ff |
+| SLVT share | at most 32% | 0% (LVT and RVT only) | `scripts/slvt_share.py`, clean rebuild at 28580ff |
+| Setup at SS, slice (sign-off) | 0 ps | +2.7 ps | rebuild-13-slice (clean rebuild at 28580ff), as rebuild-7-slice and rebuild-12-slice |
+| Hold at SS and FF, slice (sign-off) | 0 ps | +8.9 ps SS, +2.4 ps FF | rebuild-13-slice (clean rebuild at 28580ff) |
+| Setup at SS, top (sign-off) | 0 ps | +2.5 ps (`res0_data[46]` to `scan_out[6]`) | rebuild-13-top (clean rebuild at 28580ff) |
+| Hold, top (sign-off) | 0 ps | +21.6 ps SS, +1.5 ps FF after the ECO stage | rebuild-13-top (clean rebuild at 28580ff) |
+| Flat timing, both levels | met at SS and FF | func setup +2.5 ps SS, +204.6 ps FF; func hold +13.2 ps SS, +1.5 ps FF; shift setup +600.5 ps SS; shift hold +33.4 ps SS, +5.3 ps FF | `scripts/flat_timing.py`, clean rebuild at 28580ff |
+| Budgets on all placements | slice 394 ps, top 449 ps | slice at most 359.1 ps, top at most 395.1 ps at SS; all met at FF | `scripts/flat_timing.py`, clean rebuild at 28580ff |
+| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 50.1 ps SS, 44.1 ps FF in all; top within 16.1 ps SS, 12.9 ps FF; slices within 27.3 ps SS, 23.1 ps FF of their pooled mean; means 3.8 ps SS, 0.5 ps FF apart | `scripts/port_skew.py`, clean rebuild at 28580ff |
+| Static IR drop | 0.6% slice, 2.4% top | slice 0.41%, top 1.63% | whole runs of the clean rebuild at 28580ff |
+| Scan flush | every chain | all 21 chains flush with every flop on a chain (16 core chains of head register, slice chain and top segment; APB chain; 4 slice chains) | `scripts/scan_flush.py`, clean rebuild at 28580ff |
 | No unknown control output after reset | 0 | 0 | `scripts/reset_x_sim.py` |
-| Clock-pin slew, top (sign-off) | 60 ps | 44.6 ps at TT | rebuild-12-top (clean rebuild at c61c09c) |
-| Data slew, top (sign-off) | 320 ps | 296.3 ps (worst at SS) | rebuild-12-top (clean rebuild at c61c09c) |
-| SIGNOFF PASS at both levels | required, in one clean build | slice PASS, top FAIL on one routing short (rebuild-12, clean rebuild at c61c09c); both levels passed in the clean rebuilds at fe64c56, e6e077d, 3c8460d and 8e45184, with flops off the scan chains | `make signoff`, 152 min |
+| Clock-pin slew, top (sign-off) | 60 ps | 46.0 ps at TT | rebuild-13-top (clean rebuild at 28580ff) |
+| Data slew, top (sign-off) | 320 ps | 297.0 ps (worst at SS) | rebuild-13-top (clean rebuild at 28580ff) |
+| SIGNOFF PASS at both levels | required, in one clean build | slice PASS (27 checks), top PASS (29 checks), rebuild-13, clean rebuild at 28580ff | `make signoff`, 160 min |
 
 Cells at first synthesis: 9,057 a slice with `ADJ_WAYS` = 4 (11 macros, 44 in all) and about
-14,266 at the top's own level; 82,657 standard cells as routed, all levels (rebuild-12), far below the estimates of 23,000 and 16,000. No logic is added
+14,266 at the top's own level; 82,451 standard cells as routed, all levels (rebuild-13), far below the estimates of 23,000 and 16,000. No logic is added
 to reach a size (see the plan, section Sizing).
 
-Every open item stands in `signoff/pending` with its figure.
+The pending list `signoff/pending` holds no row.
 
 ## Using it
 

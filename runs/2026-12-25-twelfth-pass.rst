@@ -161,9 +161,8 @@ Weak points
 
 * The top's setup margin at SS fell from +14.6 to +2.5 ps. The worst path runs from
   ``res0_data[46]`` to ``scan_out[6]`` in the functional mode, where the scan outputs keep the
-  shift mode's 40% of the cycle outside. The earlier tree and the trims moved the result
-  registers' clocks, and nothing in the flow aims at this output path beyond its 30 ps setup
-  margin at repair.
+  shift mode's 40% of the cycle outside. We did not trace what moved it, and nothing in the
+  flow aims at this output path beyond repair's 30 ps setup margin.
 * Hold at FF is +1.5 ps at the top in sign-off and in flat timing, on a scan hop inside the
   table writer.
 * The ECO stage read -2.9 ps of hold at FF in its guard, on the flow's SDC, which gives the

@@ -66,3 +66,7 @@ max = 12
 [[goal]]
 figure = "bench_window_latency_cycles"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 123039

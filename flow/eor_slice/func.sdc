@@ -48,8 +48,10 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 if {[info exists ::env(EOR_SCAN_EN_FREE)] && $::env(EOR_SCAN_EN_FREE)} {
   set_false_path -from [get_ports scan_en]
 
-  # The flow repairs hold with both corners loaded, and read up to 27 ps more
-  # slack at the inputs than sign-off's FF session, which found 16 inputs short.
-  # The flow therefore repairs the inputs to a minimum 30 ps below the budget.
+  # Before routing, hold repair works from placement estimates, which read the
+  # inputs up to 27 ps looser at FF than the extracted wires (tw_data[45] in
+  # rebuild-13: the clock and reference about 10 ps later, the wire up to 9 ps
+  # longer). The flow therefore repairs the inputs to a minimum 30 ps below the
+  # budget. On the routed database the two agree within 0.2 ps.
   set_input_delay {*}$outside -min -30 $data_inputs
 }

@@ -88,10 +88,11 @@ set_output_delay {*}$apb_outside -max 2000 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[16]}]
 
 # FLOW ONLY
-# Each core scan input runs to its chain's head register beside the slice's scan_in pin. Repaired
-# with the 10 ps margin, scan_in[7] kept 1.1 ps of hold at FF in sign-off and missed by 0.2 ps in
-# flat timing of the shift mode, since the routed clock reached the head registers later than
-# the estimate. The flow repairs these inputs to a minimum 20 ps below sign-off's.
+# Each core scan input runs to its chain's head register beside the slice's scan_in pin. Before
+# routing, the estimated wires read these inputs' hold at FF up to 22 ps looser than the extracted
+# ones (rebuild-13), mostly from a longer estimate of the port wire and a head register clock
+# estimated 4.5 ps early. The flow repairs them to a minimum 20 ps below sign-off's, and the
+# 10 ps hold margin covers the rest. Routed, the two agree within 2.3 ps.
 if {[info exists ::env(EOR_SCAN_EN_FREE)] && $::env(EOR_SCAN_EN_FREE)} {
   set_input_delay {*}$core_outside -min -20 $core_scan_inputs
 }

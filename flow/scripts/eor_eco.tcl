@@ -10,11 +10,17 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 
 # EXTRACTED PARASITICS
-# Extraction fills one corner only, so its SPEF is read back for both.
+# Extraction fills one corner only, so its SPEF is read back once for each corner. Read once
+# without a corner, it did not reach the fast corner in full (a clock net of the slice held
+# 24.95 fF there against 31.18 fF in the SPEF), so the fast clock arrived 7 to 14 ps early and
+# hold read up to 2.9 ps off sign-off's (the table writer's scan hop -0.3 ps against +1.5 ps
+# in rebuild-13).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
 
 # CONSTRAINTS
 # The SDC comes after the SPEF, so that the port budgets count from the mean arrival on the

@@ -85,10 +85,16 @@ handoff: top-final
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/eor_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/eor_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/eor_top.spef
-	cp flow/eor_slice/func.sdc $(HANDOFF)/eor_slice_func.sdc
-	cp flow/eor_slice/shift.sdc $(HANDOFF)/eor_slice_shift.sdc
-	cp flow/eor_top/func.sdc $(HANDOFF)/eor_top_func.sdc
-	cp flow/eor_top/shift.sdc $(HANDOFF)/eor_top_shift.sdc
+	rm -f $(HANDOFF)/eor_slice_*.sdc $(HANDOFF)/eor_top_*.sdc $(HANDOFF)/eor_slice_budgets.txt
+	$(foreach corner,SS FF,$(foreach mode,func shift, \
+	  $(SLICE) run RUN_SCRIPT=$(ROOT)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=8_handoff_$(mode)_$(corner) \
+	    EOR_HANDOFF_CORNER=$(corner) EOR_HANDOFF_SDC=$(ROOT)/flow/eor_slice/$(mode).sdc \
+	    EOR_HANDOFF_OUT=$(ROOT)/$(HANDOFF)/eor_slice_$(mode)_$(corner).sdc \
+	    $(if $(filter func_SS,$(mode)_$(corner)),EOR_HANDOFF_BUDGETS=$(ROOT)/$(HANDOFF)/eor_slice_budgets.txt) && \
+	  $(TOP) run RUN_SCRIPT=$(ROOT)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=8_handoff_$(mode)_$(corner) \
+	    SLICE_LIB_SLOW=$(ROOT)/$(SLICE_RESULTS)/eor_slice_slow.lib \
+	    EOR_HANDOFF_CORNER=$(corner) EOR_HANDOFF_SDC=$(ROOT)/flow/eor_top/$(mode).sdc \
+	    EOR_HANDOFF_OUT=$(ROOT)/$(HANDOFF)/eor_top_$(mode)_$(corner).sdc &&)) true
 	cp flow/eor_top/pin_order.txt $(HANDOFF)/
 
 # SIGN-OFF

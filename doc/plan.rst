@@ -331,18 +331,18 @@ Gated flops shift with the gate open.
   register ``scan_head_q[c]`` into chain ``c mod 4`` of slice ``c / 4``, and ends in a top
   segment that drives ``scan_out[c]``. Chain 16 is the APB chain on ``apb_pclk``.
 * The head register is in the RTL. Without it the wire from the south edge ended on the
-  slice's first scan flop behind the slice's hold buffers, and missed flat setup by 23.1 ps at
-  SS in func (top-scanmux-1). A head flop added only in the netlist failed equivalence at the
-  slice's ``scan_in`` pins (rebuild-9-top).
+  slice's first scan flop behind the slice's hold buffers, and missed flat setup by 23.1 ps
+  (estimate) at SS in func (top-scanmux-1). A head flop added only in the netlist failed
+  equivalence at the slice's ``scan_in`` pins (rebuild-9-top).
 * The head registers stand beside their slice pins, at the end of long leaf wires, and the
   routed clock reaches them later than the placement estimate. With the stock 10 ps of hold
   margin ``scan_in[7]`` kept 1.1 ps of hold at FF in sign-off and missed by 0.2 ps in flat
-  timing of the shift mode (rebuild-12), so the flow's SDC gives the core scan inputs a
-  minimum delay 20 ps under sign-off's.
+  timing of the shift mode (rebuild-12, both estimates), so the flow's SDC gives the core scan
+  inputs a minimum delay 20 ps under sign-off's.
 * The slice comes before the top segment because a near slice lies some 370 um from the south
   edge. With the top segment first, that wire fell on the output side after the slice's late
-  clock, and ``scan_out[15]`` missed its functional-mode output budget by 59 ps at SS (run
-  top-route-2).
+  clock, and ``scan_out[15]`` missed its functional-mode output budget by 59 ps (estimate) at
+  SS (run top-route-2).
 * No chain mixes clocks or ends on the first stage of a synchronizer.
 
 The scan ports of the slice stand in its RTL, and the LEF and the RTL agree.
@@ -495,15 +495,16 @@ SRAM power is taken as 3.5 mW per 256x64 and 6 mW per 256x128 (estimates).
   density.
 * The four slices hold 184 mW of SRAM power, 1.4 W/mm2 over the die's 0.132 mm2.
 
-These densities are for the planned outlines. On the flow's slice of 0.0226 mm2 and die of
-0.123 mm2 they rise to 2.0 W/mm2 in a slice and 1.5 W/mm2 over the die.
+These densities are for the planned outlines, and like the powers above they are estimates. On
+the flow's slice of 0.0226 mm2 and die of 0.123 mm2 they rise to 2.0 W/mm2 in a slice and
+1.5 W/mm2 over the die (estimates).
 
 The slices' logic power is estimated from the workload's activity at the first placement. The
 bump pitch is tightened if the top's share is at risk.
 
-The first routed top dropped 3.17% on VDD and 2.70% on VSS (run top-signoff-1), over the top's
-2.4%. The drop analysis takes each slice's current in at the middle of every M6 pin, and two
-things cost most: the M6 between that line and the nearest M7 strap of its rail, and the
+The first routed top dropped 3.17% on VDD and 2.70% on VSS (run top-signoff-1, estimates), over
+the top's 2.4%. The drop analysis takes each slice's current in at the middle of every M6 pin,
+and two things cost most: the M6 between that line and the nearest M7 strap of its rail, and the
 narrow M8 and M9 straps next to the feed points. We kept the 50 um bump pitch and changed the
 grid instead:
 
@@ -516,7 +517,8 @@ grid instead:
 
 On the floorplan database, with only the slices drawing current, the drop fell from 3.17% and
 2.70% to 1.64% and 1.67% with pairs everywhere (runs record of the second pass, section Top
-power grid), and to 1.65% and 1.66% with pairs over the slices only (runs record of the third pass).
+power grid), and to 1.65% and 1.66% with pairs over the slices only (runs record of the third
+pass). Every drop figure in this note rests on the SRAM power estimates and is an estimate.
 
 Clock plan
 ----------
@@ -570,8 +572,8 @@ to learn how much later each clock pin will be than the placement estimate says.
 corrected estimate, taken midway between the slow and fast corners, it removes the builder's
 delay buffers above a late branch, and trims the clock gates, the ungated register tree and
 any leaf more than 15 ps early towards the mean. The slice's ECO stage works to 10 ps of hold
-at the fast corner, since the sign-off run read a path between two leaves of this tree 5 ps
-tighter than the stage's own timing did.
+at the fast corner, since the sign-off run read the hold slack of a path between two leaves of
+this tree 5 ps tighter than the stage's own timing did (both estimates).
 
 The 100 ps skew limit at port registers is split between the levels:
 
@@ -593,14 +595,67 @@ come out of the period first:
 * The top gets 843 - 394 = 449 ps from its register to the slice pin and checks that figure
   itself. The 519 ps seen by the slice is those 449 ps plus the 40 ps offset and 30 ps OCV.
 
+.. list-table:: Slice port budgets at 943 ps
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Ports
+     - Max
+     - Min
+     - Assumed at the pin
+   * - inputs: requests, window, table write, ``core_rst_n``, ``scan_in``
+     - 519 ps
+     - 0 ps
+     - driven by ``BUFx4_ASAP7_75t_R``
+   * - outputs: results, ``evt_pulse``, ``tw_busy``, ``scan_out``
+     - 519 ps
+     - 0 ps
+     - 4 fF of load
+   * - ``scan_en``
+     - constant
+     - constant
+     - 0 in func, 1 in shift
+
+The delays count from the slice's mean register arrival, the reference that sign-off uses. A
+minimum of 0 credits the top with no clock-to-output or wire delay, which is the hardest case
+for hold at the slice's boundary registers. The same budgets hold in the shift mode.
+
+One set of views serves all four placements and both orientations, with one insertion delay a
+corner. The abstract step measures it as the slice's mean register arrival with its clock pin
+undriven, and the top drives each slice's clock pin early by it. In rebuild-13 it is 274.0 ps
+at SS and 173.8 ps at FF (209.6 ps at TT).
+
 The slice's real views let the top use whatever the slice leaves of its 394 ps, and in the
 seventh pass the top's share of the far slices' paths reached 488 ps. The top's flow therefore
 reads a budget view of the slice at the slow corner (``flow/scripts/eor_budget_view.py``,
 written with the slow view). In it every setup arc is raised to at least 394 + 70 ps less the
 slice's insertion delay, and every clock-to-output arc to at least 394 + 70 ps plus the
 insertion delay, divided by the SDC's 5% late derate, so that the top's repair closes only
-when its own share is within 449 ps. The scan ports keep their real arcs, since the chains
-reach them from the chip's ports. Sign-off and our flat timing read the real views.
+when its own share is within 449 ps. In rebuild-13 that is 190.0 ps for setup and 702.9 ps
+for clock-to-output. The scan ports keep their real arcs, since the chains reach them from
+the chip's ports.
+
+.. list-table:: Slice views
+   :header-rows: 1
+   :widths: 32 10 58
+
+   * - View
+     - Corner
+     - Read by
+   * - ``eor_slice_slow_budget.lib``
+     - SS
+     - the top's flow, at every stage
+   * - ``eor_slice_slow.lib``
+     - SS
+     - the top's sign-off
+   * - ``eor_slice_typical.lib``
+     - TT
+     - the top's sign-off, for power and clock slew
+   * - ``eor_slice_fast.lib``
+     - FF
+     - the top's flow and its sign-off
+
+Our flat timing reads none of them. It links the slice's netlist with its SPEF into the top.
 
 Flat timing across both levels with extracted parasitics checks the set at the SS and FF
 corners on all four placements. At the north edge, the external delays of the requirements
@@ -736,77 +791,67 @@ sign-off command's lock, design, bench, mutant and coverage checks at both level
 flow through placement with the early, layout and floorplan checks, views of the placed slice,
 the top's synthesis and the top's early check.
 
-The RTL is frozen at commit 778f33c. The first full pass called for no RTL change. From then on
-an RTL change needs a reason from a report, a review finding or a failing test. One has come
-since: commit 59aef75 registers each core ``scan_in`` port once (``scan_head_q``) before its
-slice, with the flat report of top-scanmux-1 and the equivalence failure of rebuild-9-top as
-its reason (see Scan and clock gating).
+The RTL is frozen at commit 778f33c. One change has come since. Commit 59aef75 registers each
+core ``scan_in`` port once (``scan_head_q``) before its slice, with the flat report of
+top-scanmux-1 and the equivalence failure of rebuild-9-top as its reason (see Scan and clock
+gating). A further RTL change needs a reason from a report, a review finding or a failing test.
 
-Both levels have been routed to GDS and have had a whole sign-off run (run records of
-2026-12-22). At that point the outlines are:
+The current signed-off build is rebuild-13, a clean rebuild of commit 28580ff
+(``make signoff NUM_CORES=8`` on a fresh checkout, 160 min, runs record of the twelfth pass).
+The sign-off command gives ``SIGNOFF PASS`` for the slice (27 checks) and for the top (29
+checks), every one of our own scripts passes, and the pending list holds no row. The builds
+that led up to it are kept in the run table and the run records, not in this note.
 
-* slice: die 129.546 x 174.150 um, core 2.970 to 126.576 um by 2.700 to 171.450 um,
-* top: die 311.252 x 395.300 um, core with a 1.08 um margin, channels 11.898 um, spine 49.95 um.
+.. list-table:: Main figures of rebuild-13
+   :header-rows: 1
+   :widths: 30 24 46
 
-The design is signed off at both levels in the clean rebuild of commit 28580ff (rebuild-13,
-runs record of the twelfth pass), described at the end of this section. The earlier builds
-below lead up to it.
+   * - Figure
+     - Limit
+     - rebuild-13
+   * - Slice outline
+     -
+     - die 129.546 x 174.150 um, core 123.606 x 168.750 um
+   * - Top outline
+     -
+     - die 311.252 x 395.300 um, 1.08 um core margin, spine 49.95 um
+   * - Channel between the slice pairs
+     - 12 um
+     - 11.9 um
+   * - Setup at SS, sign-off
+     - 0 ps
+     - slice +2.7 ps, top +2.5 ps (estimates)
+   * - Hold at FF, sign-off
+     - 0 ps
+     - slice +2.4 ps, top +1.5 ps (estimates)
+   * - Flat timing, both levels
+     - met at SS and FF
+     - func setup +2.5 ps at SS and hold +1.5 ps at FF, shift hold +5.3 ps at FF (estimates)
+   * - Budgets at SS
+     - slice 394 ps, top 449 ps
+     - slice at most 359.1 ps, top at most 395.1 ps
+   * - Skew at port registers, SS
+     - 30 ps a level, 40 ps between means
+     - top 16.1 ps, slices 27.3 ps, means 3.8 ps apart
+   * - Static IR drop
+     - slice 0.6%, top 2.4%
+     - slice 0.41% VDD and 0.39% VSS, top 1.62% VDD and 1.63% VSS (estimates)
+   * - Power on the workload at TT
+     -
+     - 83.8 mW a slice, 345.8 mW in all (estimates)
+   * - Scan
+     - every flop on a chain
+     - all 21 chains flush
 
-The slice is signed off: the whole run of slice-route-6 after its ECO stage (slice-signoff-7,
-runs of 2026-12-23) says ``SIGNOFF PASS``. Both levels end in the same ECO stage on the routed
-database (``flow/scripts/eor_eco.tcl`` and ``eor_eco_apply.tcl``), which swaps LVT and RVT twins,
-since they keep every routed wire, and reads the SDC after extraction, so that the port budgets
-count from the routed tree's mean arrival.
+The thinnest margins are the top's setup at SS from ``res0_data[46]`` to ``scan_out[6]`` in the
+functional mode, whose cause we did not trace, the top's hold at FF on a scan hop inside the
+table writer, and the slice's setup at SS from ``tw_valid`` into the adjacency buffer's load
+gate.
 
-The top (top-route-5, with M7 pairs over the slices only and a 6.48 um port band above the
-register fence) routed with 0 violations. The top's tree hook gives a sink that stands far from
-every leaf of its tree a twin of its leaf buffer. A clean rebuild of commit 8e45184
-(``make signoff``, 164 min at 8 threads) passed the whole sign-off run at both levels
-(rebuild-4-slice and top-signoff-7, runs record of the seventh pass). Flat timing meets setup
-and hold at both corners, but the top's share of the far slices' paths misses its 449 ps
-budget, and skew at the port registers misses the split between the levels.
-
-A clean rebuild of commit 3c8460d, which holds the tree hooks described in the clock plan
-(147 min), passed the whole sign-off run at both levels again (rebuild-5-slice and
-rebuild-5-top, runs record of the eighth pass). There flat timing meets setup and hold, the
-top's share of the far slices reaches 488.2 ps against 449, and the pooled slice level of
-skew misses at SS by 6 ps.
-
-The budget view and the ECO stage's clock alignment came after that build. As a trial
-(top-budget-1-eco against slice-bal-7-route, not a clean build) they bring every budget in,
-with the top's share at most 390.9 ps, and the pooled slice level within 24.6 ps, but the
-top's own port registers spread to +41.0 ps at SS. Each open item stands in the pending list.
-
-A clean rebuild of commit e6e077d, with both, passed the whole sign-off run at both levels
-(152 min, rebuild-6-slice and rebuild-6-top). There every budget and the pooled slice level of
-skew are met, but flat hold at FF misses by 3.4 ps and the top's port registers spread to
--33.8 ps at SS.
-
-A clean rebuild of commit fe64c56, which adds the ECO stage's port-register step, passed the
-whole sign-off run at both levels (168 min, rebuild-7-slice and rebuild-7-top, runs record of
-the ninth pass). There flat timing meets setup and hold at both corners in both modes with
-every budget, and skew at the port registers meets its split at both levels and corners. The
-one open item is the 4 reset-synchronizer flops of the top that stay off the scan chains.
-
-A scan mux on those 4 flops, with one top flop ahead of each slice chain, met flat timing, skew
-and scan flush in a clean rebuild of 724893d. That top failed equivalence at the 16 slice
-``scan_in`` pins, which the RTL ties to the ports, and the change was withdrawn. Without the
-head flop the port-to-slice scan path missed flat setup by 23.1 ps at SS (top-scanmux-1).
-
-The head registers then went into the top's RTL (59aef75), placed beside their slice pins by
-the stitch step, and the tree hook was changed so that a far sink may move to a nearer leaf
-when that brings it in line with the leaf's registers. A clean rebuild of c61c09c (rebuild-12,
-runs record of the eleventh pass) puts every flop of both levels on a chain, and all 21
-chains flush. The slice passes the whole sign-off run. The top passes every check but routing,
-where the detailed router left one M6 short beside the pin column of ``u_slice3``. Flat timing
-misses shift hold at FF by 0.2 ps on ``scan_in[7]`` into its head register, and the top's port
-registers spread to 38.2 ps from their mean against 30.
-
-The M7 keep-out beside the slices, the scan inputs' flow-only hold margin, the tree hook's late
-leaves by side with the trim of early valid registers, and the repaired ECO port-register step
-came next. A clean rebuild of commit 28580ff (160 min, rebuild-13, runs record of the twelfth
-pass) gives ``SIGNOFF PASS`` at both levels, and every one of our own scripts passes. Flat timing
-meets setup and hold in both modes at SS and FF with every budget (slice at most 359.1 ps,
-top at most 395.1 ps at SS), the top's port registers lie within 16.1 ps of their mean and the
-slices' within 27.3 ps, and all 21 chains flush with every flop on a chain. The pending list
-holds no row.
+The kit has no SS or FF timing view of the fakeram macros, so SRAM paths were timed on the
+typical view with a 10% derate either way at every corner. Each level's timing includes those
+paths, and every setup and hold slack in this note is therefore an estimate. SRAM power was not
+characterized. Power and IR drop rest on the specification's estimates of 3.5 mW per 256x64 and
+6 mW per 256x128, together with the fakeram's own Liberty, and are estimates too. The checks
+that were run only in part are listed in the integration notes (Sabalan-EOR integration, section
+Estimates and open points).

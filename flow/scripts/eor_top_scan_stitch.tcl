@@ -259,9 +259,9 @@ proc eor_reaches_port {iterm port_name} {
 
 # CORE CHAINS
 # Core chain c runs from scan_in[c] through the chain of slice c / 4 that starts at its
-# scan_in[c % 4], then through a top segment to scan_out[c]. The core flops are cut by angle
-# around the die centre into sixteen runs of equal size, and each run goes to the slice pin
-# nearest it in the same order.
+# scan_in[c % 4], then through a top segment and its tail register to scan_out[c]. The core
+# flops left after the tails are cut by angle around the die centre into sixteen runs of equal
+# size, and each run goes to the slice pin nearest it in the same order.
 # HEAD REGISTERS
 # The RTL registers each core scan_in port once before its slice. That register heads the chain,
 # so its scan input takes the net of its D and it stays out of the top segments.
@@ -346,6 +346,36 @@ set core_units [eor_units [lmap flop [eor_domain_flops core_clk] {
 }]]
 set apb_units [eor_units [eor_domain_flops apb_pclk]]
 
+# TAIL REGISTERS
+# Each core chain ends on the core flop nearest its scan_out port, at the south end of the spine.
+# Ended wherever its segment's tour stopped, chain 6 left res0_data[46] in the north strip to drive
+# scan_out[6] across the die, the worst setup path of the functional mode at +2.5 ps (rebuild-13).
+# Synchronizer pairs stay in the segments. The long hop moves inside the chain, between two flops.
+set tails {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lassign [eor_port_xy "scan_out\[$chain\]"] port_x port_y
+  set best -1
+  set best_distance -1
+  set index 0
+  foreach unit $core_units {
+    if {[llength [lindex $unit 2]] == 1} {
+      set distance [expr {abs([lindex $unit 0] - $port_x) + abs([lindex $unit 1] - $port_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    utl::error FLW 947 "eor_top_scan_stitch.tcl: no core flop is left to end chain $chain"
+  }
+  dict set tails $chain [lindex $core_units $best]
+  set core_units [lreplace $core_units $best $best]
+  utl::info FLW 948 "eor_top_scan_stitch.tcl: chain $chain ends on [[lindex [dict get $tails $chain] 2 0] getName],\
+    [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from scan_out\[$chain\]"
+}
+
 set slice_pins {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set slice [$block findInst "u_slice[expr {$chain / 4}]"]
@@ -418,6 +448,7 @@ for {set run 0} {$run < $core_chains} {incr run} {
 
   lassign [eor_pin_xy $slice_output] x y
   set units [eor_nearest_order [lindex $runs $run] $x $y]
+  lappend units [dict get $tails $chain]
   lassign [eor_stitch $head $units] last count
   $port_input connect $last
   utl::info FLW 982 "eor_top_scan_stitch.tcl: chain $chain runs through [$head_flop getName], [$slice getName] scan_in\[[expr {$chain % 4}]\], then $count top flops"

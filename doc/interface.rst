@@ -387,6 +387,53 @@ k    Name             Counts
                       interface and encapsulation words when the lookup reached rule 8
 ===  ===============  ==========================================
 
+APB access latency
+------------------
+
+Wait states are counted in ``apb_pclk`` cycles, from the rising edge that ends the setup phase
+to the rising edge that raises ``apb_pready``. The cycles of an access run from its setup cycle
+to the cycle in which ``apb_pready`` is high, two more than its wait states. With the core
+channel free and both domains out of reset they are:
+
+========================================================  ===============  ===========  ======
+Access                                                    Response         Wait states  Cycles
+========================================================  ===============  ===========  ======
+APB register                                              OKAY             0            2
+Core register, including a refused ``ARM`` or ``WINDOW``  OKAY or PSLVERR  3            5
+``TW_CMD``, write accepted                                OKAY             3            5
+Refused without a transfer                                PSLVERR          0            2
+========================================================  ===============  ===========  ======
+
+An access is refused without a transfer when its address is unmapped, when it writes a
+read-only register or reads a write-only one, when ``TW_CMD`` is refused for ``STATUS.lost`` or
+its staged address, and for any core register while ``STATUS.core_ready`` reads 0.
+
+The core figure is exact. The acknowledge rises 3 to 4 ``core_clk`` cycles after the request,
+depending on the phase of the clocks, or 5 when the request synchronizer resolves late (4.7 ns
+at most). This is less than one ``apb_pclk`` period, so the first ``apb_pclk`` edge after the
+request always catches the acknowledge, and the interface answers two edges later.
+
+Three things add to these figures:
+
+* A busy channel. A core access that finds the channel busy waits until it is free, then takes
+  the 3 wait states above. ``STATUS.busy`` reads 1 in the same cycles in which a core access
+  would have to wait. After a core register access the channel is free for an access whose
+  setup phase is in the second ``apb_pclk`` cycle after the cycle with ``apb_pready`` high, so
+  an access that follows with no idle cycle takes 4 wait states. After an accepted ``TW_CMD``
+  the acknowledge is held until the write has drained in every slice, at most 69 ``core_clk``
+  cycles after it rose (one to load the slices, 65 for the drain and three for the busy flags
+  to reach the channel). The channel is then free for an access whose setup phase is in the
+  twelfth cycle after the ``TW_CMD``'s ``apb_pready`` cycle or later, so a core access right
+  after ``TW_CMD`` takes at most 14.
+* A core reset. An access under way when ``core_rst_n`` is asserted ends by the fourth rising
+  edge of ``apb_pclk`` after the assertion, with PSLVERR unless the core had already answered.
+  The core clears ``core_ready`` at its next edge, and the interface answers at the third
+  ``apb_pclk`` edge after that. Until ``STATUS.core_ready`` reads 1 again, core registers are
+  refused as above.
+* An APB reset. An access under way is taken again in the second ``apb_pclk`` cycle after
+  ``apb_presetn`` rises, as if its setup phase were in that cycle. A core access can then wait
+  up to 13 more cycles for a ``TW_CMD`` issued before the reset.
+
 Slice ports
 -----------
 

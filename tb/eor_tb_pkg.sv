@@ -57,6 +57,24 @@ package eor_tb_pkg;
     return A_COUNT + 12'(32 * slice + 4 * k);
   endfunction
 
+  // ACCESS CLASSES
+  localparam int APB_LOCAL   = 0;  // answered in the APB domain
+  localparam int APB_REFUSED = 1;  // PSLVERR without a transfer
+  localparam int APB_CORE    = 2;  // crosses the core channel
+
+  function automatic int access_class(logic [11:0] addr, bit write);
+    logic [11:0] a;
+    a = {addr[11:2], 2'b00};
+    if (a == A_ID || a == A_STATUS) return write ? APB_REFUSED : APB_LOCAL;
+    if (a == A_STATUS_CLEAR) return write ? APB_LOCAL : APB_REFUSED;
+    if (a == A_TW_ADDR || (a >= A_TW_DATA && a < A_TW_MASK + 12'h010)) return APB_LOCAL;
+    if (a == A_TW_CMD || a == A_ARM || a == A_WINDOW) return write ? APB_CORE : APB_REFUSED;
+    if (a == A_PARTICIPANTS || a == A_CHIP_ID) return APB_CORE;
+    if ((a >= A_WINDOW_STATUS && a <= A_MISMATCH_SET) || (a >= A_COUNT && a < A_COUNT + 12'h080 && a[4:2] != 3'd7))
+      return write ? APB_REFUSED : APB_CORE;
+    return APB_REFUSED;
+  endfunction
+
   // HASH
   function automatic logic [8:0] set_of(logic [19:0] nhid);
     return nhid[8:0] ^ nhid[17:9] ^ {7'b0, nhid[19:18]};

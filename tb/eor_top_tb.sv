@@ -1167,7 +1167,6 @@ module eor_top_tb;
   bit apb_busy = 0;
   realtime apb_t_start;
   realtime apb_t_end;
-  int apb_waits;
   int apb_rst_edges;
 
   // One process drives the bus, so the access code stands once in the build. Callers hand it
@@ -1215,7 +1214,6 @@ module eor_top_tb;
     srv_err = apb_pslverr;
     @(posedge apb_pclk);
     apb_t_end = $realtime;
-    apb_waits = waits;
     #0.3;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -1239,18 +1237,12 @@ module eor_top_tb;
     apb_busy = 0;
   endtask
 
-  function automatic bit apb_domain(logic [11:0] addr);
-    return addr == A_ID || addr == A_STATUS || addr == A_STATUS_CLEAR || addr == A_TW_ADDR ||
-           (addr >= A_TW_DATA && addr <= A_TW_MASK + 12'hC);
-  endfunction
-
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] value, input int expect_err = 0);
     logic [31:0] unused;
     bit err;
     apb_access(1, addr, value, unused, err);
     if (expect_err >= 0 && err != expect_err[0])
       fail($sformatf("write of %h to %h ended with PSLVERR %0d, expected %0d", value, addr, err, expect_err));
-    if (apb_domain(addr) && apb_waits != 0) fail($sformatf("APB register %h took %0d wait states", addr, apb_waits));
   endtask
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] value, input int expect_err = 0);
@@ -1258,7 +1250,6 @@ module eor_top_tb;
     apb_access(0, addr, 32'd0, value, err);
     if (expect_err >= 0 && err != expect_err[0])
       fail($sformatf("read of %h ended with PSLVERR %0d, expected %0d", addr, err, expect_err));
-    if (apb_domain(addr) && apb_waits != 0) fail($sformatf("APB register %h took %0d wait states", addr, apb_waits));
   endtask
 
   task automatic reg_expect(input logic [11:0] addr, input logic [31:0] want, input logic [31:0] mask, input string what);
@@ -1276,6 +1267,135 @@ module eor_top_tb;
       #4.6;
       if (apb_rst_edges >= ($realtime < 100.0 ? 5 : 1) && !apb_presetn && !finished && (apb_pready || apb_pslverr || apb_prdata != 0))
         fail($sformatf("APB outputs during APB reset: pready %0d pslverr %0d prdata %h", apb_pready, apb_pslverr, apb_prdata));
+    end
+  end
+
+  // APB ACCESS LATENCY
+  // Wait states are counted from the edge at which the interface takes an access to the edge
+  // that raises PREADY. That edge ends the setup phase, or is the third edge after the APB reset
+  // is released when a reset falls into the access.
+  localparam int CORE_WAITS = 3;
+  localparam int CORE_FREE = 3;           // edges from a core access's PREADY edge to a free channel
+  localparam int COMMAND_FREE = 13;       // the same after TW_CMD, with the slowest drain
+  localparam int CORE_RESET_EDGES = 4;    // PSLVERR by this apb_pclk edge after core_rst_n falls
+
+  // STATUS.core_ready returns about 33 ns after core_rst_n rises (18 core_clk cycles and three
+  // apb_pclk edges). The extra margin covers a request still held over a short core reset.
+  localparam realtime CORE_READY_NS = 40.0;
+
+  int apb_edges;
+  realtime apb_edge_t;
+  int apb_high_edges;
+  bit apb_reset_fell;
+  bit apb_live;
+  bit apb_live_last;
+  int channel_free_edge;
+  int command_edge;
+  realtime core_rst_fall_t;
+  realtime core_rst_rise_t;
+  int core_rst_fall_edge;
+
+  bit acc_open;
+  bit acc_write;
+  logic [11:0] acc_addr;
+  int acc_from;
+  int acc_serve;
+  realtime acc_serve_t;
+  int unsigned acc_count [3];
+  int acc_most_waits;
+  int busy_most_edges;
+
+  always @(negedge apb_presetn) apb_reset_fell = 1;
+
+  always @(negedge core_rst_n) begin
+    core_rst_fall_t = $realtime;
+    core_rst_fall_edge = apb_edges;
+  end
+
+  always @(posedge core_rst_n) core_rst_rise_t = $realtime;
+
+  always @(posedge apb_pclk) begin
+    apb_edges++;
+    apb_edge_t = $realtime;
+    apb_live = apb_high_edges >= 2 && !apb_reset_fell;
+    apb_high_edges = !apb_presetn ? 0 : apb_reset_fell ? 1 : apb_high_edges + 1;
+    apb_reset_fell = 0;
+    // A command issued before an APB reset can still hold the channel when the interface wakes.
+    if (apb_live && !apb_live_last && channel_free_edge < apb_edges + COMMAND_FREE) channel_free_edge = apb_edges + COMMAND_FREE;
+    apb_live_last = apb_live;
+  end
+
+  function automatic void check_latency(int ready_edge);
+    int kind;
+    int waits;
+    int least;
+    int most;
+    bit quiet;
+    bit command;
+    string what;
+    kind = access_class(acc_addr, acc_write);
+    command = acc_write && acc_addr[11:2] == A_TW_CMD[11:2];
+    what = $sformatf("APB %s of %h", acc_write ? "write" : "read", acc_addr);
+    if (acc_serve < 0) begin
+      fail($sformatf("%s ended before the interface left APB reset", what));
+      return;
+    end
+    waits = ready_edge - acc_serve;
+    least = 0;
+    most = 0;
+    if (kind == APB_CORE) begin
+      quiet = core_rst_n && core_rst_fall_t < core_rst_rise_t && core_rst_rise_t + CORE_READY_NS < acc_serve_t;
+      most = CORE_WAITS + (channel_free_edge > acc_serve ? channel_free_edge - acc_serve : 0);
+      if (!apb_pslverr || (quiet && !command)) begin
+        least = CORE_WAITS;
+      end else if (quiet) begin
+        most = 0;
+      end else if (core_rst_fall_edge + CORE_RESET_EDGES - acc_serve > most) begin
+        most = core_rst_fall_edge + CORE_RESET_EDGES - acc_serve;
+      end
+      if (waits > 0 || !apb_pslverr) begin
+        int free_edge;
+        free_edge = ready_edge + (command && !apb_pslverr ? COMMAND_FREE : CORE_FREE);
+        if (free_edge > channel_free_edge) channel_free_edge = free_edge;
+        if (command && !apb_pslverr) command_edge = ready_edge;
+      end
+    end
+    if (waits < least || waits > most)
+      fail($sformatf("%s took %0d wait states with PSLVERR %0d, expected %0d to %0d", what, waits, apb_pslverr, least, most));
+
+    // STATUS.busy is the same flag that holds a core access back
+    if (kind == APB_LOCAL && !acc_write && acc_addr[11:2] == A_STATUS[11:2] && apb_prdata[1]) begin
+      if (acc_serve >= channel_free_edge)
+        fail($sformatf("STATUS.busy read 1 %0d apb_pclk edges after the channel should have been free", acc_serve - channel_free_edge));
+      if (acc_serve - command_edge > busy_most_edges) busy_most_edges = acc_serve - command_edge;
+    end
+    acc_count[kind]++;
+    if (waits > acc_most_waits) acc_most_waits = waits;
+  endfunction
+
+  // Sampled in the middle of the cycle, where the bus and PREADY are both settled
+  always @(negedge apb_pclk) begin
+    if (!apb_psel || finished) begin
+      acc_open = 0;
+    end else begin
+      // an access phase with none open is an access served again after an APB reset
+      if (!acc_open || !apb_penable) begin
+        acc_open = 1;
+        acc_write = apb_pwrite;
+        acc_addr = apb_paddr;
+        acc_from = apb_edges + 1;
+        acc_serve = -1;
+      end
+      if (!apb_live) begin
+        acc_serve = -1;
+      end else if (acc_serve < 0 && apb_edges >= acc_from) begin
+        acc_serve = apb_edges;
+        acc_serve_t = apb_edge_t;
+      end
+      if (apb_penable && apb_pready) begin
+        check_latency(apb_edges);
+        acc_open = 0;
+      end
     end
   end
 
@@ -1981,8 +2101,27 @@ module eor_top_tb;
     wk_data[1] = '0;
     apb_t_start = 0.0;
     apb_t_end = 0.0;
-    apb_waits = 0;
     apb_rst_edges = 0;
+    apb_edges = 0;
+    apb_edge_t = 0.0;
+    apb_high_edges = 0;
+    apb_reset_fell = 0;
+    apb_live = 0;
+    apb_live_last = 0;
+    channel_free_edge = 0;
+    command_edge = 0;
+    core_rst_fall_t = 0.0;
+    core_rst_rise_t = 0.0;
+    core_rst_fall_edge = 0;
+    acc_open = 0;
+    acc_write = 0;
+    acc_addr = '0;
+    acc_from = 0;
+    acc_serve = -1;
+    acc_serve_t = 0.0;
+    for (int k = 0; k < 3; k++) acc_count[k] = 0;
+    acc_most_waits = 0;
+    busy_most_edges = 0;
     last_write_end = 0.0;
     drain_max_ns = 0.0;
     writes_done = 0;
@@ -2046,7 +2185,10 @@ module eor_top_tb;
     $display("SUMMARY rules seen: %0d %0d %0d %0d %0d %0d %0d %0d %0d (rules 1 to 9); max latency %0d; longest drain %0.1f ns",
              results_by_rule[1], results_by_rule[2], results_by_rule[3], results_by_rule[4], results_by_rule[5],
              results_by_rule[6], results_by_rule[7], results_by_rule[8], results_by_rule[9], max_latency, drain_max_ns);
+    $display("SUMMARY APB accesses: %0d in the APB domain, %0d refused, %0d through the core channel; at most %0d wait states; STATUS.busy read 1 up to edge %0d after a TW_CMD's PREADY edge",
+             acc_count[APB_LOCAL], acc_count[APB_REFUSED], acc_count[APB_CORE], acc_most_waits, busy_most_edges);
     if (results_checked == 0) fail("no result was checked");
+    if (acc_count[APB_CORE] == 0) fail("no core register access was checked");
     if (unsure_skipped != 0) begin
       note($sformatf("%0d results read an entry lost by a core reset and not rewritten, and were not judged", unsure_skipped));
       if (failures == 0) bench_bug("entries lost by a core reset were read without a failed rewrite");

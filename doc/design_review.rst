@@ -7,9 +7,12 @@ plan and showed to fail. The plan was then fixed, and the Sabalan-EOR plan and t
 specification (Sabalan-EOR interface) hold the fixed version. Findings L1 to L6 were raised by
 a later review and are settled in the interface specification.
 
-Runs marked planned do not exist yet. Bench runs are runs of the top-level testbench, and run
+Bench runs are runs of the top-level testbench, and run
 ``+test=NAME`` is its task ``test_NAME``. The Murphi models are run by ``make model``. The
-table names what covers each finding, not its result.
+table names what covers each finding, not its result. The bench runs, sign-off runs and our
+own scripts named below were last run in full in rebuild-14, the clean build of commit ac369d7
+that signs off release 1.0. Its results are in the README and in the run record of the
+thirteenth pass.
 
 .. list-table::
    :header-rows: 1

@@ -11,10 +11,10 @@ signed off by the sign-off command.
 Ports, registers and formats are defined in the interface specification (Sabalan-EOR
 interface). The sizes and margins are derived in the plan (Sabalan-EOR plan).
 
-Every measured figure below comes from rebuild-13, the clean rebuild of commit 28580ff that passed
-sign-off at both levels (runs record of the twelfth pass). Figures that rest on the fakeram's
-typical-only timing view, or on the specification's SRAM power estimates, are marked as
-estimates. The section Estimates and open points says why.
+Every measured figure below comes from rebuild-14, the clean build of commit ac369d7 that passed
+sign-off at both levels and signs off release 1.0 (runs record of the thirteenth pass). Figures
+that rest on the fakeram's typical-only timing view, or on the specification's SRAM power
+estimates, are marked as estimates. The section Estimates and open points says why.
 
 Hand-off views
 --------------
@@ -105,7 +105,7 @@ mean clock arrival at that corner, named with ``-reference_pin``, so each file s
 corner. The slice budgets file gives the slice's port budgets (see Slice budgets under Timing).
 Both are made by ``make handoff``.
 
-.. list-table:: Mean register clock arrival that the port delays count from (rebuild-13)
+.. list-table:: Mean register clock arrival that the port delays count from (rebuild-14)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -114,13 +114,13 @@ Both are made by ``make handoff``.
      - TT
      - FF
    * - ``eor_top``, ``core_clk``
-     - 556.2 ps
-     - 421.1 ps
-     - 342.9 ps
+     - 568.4 ps
+     - 428.5 ps
+     - 348.1 ps
    * - ``eor_top``, ``apb_pclk``
-     - 183.8 ps
-     - 134.4 ps
-     - 108.4 ps
+     - 181.8 ps
+     - 133.0 ps
+     - 107.2 ps
    * - ``eor_slice``, ``core_clk``
      - 299.5 ps
      - 225.3 ps
@@ -136,7 +136,7 @@ timing does.
 Outline and pins
 ----------------
 
-.. list-table:: Outlines (rebuild-13)
+.. list-table:: Outlines (rebuild-14)
    :header-rows: 1
    :widths: 16 28 56
 
@@ -150,9 +150,10 @@ Outline and pins
      - 129.546 x 174.150 um
      - 2.970 to 126.576 um by 2.700 to 171.450 um
 
-The die is a rectangle. The slices sit in two mirrored pairs either side of a 49.95 um spine,
-under a north strip of port registers, with a channel of 11.9 um between the near and far
-pairs and a south strip for the APB logic.
+The dies take 22,560 um2 (slice) and 123,038 um2 (top), within the outline goals of 22,561 and
+123,039 um2. The die is a rectangle. The slices sit in two mirrored pairs either side of a
+49.95 um spine, under a north strip of port registers, with a channel of 11.9 um between the
+near and far pairs and a south strip for the APB logic.
 
 .. list-table:: Slice placements in ``eor_top`` (DEF origin)
    :header-rows: 1
@@ -222,7 +223,7 @@ pipe 0, pipe 1, the epoch group, pipe 2, pipe 3, bit 0 west within each bus. Eac
 ``epoch_in_valid``, ``epoch_in_data``, ``epoch_in_ready``, ``epoch_out_valid``,
 ``epoch_out_data``, ``epoch_out_ready``. It is written by ``flow/eor_top/pin_order.py`` from
 the interface specification's Top-level ports table. The top's IO script places the pins from
-it, and ``scripts/check_pin_order.py`` found all 1,548 pins of rebuild-13 in that order.
+it, and ``scripts/check_pin_order.py`` found all 1,548 pins of rebuild-14 in that order.
 
 Power
 -----
@@ -246,7 +247,7 @@ The chip's bumps must land at those places, or the top's drop has to be analysed
 The 3% drop allowed on each rail is split into 0.6% inside a slice and 2.4% at the top,
 because the two levels' drops add.
 
-.. list-table:: Static IR drop and power, rebuild-13 (all estimates)
+.. list-table:: Static IR drop and power, rebuild-14 (all estimates)
    :header-rows: 1
    :widths: 26 14 30 30
 
@@ -265,7 +266,7 @@ because the two levels' drops add.
 
 The drop is the sign-off command's static analysis with ideal supplies at the feed points (top)
 or at the slice's 32 M6 pin shapes of each rail (slice). The power behind it comes from the
-bench's workload at TT, 83.8 mW a slice and 345.8 mW for the block, of which 335.0 mW is the
+bench's workload at TT, 83.8 mW a slice and 346.0 mW for the block, of which 335.0 mW is the
 four slices. Of each slice's 83.8 mW, 78.9 mW is the 11 macros, which sign-off takes from the
 fakeram's Liberty together with the specification's estimates of 3.5 mW per 256x64 and 6 mW
 per 256x128. Every power and drop figure is therefore an estimate. The activity comes from a
@@ -298,7 +299,7 @@ clock pins hang on the register trees. ``apb_pclk`` has its own tree in the sout
 two clocks share no path except through the synchronizers and the handshake that they
 qualify, and the SDC bounds each crossing by one core period.
 
-.. list-table:: Clock figures (rebuild-13)
+.. list-table:: Clock figures (rebuild-14)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -311,16 +312,16 @@ qualify, and the SDC bounds each crossing by one core period.
      - 209.6 ps
      - 173.8 ps
    * - Top, mean arrival at the 1,501 north-edge port registers
-     - 575.6 ps
+     - 582.4 ps
      - 
-     - 354.7 ps
+     - 354.1 ps
    * - Slices, mean arrival at their 2,848 port registers
-     - 579.4 ps
+     - 584.5 ps
      - 
-     - 355.1 ps
+     - 357.5 ps
    * - Worst clock-pin slew at the top (limit 60 ps)
      - 
-     - 46.0 ps
+     - 33.9 ps
      - 
 
 The slice's insertion delay is logged by its abstract step and read by the top's tree hook.
@@ -331,7 +332,7 @@ The 100 ps allowed between any two port registers is split between the levels:
 * the port registers of each level lie within 30 ps of that level's mean arrival,
 * the two levels' means lie within 40 ps of each other, at both corners.
 
-.. list-table:: Skew at port registers (rebuild-13)
+.. list-table:: Skew at port registers (rebuild-14)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -341,24 +342,24 @@ The 100 ps allowed between any two port registers is split between the levels:
      - FF
    * - Top port registers from their mean
      - 30 ps
-     - 16.1 ps
-     - 12.9 ps
+     - 23.2 ps
+     - 19.8 ps
    * - Slice port registers from their pooled mean
      - 30 ps
-     - 27.3 ps
-     - 23.1 ps
+     - 23.7 ps
+     - 21.0 ps
    * - Slice mean from the top's
      - 40 ps
-     - 3.8 ps
-     - 0.5 ps
+     - 2.1 ps
+     - 3.4 ps
    * - Any two port registers
      - 100 ps
-     - 50.1 ps
-     - 44.1 ps
-   * - Sign-off's port skew at the top (1,519 registers with the scan heads)
+     - 45.5 ps
+     - 41.7 ps
+   * - Sign-off's port skew at the top (1,533 port registers as sign-off counts them)
      - 47.15 ps
-     - 32.0 ps
-     - 24.7 ps
+     - 37.3 ps
+     - 38.2 ps
 
 The first four rows are from our skew script (``scripts/port_skew.py``), which leaves the scan
 ports out, and the last is from the sign-off command's clocks check. The external delays under
@@ -375,7 +376,7 @@ outputs carry 5 fF. The scan ports keep 377 ps (40% of the period) in the functi
 4 ns of each 10 ns cycle in shift. The two reset ports are timed only by a maximum delay of one
 period of their own clock to the first synchronizer stage.
 
-.. list-table:: Slack, rebuild-13 (all estimates)
+.. list-table:: Slack, rebuild-14 (all estimates)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -383,13 +384,13 @@ period of their own clock to the first synchronizer stage.
      - Worst
      - Where
    * - Top setup at SS, sign-off and flat
-     - +2.5 ps
-     - ``res0_data[46]`` to ``scan_out[6]``, functional mode
+     - +12.6 ps
+     - ``epoch_in_data[6]`` to ``u_epoch_ctrl.message_q[6]``, an epoch input against its budget
    * - Top hold at FF, sign-off and flat
-     - +1.5 ps
-     - ``u_table_writer.tw_data[1]`` to ``command_data_q[27]``, a scan hop
+     - +3.7 ps
+     - ``res0_data[140]`` to ``res1_data[0]``, a scan hop
    * - Top hold at SS, sign-off
-     - +21.6 ps
+     - +18.6 ps
      -
    * - Slice setup at SS, sign-off
      - +2.7 ps
@@ -398,16 +399,16 @@ period of their own clock to the first synchronizer stage.
      - +8.9 ps, +2.4 ps
      -
    * - Flat, functional mode
-     - setup +2.5 ps SS, +204.6 ps FF, hold +13.2 ps SS, +1.5 ps FF
+     - setup +12.6 ps SS, +215.8 ps FF, hold +13.2 ps SS, +2.4 ps FF
      - both levels, all four placements
    * - Flat, shift mode
-     - setup +600.5 ps SS, hold +33.4 ps SS, +5.3 ps FF
+     - setup +565.4 ps SS, hold +35.0 ps SS, +10.1 ps FF
      - both levels, all four placements
 
 Flat timing (``scripts/flat_timing.py``) reads both netlists with their SPEF at SS and FF with
 the top's SDC, and keeps the slice SDC's 10% derate on the fakerams. It also checks the port
-budgets on every placement. In rebuild-13 the slice used at most 359.1 ps of its 394 ps and the
-top at most 395.1 ps of its 449 ps at SS.
+budgets on every placement. In rebuild-14 the slice used at most 354.4 ps of its 394 ps and the
+top at most 392.7 ps of its 449 ps at SS.
 
 Slice budgets
 ~~~~~~~~~~~~~
@@ -491,9 +492,9 @@ to the SE pins and clock gates were not timed, and it should change only while t
 stopped. Every flop holds scan data after shifting, so both resets must be applied before the
 block returns to functional use.
 
-.. list-table:: Chain lengths in flops, rebuild-13
+.. list-table:: Chain lengths in flops, rebuild-14
    :header-rows: 1
-   :widths: 16 16 22 16 16 14
+   :widths: 8 8 18 10 10 10 36
 
    * - Chain
      - Head
@@ -501,114 +502,134 @@ block returns to functional use.
      - Top segment
      - Length
      - Inverting
+     - Last flop
    * - 0
      - 1
      - ``u_slice0`` 0 (629)
      - 203
      - 833
      - no
+     - ``u_table_writer.command_data_q[114]``
    * - 1
      - 1
      - ``u_slice0`` 1 (630)
      - 204
      - 835
      - no
+     - ``u_table_writer.command_mask_q[122]``
    * - 2
      - 1
      - ``u_slice0`` 2 (630)
      - 203
      - 834
      - yes
+     - ``u_table_writer.command_mask_q[90]``
    * - 3
      - 1
      - ``u_slice0`` 3 (630)
      - 204
      - 835
      - no
+     - ``u_table_writer.tw_data[122]``
    * - 4
      - 1
      - ``u_slice1`` 0 (629)
      - 204
      - 834
      - yes
+     - ``u_table_writer.command_data_q[92]``
    * - 5
      - 1
      - ``u_slice1`` 1 (630)
      - 203
      - 834
      - yes
+     - ``u_table_writer.tw_data[90]``
    * - 6
      - 1
      - ``u_slice1`` 2 (630)
      - 204
      - 835
      - no
+     - ``u_table_writer.command_mask_q[91]``
    * - 7
      - 1
      - ``u_slice1`` 3 (630)
      - 204
      - 835
      - no
+     - ``u_table_writer.tw_data[98]``
    * - 8
      - 1
      - ``u_slice2`` 0 (629)
      - 204
      - 834
      - yes
+     - ``u_table_writer.tw_data[123]``
    * - 9
      - 1
      - ``u_slice2`` 1 (630)
      - 203
      - 834
      - yes
+     - ``u_table_writer.command_mask_q[123]``
    * - 10
      - 1
      - ``u_slice2`` 2 (630)
      - 204
      - 835
      - no
+     - ``u_table_writer.tw_data[91]``
    * - 11
      - 1
      - ``u_slice2`` 3 (630)
      - 205
      - 836
      - yes
+     - ``u_table_writer.command_data_q[82]``
    * - 12
      - 1
      - ``u_slice3`` 0 (629)
      - 204
      - 834
      - yes
+     - ``u_table_writer.tw_data[87]``
    * - 13
      - 1
      - ``u_slice3`` 1 (630)
      - 204
      - 835
      - no
+     - ``u_table_writer.tw_data[93]``
    * - 14
      - 1
      - ``u_slice3`` 2 (630)
      - 203
      - 834
      - yes
+     - ``u_table_writer.tw_data[119]``
    * - 15
      - 1
      - ``u_slice3`` 3 (630)
      - 204
      - 835
      - no
+     - ``u_table_writer.command_data_q[94]``
    * - 16
      - 
      - 
      - 362
      - 362
      - no
+     - ``u_apb_if.tw_data_q[2][18]``
 
-The lengths come from the chain trace of ``scripts/scan_flush.py`` on rebuild-13's netlists. They
-put all 2,519 flops of each slice and all 3,638 flops of the top on a chain, and the same
-build's scan flush simulation passed on all 21 chains. Slice chain 0 inverts. The top segments
-change as each core chain is made to end next to its ``scan_out`` port, so the lengths and the
-inversions must be taken again from the release build.
+The lengths come from the chain trace of ``scripts/scan_flush.py`` on rebuild-14's netlists, and
+the inversions from the same build's scan flush simulation, which passed on all 21 chains. The
+trace puts all 2,519 flops of each slice and all 3,638 flops of the top on a chain. Slice
+chain 0 inverts. Each core chain ends on the core flop nearest its ``scan_out`` port, a flop of
+the table writer at the south end of the spine about 110 um from the port, because the south
+strip holds no ``core_clk`` flop. The long hop across the die therefore lies between two flops
+of the chain and has a whole period.
 
 Software rules
 --------------
@@ -645,17 +666,18 @@ view with a 10% derate either way at every corner, so every setup and hold slack
 is an estimate. SRAM power was not characterized. Sign-off takes it from the fakeram's Liberty
 and the specification's estimates, so every power and IR drop figure is an estimate too.
 
-The thinnest margins of rebuild-13:
+The thinnest margins of rebuild-14:
 
-* Top setup at SS is +2.5 ps (estimate) on ``res0_data[46]`` to ``scan_out[6]`` in the
-  functional mode, where the scan outputs keep the shift mode's 40% of the cycle outside. We did
-  not trace why it fell from +14.6 ps in rebuild-12.
-* Top hold at FF is +1.5 ps (estimate), on a scan hop inside the table writer.
+* Top setup at SS is +12.6 ps (estimate) on ``epoch_in_data[6]`` to ``u_epoch_ctrl.message_q[6]``,
+  an epoch input against its 520 ps external delay. The top's 20 worst setup endpoints at SS are
+  all epoch inputs, from +12.6 to +23.6 ps.
+* Top hold at FF is +3.7 ps (estimate), on the scan hop from ``res0_data[140]`` to
+  ``res1_data[0]``.
 * Slice setup at SS is +2.7 ps (estimate), on ``tw_valid`` into the adjacency buffer's load gate.
-* The top's ECO stage read -2.9 ps (estimate) of hold at FF on the flow's SDC, which gives the
-  core scan inputs 20 ps less minimum delay than sign-off. We did not trace that path.
-* Sign-off counts the 16 head registers as port registers. The furthest, ``scan_head_q[3]``,
-  lies 32.0 ps early against the 47.15 ps limit. Our skew script leaves them out.
+* The ECO stage of each level reads its SPEF once per corner, and the worst hold that it reads
+  at its end is sign-off's, +2.4 ps in the slice and +3.7 ps at the top (estimates).
+* Sign-off counts the 16 head registers as port registers. The furthest, ``scan_head_q[10]``,
+  lies 38.2 ps late at FF against the 47.15 ps limit. Our skew script leaves them out.
 * The kit's fakeram simulation model ORs the write data into the old word. Simulations of the
   netlists must use our own models (``sim/fakeram_256x64.v`` and ``sim/fakeram_256x128.v``),
   as the sign-off command does.
@@ -673,4 +695,3 @@ What was not run, or not run in full:
 * The top's sign-off timed the slices through their views. Only our flat timing times both
   levels flat.
 * Power was taken from an activity run without cell delays.
-* The standalone hand-off SDC and the slice budgets file have not been made by a clean build.

@@ -343,6 +343,11 @@ Gated flops shift with the gate open.
   edge. With the top segment first, that wire fell on the output side after the slice's late
   clock, and ``scan_out[15]`` missed its functional-mode output budget by 59 ps (estimate) at
   SS (run top-route-2).
+* Each segment ends on the core flop nearest its ``scan_out`` port, a table writer flop at the
+  south end of the spine about 110 um from the port. Ended where its tour stopped, chain 6 ran
+  from ``res0_data[46]`` in the north strip across the die to ``scan_out[6]``, the functional
+  mode's worst setup path in rebuild-13 at +2.5 ps (estimate). The long hop now lies between
+  two flops with a whole period.
 * No chain mixes clocks or ends on the first stage of a synchronizer.
 
 The scan ports of the slice stand in its RTL, and the LEF and the RTL agree.
@@ -405,8 +410,8 @@ Note that this arithmetic takes the outline as the core. Margins of about 3 um o
 take about 8% of the outline (a core of 136 x 168 um), so with this cell estimate the core
 would start near 58%. The cell area at first synthesis sets the final width, and the floorplan
 check holds the core to 54%. With the cell count of first synthesis (section Sizing) the
-flow's outline is 129.546 x 174.150 um, with a core of 123.6 x 168.2 um inside 2.97 um
-margins.
+flow's outline is 129.546 x 174.150 um, with a core of 123.606 x 168.750 um inside margins
+of 2.970 um at the sides and 2.700 um at the ends.
 
 From the outer edge inwards the slice holds:
 
@@ -572,8 +577,8 @@ to learn how much later each clock pin will be than the placement estimate says.
 corrected estimate, taken midway between the slow and fast corners, it removes the builder's
 delay buffers above a late branch, and trims the clock gates, the ungated register tree and
 any leaf more than 15 ps early towards the mean. The slice's ECO stage works to 10 ps of hold
-at the fast corner, since the sign-off run read the hold slack of a path between two leaves of
-this tree 5 ps tighter than the stage's own timing did (both estimates).
+at the fast corner. It reads its extracted SPEF once per corner, so its fast corner agrees with
+sign-off's to 0.01 ps on the worst hold endpoints (rebuild-13's databases, thirteenth pass).
 
 The 100 ps skew limit at port registers is split between the levels:
 
@@ -622,7 +627,7 @@ for hold at the slice's boundary registers. The same budgets hold in the shift m
 
 One set of views serves all four placements and both orientations, with one insertion delay a
 corner. The abstract step measures it as the slice's mean register arrival with its clock pin
-undriven, and the top drives each slice's clock pin early by it. In rebuild-13 it is 274.0 ps
+undriven, and the top drives each slice's clock pin early by it. In rebuild-14 it is 274.0 ps
 at SS and 173.8 ps at FF (209.6 ps at TT).
 
 The slice's real views let the top use whatever the slice leaves of its 394 ps, and in the
@@ -631,7 +636,7 @@ reads a budget view of the slice at the slow corner (``flow/scripts/eor_budget_v
 written with the slow view). In it every setup arc is raised to at least 394 + 70 ps less the
 slice's insertion delay, and every clock-to-output arc to at least 394 + 70 ps plus the
 insertion delay, divided by the SDC's 5% late derate, so that the top's repair closes only
-when its own share is within 449 ps. In rebuild-13 that is 190.0 ps for setup and 702.9 ps
+when its own share is within 449 ps. In rebuild-14 that is 190.0 ps for setup and 702.9 ps
 for clock-to-output. The scan ports keep their real arcs, since the chains reach them from
 the chip's ports.
 
@@ -796,57 +801,60 @@ core ``scan_in`` port once (``scan_head_q``) before its slice, with the flat rep
 top-scanmux-1 and the equivalence failure of rebuild-9-top as its reason (see Scan and clock
 gating). A further RTL change needs a reason from a report, a review finding or a failing test.
 
-The current signed-off build is rebuild-13, a clean rebuild of commit 28580ff
-(``make signoff NUM_CORES=8`` on a fresh checkout, 160 min, runs record of the twelfth pass).
-The sign-off command gives ``SIGNOFF PASS`` for the slice (27 checks) and for the top (29
-checks), every one of our own scripts passes, and the pending list holds no row. The builds
-that led up to it are kept in the run table and the run records, not in this note.
+The current signed-off build is rebuild-14, a clean build of commit ac369d7
+(``make signoff NUM_CORES=8`` on a fresh checkout, 133 min, runs record of the thirteenth pass).
+The checkout was brought to commit 5dfb884, which changes only the testbench and the interface
+specification, before any sign-off run. The sign-off command gives ``SIGNOFF PASS`` for the
+slice (28 checks) and for the top (29 checks), every one of our own scripts passes, and the
+pending list holds no row. Rebuild-14 signs off release 1.0 (tag ``v1.0``). The builds that led
+up to it are kept in the run table and the run records, not in this note.
 
-.. list-table:: Main figures of rebuild-13
+.. list-table:: Main figures of rebuild-14
    :header-rows: 1
    :widths: 30 24 46
 
    * - Figure
      - Limit
-     - rebuild-13
+     - rebuild-14
    * - Slice outline
-     -
-     - die 129.546 x 174.150 um, core 123.606 x 168.750 um
+     - die at most 22,561 um2
+     - die 129.546 x 174.150 um (22,560 um2), core 123.606 x 168.750 um
    * - Top outline
-     -
-     - die 311.252 x 395.300 um, 1.08 um core margin, spine 49.95 um
+     - die at most 123,039 um2
+     - die 311.252 x 395.300 um (123,038 um2), 1.08 um core margin, spine 49.95 um
    * - Channel between the slice pairs
      - 12 um
      - 11.9 um
    * - Setup at SS, sign-off
      - 0 ps
-     - slice +2.7 ps, top +2.5 ps (estimates)
+     - slice +2.7 ps, top +12.6 ps (estimates)
    * - Hold at FF, sign-off
      - 0 ps
-     - slice +2.4 ps, top +1.5 ps (estimates)
+     - slice +2.4 ps, top +3.7 ps (estimates)
    * - Flat timing, both levels
      - met at SS and FF
-     - func setup +2.5 ps at SS and hold +1.5 ps at FF, shift hold +5.3 ps at FF (estimates)
+     - func setup +12.6 ps at SS and hold +2.4 ps at FF, shift hold +10.1 ps at FF (estimates)
    * - Budgets at SS
      - slice 394 ps, top 449 ps
-     - slice at most 359.1 ps, top at most 395.1 ps
+     - slice at most 354.4 ps, top at most 392.7 ps
    * - Skew at port registers, SS
      - 30 ps a level, 40 ps between means
-     - top 16.1 ps, slices 27.3 ps, means 3.8 ps apart
+     - top 23.2 ps, slices 23.7 ps, means 2.1 ps apart
    * - Static IR drop
      - slice 0.6%, top 2.4%
      - slice 0.41% VDD and 0.39% VSS, top 1.62% VDD and 1.63% VSS (estimates)
    * - Power on the workload at TT
      -
-     - 83.8 mW a slice, 345.8 mW in all (estimates)
+     - 83.8 mW a slice, 346.0 mW in all (estimates)
    * - Scan
      - every flop on a chain
      - all 21 chains flush
 
-The thinnest margins are the top's setup at SS from ``res0_data[46]`` to ``scan_out[6]`` in the
-functional mode, whose cause we did not trace, the top's hold at FF on a scan hop inside the
-table writer, and the slice's setup at SS from ``tw_valid`` into the adjacency buffer's load
-gate.
+The thinnest margins are the top's setup at SS from ``epoch_in_data[6]`` into the epoch
+controller's message register, the top's hold at FF on the scan hop from ``res0_data[140]`` to
+``res1_data[0]``, and the slice's setup at SS from ``tw_valid`` into the adjacency buffer's load
+gate. The first is an epoch input against its 520 ps external delay. Sign-off's port skew at the
+top reads 38.2 ps at FF against its limit of 47.15 ps, at the head register ``scan_head_q[10]``.
 
 The kit has no SS or FF timing view of the fakeram macros, so SRAM paths were timed on the
 typical view with a 10% derate either way at every corner. Each level's timing includes those

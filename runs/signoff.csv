@@ -2,32 +2,32 @@ name,figure,value
 eor_slice,bench_resolutions_per_cycle,4
 eor_slice,bench_resolve_latency_cycles,11
 eor_slice,bench_window_latency_cycles,3
-eor_slice,cell_area_um2,2191.27
+eor_slice,cell_area_um2,2176.82
 eor_slice,core_area_um2,20858.5
 eor_slice,die_area_um2,22560.4
 eor_slice,excepted_endpoints,0
 eor_slice,exceptions,2
-eor_slice,hold_slack_ns,0.004512
+eor_slice,hold_slack_ns,0.002413
 eor_slice,period_ns,0.943
-eor_slice,power_mw,83.7925
-eor_slice,setup_slack_ns,0.014539
+eor_slice,power_mw,83.7578
+eor_slice,setup_slack_ns,0.00266
 eor_slice,synth_cells,9057
 eor_slice,timed_endpoints,12668
-eor_slice,wire_length_um,169614
+eor_slice,wire_length_um,167600
 eor_top,bench_resolutions_per_cycle,4
 eor_top,bench_resolve_latency_cycles,11
 eor_top,bench_window_latency_cycles,3
-eor_top,cell_area_um2,3151.5
+eor_top,cell_area_um2,3159.28
 eor_top,core_area_um2,121491
 eor_top,die_area_um2,123038
 eor_top,excepted_endpoints,1376
 eor_top,exceptions,18
-eor_top,hold_slack_ns,-0.000437
+eor_top,hold_slack_ns,0.00371
 eor_top,max_delays_ns,5.943
 eor_top,period_ns,0.943
-eor_top,power_mw,346.046
-eor_top,setup_slack_ns,0.005182
-eor_top,synth_cells,14365
+eor_top,power_mw,345.971
+eor_top,setup_slack_ns,0.012573
+eor_top,synth_cells,14266
 eor_top,throughput_gresolutions_per_s,4.24178
-eor_top,timed_endpoints,18718
-eor_top,wire_length_um,435289
+eor_top,timed_endpoints,18782
+eor_top,wire_length_um,437293

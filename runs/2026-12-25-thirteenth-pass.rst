@@ -58,29 +58,33 @@ changed none of these endpoints. Two real differences were found:
 * With both corners loaded, the port-delay reference is one register for both corners, which
   moves the inputs' launch by 1.1 ps (slice, FF) and 2.0 to 2.2 ps (top).
 
-.. list-table:: Hold at FF, ps (rebuild-13's routed databases)
-   :header-rows: 1
+The ten worst hold endpoints of each level at FF, in ps (rebuild-13's routed databases). With
+the SPEF read per corner the ECO stage's timer gives sign-off's slack to 0.01 ps on all twenty::
 
-   * - Endpoint
-     - Sign-off
-     - ECO stage, SPEF read once
-     - ECO stage, SPEF per corner
-   * - slice ``nhid_4[2]/D``
-     - 2.41
-     - 2.40
-     - 2.41
-   * - slice ``encap`` ``data[60]/SI``
-     - 8.04
-     - 10.97
-     - 8.04
-   * - top ``u_table_writer.command_data_q[27]/SI``
-     - 1.50
-     - -0.29
-     - 1.50
-   * - top ``u_table_writer.command_data_q[25]/SI``
-     - 7.36
-     - 5.68
-     - 7.36
+    endpoint                                   sign-off   ECO stage, SPEF read once
+    slice  nhid_4[2]/D                             2.41       2.40
+    slice  nhid_4[12]/D                            5.62       5.63
+    slice  nhid_4[16]/D                            5.95       5.58
+    slice  encap buffer data[60]/SI                8.04      10.97
+    slice  nhid_4[15]/D                            8.12       7.42
+    slice  handle_4[8]/SI                          8.30       7.26
+    slice  data[115]/SI                            8.56      10.35
+    slice  nhid_4[3]/SI                            8.64       7.33
+    slice  ifindex[0][3]/SI                        8.98       6.32
+    slice  encap buffer data[92]/SI                9.08      11.68
+    top    u_table_writer.command_data_q[27]/SI    1.50      -0.29
+    top    command_data_q[25]/SI                   7.36       5.68
+    top    command_data_q[107]/SI                  7.43       5.65
+    top    gen_counters[3] count[89]               8.38      10.66
+    top    command_mask_q[115]/SI                  8.73       7.37
+    top    command_data_q[72]/SI                   9.28       6.79
+    top    gen_counters[2] count[124]              9.53       9.59
+    top    mismatch[27]                            9.86      10.13
+    top    mismatch[7]                             9.86       7.90
+    top    command_mask_q[99]/SI                  10.31       9.19
+
+At SS the ten worst register-to-register endpoints of each level already matched sign-off in
+both readings. Inputs differ only through the reference register (below).
 
 The ECO guard's -2.9 ps was not the table writer's hop but ``res1_data[58]/SI`` from
 ``res0_data[257]``, read before the ECO's own swaps. With the SPEF per corner it reads -1.9 ps
@@ -257,3 +261,77 @@ picks ``u_entry_tables.encap_word[100]`` (at FF ``handle_5[10]`` against
 ``encap_bypass_codeword[90]``). With sign-off's Liberty the generator picks sign-off's register
 in all six shift cases. We left the rule as sign-off's, so the difference comes only from the
 Liberty that the timer reads.
+
+Record and release runs
+-----------------------
+
+runs/signoff.csv was renewed from rebuild-14 by one signoff run --record of each level
+on that build (the slice's from the project's checkout with the build linked in, the top's from
+the rebuild's own clone, whose file gave the top's rows), both SIGNOFF PASS. The top's setup
+figure moved from 5.2 to 12.6 ps and its hold from -0.4 to +3.7 ps against the last record.
+
+signoff run --release then ran at both levels from the project's checkout, with the build
+folder linked to rebuild-14's and nothing on the pending list. The tool's own lines::
+
+    SIGNOFF PASS eor_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS eor_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+make handoff (with the top's flow taken as done) and make handoff-reports then ran from
+the same build. The SDC and budgets file they wrote are the same bytes as the ones that
+rebuild-14's own make signoff wrote. The hand-off, as sizes in bytes and SHA-256 sums (not
+committed)::
+
+    eor_slice.gds                                  26988556  760dd7c99294bd079a0b1db397ca6b9941bd388d923cd0d72b1e14c171e7a247
+    eor_slice.lef                                     83813  2351dcd97e31c77e4a83f94bf0b021847cfb695af8afa77d3bac5e3b0f263f6c
+    eor_slice.spef                                 24306040  e9abadead9761b65ce8fc04c76b798d5acac92707c11e2a1a58f302888e34c79
+    eor_slice.v                                     1795465  43b1fd42372e190fbc46cbbf487d8bc1342d8fd4492d08136aebc4f81202520c
+    eor_slice_budgets.txt                              3387  0ed4c08ef8d0ac5defeb4ead888e8b640d01f8cf07eb2846f55be7fb8badb030
+    eor_slice_fast.lib                               435500  36578e3844cf44689d112173c97703d0d78a336e9c5f6d7709eab266f1f965bf
+    eor_slice_func_FF.sdc                              2430  75b72e68514f31a88b079458ec35967df47826dff5202762f4121c9c357361c4
+    eor_slice_func_SS.sdc                              2380  33cbaf45a5a80c8497ee995404d8ad8b3ae2d881d2d7504db55cb6ea3d7535e3
+    eor_slice_shift_FF.sdc                             2110  cd79a54b0efa3b9da7159369e167664fcf1be016152660c21fe4b9693374852e
+    eor_slice_shift_SS.sdc                             2110  8849d72a77c83050bc6161ab3d8de6ade6b2f1e0f83ec91f8b45dcb6ea5426de
+    eor_slice_slow.lib                               436360  3fccb9040e545a56c964c8f7769e97274ae59c3195cee26b142642540a8aa0be
+    eor_slice_slow_budget.lib                        436628  2150257321445fbf74a5d10997bc9e3470d852ff932241164841cbd1d8a77676
+    eor_slice_typical.lib                            436050  8d27230a40fc4a48ed4affa5aff1d1c340f6ef0bfc1d300c5ab8ebc35f153a54
+    eor_top.gds                                    67947294  51c4ad764785b06295ee8e80f8de0e3dcb4d175e9959638013ed44bf8d15ea72
+    eor_top.spef                                   39145546  6820064c1f7cd519c87378e13ceaa9f77ad0615e860a315b5d39d44aa48c23f7
+    eor_top.v                                       2499824  926a9506b7845a9e39ae3224014ed1e5e501a48ee06d4b4c1d4ba6bf1bd0ed2f
+    eor_top_func_FF.sdc                                6203  3d495587efe8d50cd4d08cb8ad1d17796178726aa34145379f3ae5c881fc0cb8
+    eor_top_func_SS.sdc                                5868  49adf5990ec17f1c734bb0c87400b621b6452cde32b83c5faef70435e89cb900
+    eor_top_shift_FF.sdc                               5809  c22cee58e8b9d61d0fb14812373e48304fa3440a617d6c60a22fc54c085f4e73
+    eor_top_shift_SS.sdc                               6141  b10b900465549109919cf0ae56086d217c80b7b292217a6250cfaf5e8a83ac50
+    pin_order.txt                                     22968  e45c40921c9b32ea873f6e65c41e7d56f0398d9f4de7bec74b792fca8cf23cd3
+    reports/flat_timing/func_FF/u_slice0.input.rpt     531311  cf4949bd46649c66c8cb2847808625a27ed9dec6dba36de4cc3df3482338e106
+    reports/flat_timing/func_FF/u_slice0.output.rpt     451732  05bd7416242e0af36f000b245cbaaffa55d7a3109fddf2a0f231c22f4d7ce0d1
+    reports/flat_timing/func_FF/u_slice1.input.rpt     524349  7985120848347275253f70a5d5115987036cd04b6716f0634fe1c4c25826e68f
+    reports/flat_timing/func_FF/u_slice1.output.rpt     529268  3e0343aafb264ebf714f6d4d078511e6c18fc388556d02c7288299afaebfdf1e
+    reports/flat_timing/func_FF/u_slice2.input.rpt     514421  cd7235bc4b975189a7a41994b34d3c265b3ef78a4da8a4fec881a006445c23a8
+    reports/flat_timing/func_FF/u_slice2.output.rpt     527313  33115fb253f82d5589d7e50367298250211b7895418646fe17880db27eba3fa0
+    reports/flat_timing/func_FF/u_slice3.input.rpt     531618  f4442f18bfd3078c8eb2b6e4b8c6d7c02af5248d97d2598f8ed066f98122a9f0
+    reports/flat_timing/func_FF/u_slice3.output.rpt     457694  278855c469a54804d2c2ad6de637726889be607b7b878dd78f3241467cade26e
+    reports/flat_timing/func_FF/worst_hold.rpt        34945  096783634e08f82b5a3baed2db118140004d9222e0210a9ce4181517ae8171ea
+    reports/flat_timing/func_FF/worst_setup.rpt       48547  bab04c156575a10344451c9e576389175e85ebf6ad3382c08185f53be23e0e59
+    reports/flat_timing/func_SS/u_slice0.input.rpt     531584  899022eb45734c3b12aa5d44138aa34ec6f136a303e1fdeb9160e7d4f6c9cac3
+    reports/flat_timing/func_SS/u_slice0.output.rpt     451734  d8f44e4cf7055cde2bb299296448ea28d771f7b5d3e2959d5edce8f9cd76a1ab
+    reports/flat_timing/func_SS/u_slice1.input.rpt     524563  f88f80a4f59e8d47b5daa9bc0af8fca78d8143e37ee041365ac0972371ffa169
+    reports/flat_timing/func_SS/u_slice1.output.rpt     529528  f8648b299668c31ec189dba3835648d81234f30afb8af590a4bbd6793dbe9b8f
+    reports/flat_timing/func_SS/u_slice2.input.rpt     514599  835accbdc6f6993704ac9ef7e2126904e50eb4342c92a5d54e9e1983d88210c7
+    reports/flat_timing/func_SS/u_slice2.output.rpt     527556  d74eec7bfc7ee87097387b4bbdbe7eff6bd0deb36791468088035163a22572ab
+    reports/flat_timing/func_SS/u_slice3.input.rpt     531889  4817f3e7605e5157f3b8146005925ee43d6604eba000200fb8e0dd26698a8ba4
+    reports/flat_timing/func_SS/u_slice3.output.rpt     457698  cb57ce41383568a0f8c33fac872f1bdde61d97a158ffb0075553570e1ab49b0b
+    reports/flat_timing/func_SS/worst_hold.rpt        36936  cd793424f389e494b84fd6be579b6af431c9128b428c201c5e581d9cc8bc6634
+    reports/flat_timing/func_SS/worst_setup.rpt       48326  1f7e22113c65dcabc1168934aee2cbdc2c4813d7628143e2eac255be9f1d970c
+    reports/flat_timing/shift_FF/worst_hold.rpt       34798  8644080fa13f4aeb95bc85154f92c4869b28f4af212fd674bf46af07ecd948ca
+    reports/flat_timing/shift_FF/worst_setup.rpt      46216  3b354ae2bf6c11b1bd72015e4d0251c260a16e3168b84fbfc3dd3d6c0235fd35
+    reports/flat_timing/shift_SS/worst_hold.rpt       34248  b6f23ffe2718bff80400cdc77455d06893be4eeba50c082a73359591551c2671
+    reports/flat_timing/shift_SS/worst_setup.rpt      48131  6cc935b22859013d1bc04f773bfe455a4ee9a7af9813ca0d35f49418e147f4ea
+    reports/flat_timing/summary.txt                    8904  9523fe553857245b9cbdde81ea32d6878e91535d838641f2e6473de4ef328b7e
+    reports/ir/eor_slice_VDD.log                        627  7af82c9fe66f12ce06f170db66796a36b739a88849ce3417155c673f64b8a16f
+    reports/ir/eor_slice_VDD.voltage.csv            2692170  5cbd27bc737a6afe686fb3dcb64ae7df055f294333a76b033f9dcdb04b9a10fc
+    reports/ir/eor_slice_VSS.log                        627  aee0b89f70e38731458e439b34942a79f99198fa29e0ee49f21402c01476c14c
+    reports/ir/eor_slice_VSS.voltage.csv            2692157  e1d64a4448d70aa9bdb5fd448a960a1498452db5951eda218b93c547d8e22014
+    reports/ir/eor_top_VDD.log                          628  eb349ac322d57f2ce15ac003e56db3a72216fb5280a14e47d7f250e4a055d28b
+    reports/ir/eor_top_VDD.voltage.csv              6178208  ac0477888112734a9211328bbb70cca47147ce23567cb0ad5de45a0a9d3c0389
+    reports/ir/eor_top_VSS.log                          628  f55bbc783559813cb511f8ea416d1cff2149cbb13211e6062aefb67cd6415241
+    reports/ir/eor_top_VSS.voltage.csv              6178434  a79ab52f8eab301b20e639443aa59f4c7b425621a628a251e19600c677bdd4af

@@ -123,3 +123,7 @@ slice-ecospef-1,2026-12-25,eor_slice,signoff,2.7,,2.4,0,,,8786b65,"rebuild-13's 
 top-scanend-1,2026-12-25,eor_top,signoff,22.8,,8.5,0,0,,ac369d7,"rebuild-13's top from IO placement with each core chain ended on the core flop nearest its scan_out port (table writer flops about 110 um from the ports) and the ECO stage's per-corner SPEF, against rebuild-13's slice: ECO stage's own worst hold +8.48 ps (-0.29 before); whole run SIGNOFF PASS (29 passed; lock not applicable outside the checkout): setup +22.8 ps SS (u_core_regs.addr_q[7] to chan_rdata[6]), hold +8.5 ps FF, outline goals met; own: flat func setup +22.8 SS, hold +2.4 FF, shift hold +8.0 FF, skew top within 10.7 SS and 16.6 FF, all 49.9 SS; scan flush, SLVT, channels, pin order PASS"
 rebuild-14-slice,2026-12-25,eor_slice,signoff,2.7,,2.4,0,0,2177,ac369d7,"fourteenth clean rebuild (make signoff NUM_CORES=8 on a fresh clone, brought to 5dfb884 (testbench and interface specification only) before any sign-off run; 133 min in all): SIGNOFF PASS (28 passed, outline goal 22,560 um2); netlist the same bytes as slice-ecospef-1; setup +2.66 ps SS (tw_valid to the adjacency buffer's clock gate enable), hold +8.9 SS and +2.41 FF; port skew 22.6 ps; IR 0.41%; 83.8 mW"
 rebuild-14-top,2026-12-25,eor_top,signoff,12.6,,3.7,0,0,,ac369d7,"fourteenth clean rebuild: SIGNOFF PASS (29 passed; outline goal 123,038 um2); setup +12.6 ps SS (epoch_in_data[6] to u_epoch_ctrl.message_q[6]; no scan port among the 20 worst); hold +18.6 SS, +3.7 FF (ECO stage's own reading +3.71); port skew 38.2 ps of 47.15 (scan_head_q[10] at FF); clock-pin slew 33.9 ps; worst slew 291.7 ps; IR 1.63%; 346.0 mW; own scripts all PASS: flat (func setup +12.6 SS, hold +2.4 FF, shift hold +10.1 FF, budgets slice 354.4 top 392.7), skew (top 23.2 SS, slices 23.7 SS, means 2.1, 45.5 in all), scan flush, SLVT 0%, channels 11.9 um, pin order, reset X; hand-off SDC load standalone (8 loads, 0 errors)"
+record-14-slice,2026-12-25,eor_slice,signoff,2.7,,2.4,0,0,2177,5dfb884,"signoff run --record on rebuild-14's slice from the project's checkout: SIGNOFF PASS (28 passed); renewed the slice's rows of runs/signoff.csv"
+record-14-top,2026-12-25,eor_top,signoff,12.6,,3.7,0,0,,5dfb884,"signoff run --record on rebuild-14's top from its clone: SIGNOFF PASS (28 passed; lock not applicable in the clone); renewed the top's rows of runs/signoff.csv"
+release-14-slice,2026-12-25,eor_slice,signoff,2.7,,2.4,0,0,2177,6795ef7,"signoff run --release on rebuild-14 from the project's checkout: SIGNOFF PASS (29 passed, lock and record included)"
+release-14-top,2026-12-25,eor_top,signoff,12.6,,3.7,0,0,,6795ef7,"signoff run --release on rebuild-14 from the project's checkout: SIGNOFF PASS (30 passed, lock and record included); make handoff and make handoff-reports from the same build"

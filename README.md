@@ -17,7 +17,8 @@ commit ac369d7 (`make signoff NUM_CORES=8` on a fresh checkout with an empty bui
 checkout was brought to 5dfb884, which changes only the testbench and the interface
 specification, before any sign-off run began). Both levels give `SIGNOFF PASS` (slice 28
 checks, top 29), and every one of our own scripts passes. `signoff run --release` passes at
-both levels on the same build (runs of 2026-12-25, thirteenth pass). Slack figures rest on the
+both levels on the same build (slice 29 checks, top 30, with the lock and the record; runs of
+2026-12-25, thirteenth pass). Slack figures rest on the
 fakeram's typical-only timing view and power and IR drop on the specification's SRAM power, so
 they are estimates (see Open items).
 

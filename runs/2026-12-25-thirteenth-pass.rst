@@ -192,8 +192,12 @@ The top's thinnest margins moved, and two are worse than in rebuild-13. Sign-off
 rose from 32.0 to 38.2 ps, the latest register now the head register ``scan_head_q[10]`` at FF,
 and the top's port registers lie within 23.2 ps of their mean at SS instead of 16.1 ps. The
 top's placement changed with the slice's new views and the new chain ends, so the tree was
-built anew; we did not trace which of the two moved ``scan_head_q[10]``. Both stay inside their
-limits, and the build is kept because every other margin is better.
+built anew. The four head registers of slice 2 (``scan_head_q[8]`` to ``[11]``) hang on
+``clkbuf_leaf_80_core_clk_regs``, which stands 20 to 23 um north of them with its balancing
+load beside it. In rebuild-13 their leaf stood within 1 um of them. The leaf stage now takes
+101.8 ps at FF against 59.7 ps, which makes ``scan_head_q[10]`` the latest port register. We did
+not find why the tree builder placed the leaf there. Both figures stay inside their limits, and
+the build is kept because every other margin is better.
 
 Stand-alone hand-off SDC
 ------------------------

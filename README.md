@@ -63,7 +63,8 @@ The pending list `signoff/pending` holds no row. What is thin, estimated or not 
   FF is +2.4 ps (`nhid_4[2]`); the top's hold at FF is +3.7 ps, on a scan hop between two
   result registers; the top's setup at SS is +12.6 ps, on the epoch inputs against their 520 ps
   budget; sign-off's port skew at the top is 38.2 ps of 47.15 ps, with a head register
-  (`scan_head_q[10]`) the latest at FF.
+  (`scan_head_q[10]`) the latest at FF, because its leaf buffer stands 20 um away (cause of
+  that placement not found).
 - Estimates. Every path through an SRAM is timed on the fakeram's typical-only view with a 10%
   derate, because the kit has no SS or FF view of it, so every slack above is an estimate. SRAM
   power is the specification's 3.5 mW per 256x64 and 6 mW per 256x128, not a characterized

@@ -172,7 +172,7 @@ check-reset-x:
 	$(PYTHON) scripts/reset_x_sim.py
 
 pin-order:
-	$(PYTHON) flow/eor_top/pin_order.py > flow/eor_top/pin_order.txt
+	$(PYTHON) flow/eor_top/pin_order.py
 
 # MODEL CHECKING (outside CI)
 model:

@@ -463,7 +463,9 @@ Power-up sequence:
    every request returns RECIRCULATE and every epoch message is unexpected.
 
 The same steps from the third on apply after a core reset alone, which must be followed by the
-check of ``STATUS.lost`` under Software rules. The cycle-exact behaviour is in the interface
+check of ``STATUS.lost`` under Software rules. A core reset keeps every table write whose
+``TW_CMD`` ended with OKAY, in all four copies, also when an APB reset follows it or comes with
+it. The cycle-exact behaviour is in the interface
 specification, section Resets.
 
 Scan
@@ -649,11 +651,12 @@ The block's hardware leaves four duties to the chip's software, and the driver m
 * Stale entries. Before arming epoch ``E``, software invalidates or rewrites every adjacency
   entry whose version is ``E - 128`` (mod 256). The 8-bit version compare cannot tell such an
   entry from a current one, and it would forward again.
-* Lost writes. A core reset while a table write drains, or while a ``TW_CMD`` waits, sets
-  ``STATUS.lost``. Software clears the bit through ``STATUS_CLEAR``, then rewrites in order the
-  last completed write of each group and every write whose ``TW_CMD`` ended with PSLVERR. Only
-  one write is in flight at a time, so the driver keeps the last completed write of each group
-  and any write refused with PSLVERR. ``TW_CMD`` ends with PSLVERR while the bit is set.
+* Writes met by a core reset. A core reset while a table write drains, or while a ``TW_CMD``
+  waits, sets ``STATUS.lost``. Software clears the bit through ``STATUS_CLEAR``, then repeats in
+  order every write whose ``TW_CMD`` ended with PSLVERR, so the driver keeps each such write
+  until it has been repeated. ``TW_CMD`` ends with PSLVERR while the bit is set. A write whose
+  ``TW_CMD`` ended with OKAY is never lost, because the write buffers drain into their macros
+  when the slices enter reset.
 
 The rules are stated in the interface specification, section Software rules, and the reasons
 in the plan, sections Table writes and Epoch protocol and live window.

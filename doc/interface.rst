@@ -289,10 +289,10 @@ Software rules
 * Before arming epoch ``E``, software invalidates or rewrites every adjacency entry whose
   version is ``E - 128`` (mod 256). An entry left alone for 128 epochs no longer trails the
   tag and forwards again.
-* After ``STATUS.lost`` is set, software clears the bit, then rewrites, in order, the last
-  completed write of each group and every write whose ``TW_CMD`` access ended with PSLVERR.
-  ``TW_CMD`` ends with PSLVERR while ``STATUS.lost`` is set, so no write can slip in ahead of
-  the rewrites.
+* After ``STATUS.lost`` is set, software clears the bit, then repeats, in order, every write
+  whose ``TW_CMD`` access ended with PSLVERR. ``TW_CMD`` ends with PSLVERR while
+  ``STATUS.lost`` is set, so no write can slip in ahead of the repeats. A write whose
+  ``TW_CMD`` ended with OKAY needs no repeat, whatever reset followed it.
 * The controller holds one ready epoch. Software arms ``E + 1`` only after ``EPOCH_STATUS``
   shows ``ack_sent`` for ``E``, or after ``E`` was committed or aborted.
 * Software writes the participant mask and chip ID before loading the window.
@@ -307,12 +307,20 @@ Core reset (``core_rst_n``):
 
 * Requests are ignored and ``res{p}_valid`` is low from the first edge of reset. Results of
   requests in flight are dropped. ``res{p}_data`` reads zero from the second edge of reset
-  until the first result after it.
+  until the first result after it. This holds for a reset of any width, including a pulse
+  that no rising edge of ``core_clk`` samples low. The first edge of reset is then the first
+  rising edge after the assertion.
 * ``epoch_in_ready`` and ``epoch_out_valid`` are low. A message held in ``epoch_out`` is dropped.
-* Write buffers, the window, the epoch state, the counters, ``PARTICIPANTS``, ``CHIP_ID`` and
-  the core channel are cleared. Table contents are kept.
-* An APB access to a core register ends with PSLVERR. If a table write had not finished
-  draining, or a ``TW_CMD`` access was waiting, ``STATUS.lost`` is set.
+* The window, the epoch state, the counters, ``PARTICIPANTS``, ``CHIP_ID`` and the core
+  channel are cleared. The counters count no event of a request that the reset dropped.
+* Table contents are kept. Each write buffer that holds a write drains into its macro at the
+  first edge of the slices' reset, so every write whose ``TW_CMD`` ended with OKAY is in all
+  four copies. A write whose ``TW_CMD`` access the reset ended with PSLVERR is in all four
+  copies or in none.
+* An APB access to a core register that the core has not answered ends with PSLVERR, and one
+  that it has answered ends with that answer (section APB access latency). If a table write
+  had not been seen drained by the APB side, or a ``TW_CMD`` access was waiting,
+  ``STATUS.lost`` is set.
 * After ``core_rst_n`` rises, the request captured at the fourth rising edge of ``core_clk`` is
   the first accepted, and ``epoch_in_ready`` is high in the cycle before that edge. Core
   registers answer PSLVERR until ``STATUS.core_ready`` reads 1. The release must meet setup
@@ -426,10 +434,13 @@ Three things add to these figures:
   twelfth cycle after the ``TW_CMD``'s ``apb_pready`` cycle or later, so a core access right
   after ``TW_CMD`` takes at most 14.
 * A core reset. An access under way when ``core_rst_n`` is asserted ends by the fourth rising
-  edge of ``apb_pclk`` after the assertion, with PSLVERR unless the core had already answered.
-  The core clears ``core_ready`` at its next edge, and the interface answers at the third
-  ``apb_pclk`` edge after that. Until ``STATUS.core_ready`` reads 1 again, core registers are
-  refused as above.
+  edge of ``apb_pclk`` after the assertion. The core clears its acknowledge and ``core_ready``
+  at its next edge, and the interface answers at the third ``apb_pclk`` edge after that. The
+  access ends with PSLVERR if the core had not answered, and with the core's answer if the
+  acknowledge had been high for more than one ``apb_pclk`` period at that core edge. Between
+  the two, either can happen. The reset never changes an answer, so an access that ends with
+  OKAY returns the register's value for a read, and a write that the core refused ends with
+  PSLVERR. Until ``STATUS.core_ready`` reads 1 again, core registers are refused as above.
 * An APB reset. An access under way is taken again in the second ``apb_pclk`` cycle after
   ``apb_presetn`` rises, as if its setup phase were in that cycle. A core access can then wait
   up to 13 more cycles for a ``TW_CMD`` issued before the reset.

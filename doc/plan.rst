@@ -198,13 +198,18 @@ registered again at the engine. The engine therefore counts the channel busy fro
 which it sends the write and ignores ``tw_busy`` for the next ``SETTLE_CYCLES`` (4) edges,
 rather than waiting for the first busy that it sees.
 
-A core reset clears the write buffers. A write still draining is lost, and a ``TW_CMD``
-access still waiting ends with PSLVERR. The APB side knows both states itself. When the
-synchronized core reset reaches it while the channel is busy or an access waits, it sets the
-sticky bit ``STATUS.lost``. Software then follows the rewrite rule in the interface
-specification (section Software rules). Because only one write can be in flight, the lost write
-is always the last completed write of its group, and the waiting one is the access that ended
-with PSLVERR.
+A core reset drains the write buffers rather than clearing them. At the first edge of the
+slices' reset each busy buffer writes its macro, and the lookup that needed the macro in that
+cycle is dropped with the rest of the pipeline. The engine sends a write at the edge that
+raises the acknowledge, and the slices load it one edge later, while the slices enter reset
+at least three edges after the reset reaches the top. A write whose ``TW_CMD`` ended with OKAY
+is therefore in all four copies after any core reset. A ``TW_CMD`` access that the reset meets
+before the acknowledge ends with PSLVERR, and its write was sent to all four slices or to none,
+so the copies stay equal either way. The APB side knows itself when a core reset meets a table
+write, from the start of the ``TW_CMD`` access until it sees the drain. It then sets the
+sticky bit ``STATUS.lost``, and software repeats every write whose ``TW_CMD`` ended with
+PSLVERR (interface specification, section Software rules). An APB reset clears the bit, but
+it cannot lose a write, because the copies never differ.
 
 Epoch protocol and live window
 ------------------------------
@@ -301,10 +306,19 @@ again at its input and uses it as a synchronous reset. A reset of one domain alo
 other running, and while a domain is in reset its ports accept nothing.
 
 * Core reset. Requests are ignored, results in flight are dropped, ``epoch_in_ready`` is low
-  and the controller's state, the window, the counters, the write buffers and the core channel
-  are cleared. Table contents are kept, and the window is not loaded until software loads it.
-  The APB side answers core-register accesses with PSLVERR until ``STATUS.core_ready`` is set,
-  and sets ``STATUS.lost`` as described under table writes.
+  and the controller's state, the window, the counters and the core channel are cleared. The
+  write buffers drain, and table contents are kept. The window is not loaded until software
+  loads it. The APB side answers core-register accesses with PSLVERR until
+  ``STATUS.core_ready`` is set, and sets ``STATUS.lost`` as described under table writes.
+* Every top register that takes a slice output (result valid, counters, the engine's copy of
+  ``tw_busy``) is held in reset until the slices have entered theirs, through ``slices_run``,
+  the AND of the synchronized reset and its copy for the slices. A reset pulse that no edge
+  samples holds the synchronizer low for two edges only, and the slices, two registers further
+  on, keep running for two more. Without the hold, the top would take the output of a dropped
+  request.
+* The core channel's answer registers (read data and error) have no reset. A core reset that
+  follows the acknowledge cannot change the answer while the APB side takes it, and the core
+  loads them again only for the next access.
 * APB reset. The APB registers return to their reset values and the staging registers keep
   their contents (they have no reset). The core side keeps running. A core access under way when the
   APB reset arrives takes effect once, as issued, or not at all. The channel's handshake

@@ -207,6 +207,22 @@ module eor_core_regs (
     endcase
   end
 
+  // ANSWER
+  // No reset, so a core reset that comes after the acknowledge cannot change
+  // the answer while the APB side takes it. It is loaded again only for the
+  // next access, which the APB side issues after it has taken this one.
+  always_ff @(posedge clk) begin
+    if (execute) begin
+      if (write_q) begin
+        chan_rdata <= '0;
+        chan_error <= !write_ok;
+      end else begin
+        chan_rdata <= read_data;
+        chan_error <= !read_ok;
+      end
+    end
+  end
+
   // HANDSHAKE
   // A table write keeps the acknowledge high until it has drained in every
   // slice, which holds off the next core access, including ARM and WINDOW.
@@ -214,8 +230,6 @@ module eor_core_regs (
     if (!rst_n) begin
       state_q <= IDLE;
       chan_ack <= 1'b0;
-      chan_rdata <= '0;
-      chan_error <= 1'b0;
     end else begin
       case (state_q)
         IDLE: begin
@@ -226,13 +240,6 @@ module eor_core_regs (
         EXECUTE: begin
           state_q <= HOLD;
           chan_ack <= 1'b1;
-          if (write_q) begin
-            chan_rdata <= '0;
-            chan_error <= !write_ok;
-          end else begin
-            chan_rdata <= read_data;
-            chan_error <= !read_ok;
-          end
         end
         HOLD: begin
           if (!request & !(is_tw_cmd & tw_busy)) begin

@@ -226,8 +226,12 @@ module eor_top #(
     result_run_q <= slices_run;
   end
 
+  // Valid is held clear until the slices leave reset. A reset pulse that no
+  // edge samples low holds the synchronizer low for two edges only, while the
+  // slices keep running for two more, so core_rst_sync_n alone would let a
+  // result of a dropped request through.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
+    if (!slices_run) begin
       res_valid_q <= '0;
     end else begin
       res_valid_q <= slice_res_valid;
@@ -388,9 +392,10 @@ module eor_top #(
   );
 
   // TABLE WRITER
+  // Its busy register samples the slices' tw_busy, so it leaves reset with them.
   eor_table_writer u_table_writer (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (slices_run),
     .scan_en     (scan_en),
     .capture     (tw_capture),
     .start       (tw_start),
@@ -462,10 +467,12 @@ module eor_top #(
   end
 
   // SLICE COUNTERS
+  // Held in reset with the result valid, so that no event of a dropped request
+  // is counted.
   for (genvar s = 0; s < 4; s++) begin : gen_counters
     eor_slice_counters u_counters (
       .clk       (core_clk),
-      .rst_n     (core_rst_sync_n),
+      .rst_n     (slices_run),
       .evt_pulse (slice_evt_pulse[s]),
       .count     (count[7 * s +: 7])
     );

@@ -22,7 +22,10 @@ module eor_write_buffer #(
   logic       load_clk;
 
   // DRAIN AND TAKE
-  assign due = age[6];
+  // A reset drains the buffer at its first edge, so a core reset never loses a
+  // write. The lookup that needed the macro in that cycle is dropped by the
+  // same reset.
+  assign due = age[6] | ~rst_n;
   assign drain = valid & (~conflict | due);
   assign take = valid & conflict & due;
 

@@ -57,7 +57,7 @@ reason = "APB command and staged table write, held from before the request rises
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.chan_rdata", "u_core_regs.chan_error"]
-reason = "read data and error, held by the core until the request drops. The APB side samples them only after the synchronized acknowledge."
+reason = "read data and error, loaded only when the core executes an access and not cleared by a core reset, so they are held from the acknowledge until the APB side has taken them and issued its next request. The APB side samples them only after the synchronized acknowledge."
 
 # STRUCTURE
 # Only ACK messages are sent, so the type bits other than 61 stay zero, and bits

@@ -193,17 +193,21 @@ The core channel carries one write at a time. After a ``TW_CMD`` is accepted the
 busy (``STATUS.busy``) until the write has drained in all four slices, and any later access to
 a core register waits with ``apb_pready`` low. This keeps ``ARM`` and ``WINDOW`` behind the
 writes that precede them, and at most one write is in the buffers at any time. Note that the
-write passes the slice's input register before it loads the buffer, and ``tw_busy`` is
-registered again at the engine. The engine therefore counts the channel busy from the edge on
-which it sends the write and ignores ``tw_busy`` for the next ``SETTLE_CYCLES`` (4) edges,
-rather than waiting for the first busy that it sees.
+slices load the write at the edge after the engine sends it, and ``tw_busy`` is registered
+again at the engine. The engine therefore counts the channel busy from the edge on which it
+sends the write and ignores ``tw_busy`` for the next ``SETTLE_CYCLES`` (4) edges, rather than
+waiting for the first busy that it sees.
 
 A core reset drains the write buffers rather than clearing them. At the first edge of the
 slices' reset each busy buffer writes its macro, and the lookup that needed the macro in that
 cycle is dropped with the rest of the pipeline. The engine sends a write at the edge that
-raises the acknowledge, and the slices load it one edge later, while the slices enter reset
-at least three edges after the reset reaches the top. A write whose ``TW_CMD`` ended with OKAY
-is therefore in all four copies after any core reset. A ``TW_CMD`` access that the reset meets
+raises the acknowledge, and the slices load it at the next edge. The slices enter reset two
+edges after the top, at the third rising edge after the assertion at the earliest, so a write
+that was sent is always loaded first and then drained. The assertion is asynchronous, and
+registers of the top can see it one edge apart. The engine's send register therefore has no
+reset, so a write goes out whenever the channel reached the edge that acknowledges it, even
+if the acknowledge register saw the reset first. A write whose ``TW_CMD`` ended with OKAY is
+therefore in all four copies after any core reset. A ``TW_CMD`` access that the reset meets
 before the acknowledge ends with PSLVERR, and its write was sent to all four slices or to none,
 so the copies stay equal either way. The APB side knows itself when a core reset meets a table
 write, from the start of the ``TW_CMD`` access until it sees the drain. It then sets the
@@ -310,8 +314,9 @@ other running, and while a domain is in reset its ports accept nothing.
   write buffers drain, and table contents are kept. The window is not loaded until software
   loads it. The APB side answers core-register accesses with PSLVERR until
   ``STATUS.core_ready`` is set, and sets ``STATUS.lost`` as described under table writes.
-* Every top register that takes a slice output (result valid, counters, the engine's copy of
-  ``tw_busy``) is held in reset until the slices have entered theirs, through ``slices_run``,
+* The request valid register and every top register that takes a slice output (result valid,
+  counters, the engine's copy of ``tw_busy``) are held in reset until the slices have entered
+  theirs, through ``slices_run``,
   the AND of the synchronized reset and its copy for the slices. A reset pulse that no edge
   samples holds the synchronizer low for two edges only, and the slices, two registers further
   on, keep running for two more. Without the hold, the top would take the output of a dropped
@@ -319,6 +324,10 @@ other running, and while a domain is in reset its ports accept nothing.
 * The core channel's answer registers (read data and error) have no reset. A core reset that
   follows the acknowledge cannot change the answer while the APB side takes it, and the core
   loads them again only for the next access.
+* After a core reset the channel holds ``core_ready`` low for 15 cycles, about three
+  ``apb_pclk`` periods, and then until it sees the APB side's request low. The APB side
+  therefore sees every core reset however short it is, ends the access under way, and no
+  access is taken twice.
 * APB reset. The APB registers return to their reset values and the staging registers keep
   their contents (they have no reset). The core side keeps running. A core access under way when the
   APB reset arrives takes effect once, as issued, or not at all. The channel's handshake

@@ -87,12 +87,12 @@ module eor_table_writer (
     .gated_clk   (broadcast_clk)
   );
 
+  // No reset. The assertion of the core reset is asynchronous, so the channel's
+  // acknowledge can miss it at the edge where this register would see it. A write
+  // that is acknowledged is then still sent, and the slices load it before their
+  // own reset begins.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tw_valid <= 1'b0;
-    end else begin
-      tw_valid <= start;
-    end
+    tw_valid <= start;
   end
 
   always_ff @(posedge broadcast_clk) begin

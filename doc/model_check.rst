@@ -47,12 +47,12 @@ a thread reaches first.
    * - ``table_write``
      - 2 slices, 2 addresses of one macro plus the other bank, take limit 3, word versions
        mod 3
-     - fails on ``slices agree with software once settled`` after 2.3 to 2.9 million states,
-       17 to 23 s
-     - passes, 2,847,069 states, 28 to 29 s
+     - fails on ``slices agree with software once settled`` after 0.5 to 1.7 million states,
+       4 to 34 s
+     - passes, 2,787,624 states, 33 to 36 s
 
-The times are from two runs of each set. The three amended runs take 3 min 14 s to 3 min 34 s
-together, and the written runs 25 to 31 s. The liveness pass of ``epoch`` at the size of
+The times are from at least two runs of each set. The three amended runs take 3 min 14 s to
+4 min 3 s together, the longer times on a loaded machine. The liveness pass of ``epoch`` at the size of
 ``epoch_wide`` took a further 8 minutes on its own (594 s for the whole run, which passed), so
 ``epoch_wide`` keeps only the deadlock check.
 
@@ -208,8 +208,9 @@ bank, or for the interface and encap groups an outcome already decided by rules 
 request that needs no word of the macro. Each edge takes any request in each slice.
 
 The engine accepts a waiting ``TW_CMD`` when it is idle and loads its output register. The
-write reaches the slice input register one edge later and the write buffer another edge
-later (edge B). It drains in a cycle whose lookup needs no word of the macro or reads the
+write reaches a slice input register one edge later and the write buffer another edge later
+(edge B). The RTL has no such input register and loads the buffers straight from the slice's
+ports, so the model gives a write one edge more to reach the buffers than the RTL does. It drains in a cycle whose lookup needs no word of the macro or reads the
 buffered address. A write still buffered ``TAKE`` cycles after B takes the next cycle, and
 the lookup that needed the macro is recirculated. ``TAKE`` is 3 in place of 64. Each slice
 registers ``tw_busy`` from its input register and its buffer. The engine ignores ``tw_busy``
@@ -220,19 +221,24 @@ The lookup is modelled from the top request register (edge R) and the slice inpu
 at R + 2, so the word a lookup uses is fixed on that edge, and the read register at R + 3 adds
 nothing to check.
 
-A core reset can occur at any edge. It clears the pipeline, the engine and the buffers and
-keeps the macro contents. It sets ``lost`` if the engine was busy or a ``TW_CMD`` was
-waiting, and the waiting access ends with PSLVERR. Software issues writes one at a time.
-Whenever ``lost`` is set it may look at ``STATUS``, and it always does after a PSLVERR. It
-then applies the rule of the specification (section Software rules): rewrite the last
-completed write, then the write that ended with PSLVERR, then clear ``lost``.
+A core reset can occur at any edge. It clears the engine and the channel at once, and the
+slices keep running until their own reset, ``SLICE_RESET`` (3) edges later as in the RTL. At
+that edge each buffer that holds a write drains into its macro, the lookup of that edge is
+dropped and the slices are cleared. No request is taken from the reset on. The reset sets
+``lost`` if the engine was busy or a ``TW_CMD`` was waiting. The waiting access ends with
+PSLVERR, and an accepted access whose answer had not yet been given ends with OKAY or
+PSLVERR. Software issues writes one at a time. Whenever ``lost`` is set it may look at
+``STATUS``, and it always does after a PSLVERR. It then applies the rule of the
+specification (section Software rules): clear ``lost``, then repeat in order every write that
+ended with PSLVERR.
 
 The model checks the following:
 
 * Data. A lookup uses exactly the word of the last write loaded by edge R + 1, and the two
   slices use the same word for requests captured on the same edge. Every copy, buffer or
-  macro, holds the word of the last load. This holds for every address that no core reset
-  has cut a write to.
+  macro, holds the word of the last load, also across core resets.
+* Reset. No write that the engine has sent is still short of the buffers when the slices'
+  reset comes.
 * Order. The engine never accepts while a slice holds a write in its input register or buffer,
   a buffer is never loaded while busy, and the macro is never read and written in one cycle.
 * Bounded completion. Every write drains within ``TAKE`` + 1 cycles of B.
@@ -245,15 +251,16 @@ The model checks the following:
 
 Covers make sure that the model reaches a lookup that takes the buffered word, a take, slices
 that drain on different edges, a core reset between the drains of the two slices, a core
-reset with one write draining and another waiting, a write issued while ``lost`` is set, and
-slices that agree again after a lost write.
+reset with one write draining and another waiting, a write issued while ``lost`` is set, a
+drain by the slices' reset, a core reset right after the engine sent a write, a PSLVERR for a
+write that was sent, and a ``TW_CMD`` issued ahead of a repeat.
 
 The model leaves out the following:
 
 * Four slices, three groups, the ways and the second bank's own buffer. Two slices at
   different edges already give every drain order, and the groups share one channel.
-* Clock-domain crossing. An APB access reaches the engine with no delay, and its OKAY is
-  given when the engine accepts it.
+* Clock-domain crossing. An APB access reaches the engine with no delay, and its answer is
+  given in a step of its own after the engine accepts it.
 * The three ignored edges after the core reset is released, and the counters.
 * Words are atomic values, so a mix of two words cannot be represented. The code and the
   mask are not modelled.
@@ -263,34 +270,30 @@ The model leaves out the following:
 Table-write findings
 --------------------
 
-**T1, a lost write that is never rewritten (high).** The rule to rewrite the last completed
-write works only if software applies it before its next ``TW_CMD``. A software thread that was
-idle during the reset gets no PSLVERR and can issue a write first. That write then becomes the
-last completed one. The trace that leaves the slices different:
+**T1, a repeat that puts back an older word (high).** Software repeats a write that ended
+with PSLVERR once it sees ``lost``. A software thread that did not see that PSLVERR can issue
+a newer write to the same entry first, and the repeat then overwrites it. The trace of the
+written form:
 
-#. ``TW_CMD`` W0 to address 0 ends with OKAY and loads both buffers.
-#. Slice 0 drains W0 in a free slot. Slice 1 has a read of address 1 in that slot and keeps
-   W0.
-#. A core reset arrives and sets ``lost``. Slice 0 holds W0 and slice 1 the old word.
-#. Software, which has not read ``STATUS``, issues W1 to address 1. It ends with OKAY.
-#. Software sees ``lost``, rewrites the last completed write (W1), has no PSLVERR write and
-   clears ``lost``.
-#. Address 0 holds W0 in slice 0 and the old word in slice 1 for good, so two pipes forward
-   with different entries.
+#. ``TW_CMD`` W1 to address 0 waits for the channel when a core reset arrives. It ends with
+   PSLVERR and sets ``lost``.
+#. Software, which has not read ``STATUS``, issues W2 to address 0 once the reset is over. The
+   engine accepts it, a second core reset follows, and W2 ends with OKAY. Both slices drain
+   W2 at their reset.
+#. Software sees ``lost`` and repeats W1, which the engine accepts.
+#. Both slices then hold W1 at address 0, while software's last write there was W2.
 
 We propose that ``TW_CMD`` ends with PSLVERR, without a transfer, while ``STATUS.lost`` is
-set. The software rule then becomes: when ``STATUS.lost`` is set, clear it, then rewrite in
-order the last completed write of each group and every write that ended with PSLVERR since.
-A reset during the rewrites sets the bit again and they start over. The amended model
-(``LOST_INTERLOCK``) passes with this rule, which the specification and the RTL have taken
-over. A software rule alone (read ``STATUS`` before each ``TW_CMD``) still leaves a reset
-between that read and the command, and we did not model it.
+set. W2 is then refused as well and repeated after W1, in order. A reset during the repeats
+sets the bit again and they start over. The amended model (``LOST_INTERLOCK``) passes with
+this rule, which the specification and the RTL have taken over. A software rule alone (read
+``STATUS`` before each ``TW_CMD``) still leaves a reset between that read and the command, and
+we did not model it.
 
 **T2, the engine looking at tw_busy too early.** This counterexample was hit while the model
 was being written. With ``BLIND`` = 1 the engine samples ``tw_busy`` before the write has
-reached it and goes idle while both buffers hold the write. A core reset on the next edge
-then clears the buffers without setting ``lost``, and the write is lost silently, which is
-finding R5 again. The engine must ignore ``tw_busy`` for as many edges as the write takes from
+reached it, goes idle while both slices still hold the write and can send the next write
+into a busy slice. The engine must ignore ``tw_busy`` for as many edges as the write takes from
 the engine's register to the first ``tw_busy`` sample that includes it. This is 2 in the model.
 The RTL has its own count (``SETTLE_CYCLES`` in ``eor_table_writer``, 4 edges), which must
 cover its own path.
@@ -313,9 +316,13 @@ Each check was seen to fail on a broken model, so none of them holds by construc
    * - written table with the unexpected-message check off
      - liveness fails (E2), and with E3 open the order assertion fails
    * - channel bound ``TAKE`` + 4 instead of ``TAKE`` + 5
-     - ``core channel busy too long``, 40,164 states
+     - ``core channel busy too long``, 91,211 states
    * - ``BLIND`` = 1
-     - T2, 662 states
+     - T2, ``engine issued while a slice was busy``, 11,233 states
+   * - ``SLICE_RESET`` = 2, the slices' reset one edge earlier
+     - ``write cut before the slices loaded it``, 2,263 states
+   * - the core reset clears the buffers instead of draining them
+     - ``every copy holds the word of the last load``, 10,725 states
 
 Bench cases
 -----------

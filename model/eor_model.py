@@ -404,10 +404,14 @@ class Slice:
         self.adjacency = [[[0] * 256 for _ in range(ways)] for _ in range(2)]
         self.interface = [0] * 256
         self.encap = [[0] * 256 for _ in range(2)]
+        self.buffers = [None, None, None]
         self.reset()
 
     def reset(self):
-        self.buffers = [None, None, None]
+        # The reset writes each held entry into its macro.
+        for table, buffer in enumerate(self.buffers):
+            if buffer is not None:
+                self._drain(table)
         self.window = (False, 0, 0)
         self.lookups = {}
         self.res_valid = False
@@ -427,14 +431,16 @@ class Slice:
 
         # Load the buffer after both macro cycles, which see the buffer as it stood before this edge.
         if table_write is not None:
-            table, way, index, codeword = table_write
-            if self.buffers[table] is not None:
-                raise RuntimeError("table write broadcast while the buffer is still full")
-            self.buffers[table] = Buffer(way, index, codeword, edge)
+            self.load(edge, *table_write)
 
         if request is not None:
             self.lookups[edge] = Lookup(edge, unpack_request(request))
             self._count(REQUESTS)
+
+    def load(self, edge, table, way, index, codeword):
+        if self.buffers[table] is not None:
+            raise RuntimeError("table write broadcast while the buffer is still full")
+        self.buffers[table] = Buffer(way, index, codeword, edge)
 
     def _count(self, counter):
         self.counters[counter] = (self.counters[counter] + 1) & MASK32
@@ -748,6 +754,12 @@ class EorModel:
         if self._waiting is not None:
             self._waiting.finish(Resp.SLVERR)
             self._waiting = None
+
+        # A scheduled write left the engine with its acknowledge, and the slices load it
+        # before their own reset, which then drains it with any buffered write.
+        if self._table_write is not None:
+            for slice_ in self.slices:
+                slice_.load(self.edge, *self._table_write[1:])
         self._clear_core()
         self._core_asserted = not release
         self._reset_edges = RESET_EDGES

@@ -117,6 +117,10 @@ def lookup(bench, nhid=NHID, tag=HIGH, pipe=0, handle=0x1234, tc=5, ttl=0x40):
     return bench.result(pipe, captured)
 
 
+def copies(model, table, index, way=0):
+    return [model.slices[pipe].macro_word(table, index, way) for pipe in range(4)]
+
+
 def expected_rewrite(tc=5, ttl=0x40):
     return (DMAC.to_bytes(6, "big") + SMAC.to_bytes(6, "big")
             + bytes([0x81, 0x00, tc << 5 | 0x1, 0x23, 0x88, 0x47])
@@ -1082,6 +1086,7 @@ def test_table_write_refused_while_lost():
     model.core_reset()
     bench.idle(3)
     assert bench.read("STATUS") & 0b101 == 0b101
+    assert copies(model, Table.ADJACENCY, eor.hash(NHID)) == [eor.secded_encode64(adjacency(ifindex=IFINDEX + 1))] * 4
     assert model.write_table(Table.INTERFACE, 3, interface()) == Resp.SLVERR
     assert not model.busy
     bench.idle(10)
@@ -1176,40 +1181,93 @@ def test_core_registers_refused_until_ready():
     assert model.register_write("CHIP_ID", 1) == Resp.OKAY
 
 
-def test_core_reset_during_drain_sets_lost():
+def test_core_reset_during_drain_sets_lost_and_drains():
     bench = configured()
     model = bench.model
-    old = eor.secded_encode64(adjacency())
     new = eor.secded_encode64(adjacency(ifindex=IFINDEX + 1))
     assert model.write_table(Table.ADJACENCY, eor.hash(NHID), adjacency(ifindex=IFINDEX + 1)) == Resp.OKAY
     for _ in range(4):
         bench.step({0: eor.pack_request(OTHER_SET, HIGH)})
     assert bench.read("STATUS") >> 1 & 3 == 0b01
+    assert model.slices[0].busy and not model.slices[1].busy
     model.core_reset()
     assert bench.read("STATUS") >> 1 & 3 == 0b10
-    assert model.slices[0].macro_word(Table.ADJACENCY, eor.hash(NHID)) == old
-    assert model.slices[1].macro_word(Table.ADJACENCY, eor.hash(NHID)) == new
+    assert copies(model, Table.ADJACENCY, eor.hash(NHID)) == [new] * 4
     assert model.register_write("STATUS_CLEAR", 1 << 2) == Resp.OKAY
     assert bench.read("STATUS") >> 2 & 1 == 0
+
+
+@pytest.mark.parametrize("apb_reset", [False, True])
+def test_core_reset_keeps_buffered_write_in_every_pipe(apb_reset):
+    bench = configured()
+    model = bench.model
+    model.preload(Table.INTERFACE, IFINDEX + 1, interface(smac=0x222222222222))
+    assert model.write_table(Table.ADJACENCY, eor.hash(NHID), adjacency(ifindex=IFINDEX + 1)) == Resp.OKAY
+
+    # reads of another set of the bank keep every buffer full
+    blocking = {pipe: eor.pack_request(OTHER_SET, HIGH) for pipe in range(4)}
+    for _ in range(20):
+        bench.step(blocking)
+    assert all(slice_.busy for slice_ in model.slices)
+    assert copies(model, Table.ADJACENCY, eor.hash(NHID)) == [eor.secded_encode64(adjacency())] * 4
+
+    model.core_reset()
+    if apb_reset:
+        model.apb_reset()
+    bench.idle(3)
+    assert bench.read("STATUS") == (0b001 if apb_reset else 0b101)
+    assert model.register_write("WINDOW", WIDTH << 8 | HIGH) == Resp.OKAY
+    bench.idle(3)
+    for pipe in range(4):
+        result = lookup(bench, pipe=pipe)
+        assert result.action == Action.FORWARD, pipe
+        assert result.ifindex == IFINDEX + 1
+        assert result.rewrite[6:12] == bytes([0x22] * 6)
+    assert {model.counter(pipe, "taken") for pipe in range(4)} == {0}
+
+
+@pytest.mark.parametrize("table", [Table.ADJACENCY, Table.INTERFACE, Table.ENCAP])
+def test_core_reset_right_after_table_write(table):
+    bench = configured()
+    model = bench.model
+    index = {Table.ADJACENCY: 0x0FF, Table.INTERFACE: 9, Table.ENCAP: 0x1FE}[table]
+    data = {Table.ADJACENCY: adjacency(key=OTHER_BANK), Table.INTERFACE: interface(smac=3),
+            Table.ENCAP: encap(dmac=4)}[table]
+    encode = eor.secded_encode64 if table == Table.ADJACENCY else eor.secded_encode128
+    assert model.write_table(table, index, data) == Resp.OKAY
+    model.core_reset()
+    assert copies(model, table, index) == [encode(data)] * 4
+    assert bench.read("STATUS") & 0b110 == 0b100
+    model.apb_reset()
+    bench.idle(3)
+    assert bench.read("STATUS") == 0b001
+    assert copies(model, table, index) == [encode(data)] * 4
 
 
 def test_core_reset_with_waiting_table_write_sets_lost():
     bench = configured()
     model = bench.model
-    model.preload(Table.ADJACENCY, eor.hash(NHID), adjacency())
-    assert model.write_table(Table.INTERFACE, 3, interface()) == Resp.OKAY
-    model.idle(6)
-    assert model.busy
-    model.idle(1)
-    assert not model.busy
-    assert model.register_write("STATUS_CLEAR", 4) == Resp.OKAY
-    assert model.write_table(Table.ADJACENCY, eor.hash(NHID), adjacency()) == Resp.OKAY
+    new = eor.secded_encode64(adjacency(ifindex=IFINDEX + 1))
+    assert model.write_table(Table.ADJACENCY, eor.hash(NHID), adjacency(ifindex=IFINDEX + 1)) == Resp.OKAY
     bench.step({0: eor.pack_request(OTHER_SET, HIGH)})
+    bench.step({0: eor.pack_request(OTHER_SET, HIGH)})
+    assert model.register_write("TW_ADDR", ENCAP << 16 | Table.ENCAP) == Resp.OKAY
+    for position in range(4):
+        assert model.register_write(f"TW_DATA{position}", encap(dmac=5) >> 32 * position & eor.MASK32) == Resp.OKAY
     access = model.apb_issue(True, eor.REGISTER_ADDRESS["TW_CMD"], 0)
     assert not access.done
     model.core_reset()
     assert access.done and access.resp == Resp.SLVERR
-    assert bench.read("STATUS") >> 2 & 1 == 1
+    assert bench.read("STATUS") >> 1 & 3 == 0b10
+    assert copies(model, Table.ADJACENCY, eor.hash(NHID)) == [new] * 4
+    assert copies(model, Table.ENCAP, ENCAP) == [eor.secded_encode128(encap())] * 4
+
+    # software clears the bit and repeats the refused write
+    bench.idle(3)
+    assert model.register_write("STATUS_CLEAR", 1 << 2) == Resp.OKAY
+    assert model.register_write("TW_CMD", 0) == Resp.OKAY
+    bench.idle(10)
+    assert copies(model, Table.ENCAP, ENCAP) == [eor.secded_encode128(encap(dmac=5))] * 4
 
 
 def test_core_reset_drops_held_ack_and_epoch_state():

@@ -2,6 +2,7 @@ const
   TAKE: 3;                -- stands for the 64 cycles before a write takes its macro
   VALUES: 3;              -- word versions modulo this
   BLIND: 2;               -- cycles the engine ignores tw_busy after it accepts a write
+  SLICE_RESET: 3;         -- edges from a core reset to the first edge of the slices' reset
   LOST_INTERLOCK: 0;      -- 1 refuses TW_CMD while STATUS.lost is set
   CHANNEL_LIMIT: TAKE + 5;
 
@@ -10,6 +11,7 @@ type
   Address: 0..1;
   Value: 0..VALUES-1;
   Request: 0..2;          -- 0 and 1 read that address, 2 needs no word of the macro
+  FailedId: 0..1;
   Lookup: record
     valid: boolean;
     addr: Address;
@@ -34,7 +36,7 @@ type
     busy: boolean;        -- tw_busy output register
     mem: array [Address] of Value;
   end;
-  Phase: enum { NORMAL, NOTICE, REWRITE_LAST, REWRITE_FAILED, DONE };
+  Phase: enum { NORMAL, NOTICE, REPEAT };
 
 var
   -- CORE
@@ -42,18 +44,18 @@ var
   tw_top: Write;          -- engine output register
   engine_busy: boolean;
   engine_blind: 0..BLIND;
+  reset_left: 0..SLICE_RESET;         -- edges to the slices' reset, 0 when out of reset
 
   -- APB SIDE AND SOFTWARE
   cmd: Write;             -- TW_CMD access waiting for the core
+  accepted: Write;        -- TW_CMD access the engine took, not yet ended
   lost: boolean;
-  last_ok: Write;         -- last write whose TW_CMD ended with OKAY
-  failed: Write;          -- write whose TW_CMD ended with PSLVERR
+  failed: array [FailedId] of Write;  -- writes whose TW_CMD ended with PSLVERR, oldest first
   recovery: Phase;
   table: array [Address] of Value;    -- what software has written
 
   -- GHOSTS
   logical: array [Address] of Value;  -- word that every lookup must see
-  dirty: array [Address] of boolean;  -- a core reset cut a write to this address
   channel_wait: 0..CHANNEL_LIMIT+1;
 
 -- HELPERS
@@ -80,19 +82,32 @@ begin
   undefine b.waited;
 end;
 
-procedure clear_core();
+procedure clear_slice(var sl: Slice);
 begin
-  for s: SliceId do
-    clear_lookup(slice[s].r0);
-    clear_lookup(slice[s].r1);
-    clear_write(slice[s].tw_in);
-    clear_buffer(slice[s].buffer);
-    slice[s].busy := false;
-  end;
-  clear_write(tw_top);
+  clear_lookup(sl.r0);
+  clear_lookup(sl.r1);
+  clear_write(sl.tw_in);
+  clear_buffer(sl.buffer);
+  sl.busy := false;
+end;
+
+procedure clear_engine();
+begin
   engine_busy := false;
   undefine engine_blind;
   undefine channel_wait;
+end;
+
+-- A repeat that fails again is already the oldest entry, so only new writes are queued.
+procedure fail(w: Write);
+begin
+  if recovery = NORMAL then
+    if failed[0].valid then
+      failed[1] := w;
+    else
+      failed[0] := w;
+    end;
+  end;
 end;
 
 function same(a: Write; b: Write): boolean;
@@ -119,17 +134,21 @@ begin
     for a: Address do
       slice[s].mem[a] := 0;
     end;
+    clear_slice(slice[s]);
   end;
-  clear_core();
+  clear_write(tw_top);
+  clear_engine();
+  reset_left := 0;
   clear_write(cmd);
+  clear_write(accepted);
   lost := false;
-  clear_write(last_ok);
-  clear_write(failed);
+  for f: FailedId do
+    clear_write(failed[f]);
+  end;
   recovery := NORMAL;
   for a: Address do
     table[a] := 0;
     logical[a] := 0;
-    dirty[a] := false;
   end;
 end;
 
@@ -155,7 +174,7 @@ ruleset k0: Request; k1: Request do
     request[1] := k1;
 
     -- engine and channel
-    accept := !engine_busy & cmd.valid & (LOST_INTERLOCK = 0 | !lost);
+    accept := reset_left = 0 & !engine_busy & cmd.valid & (LOST_INTERLOCK = 0 | !lost);
     refuse := !engine_busy & cmd.valid & LOST_INTERLOCK = 1 & lost;
     if engine_busy then
       assert channel_wait < CHANNEL_LIMIT "core channel busy too long";
@@ -163,9 +182,7 @@ ruleset k0: Request; k1: Request do
       if engine_blind > 0 then
         engine_blind := engine_blind - 1;
       elsif !old[0].busy & !old[1].busy then
-        engine_busy := false;
-        undefine engine_blind;
-        undefine channel_wait;
+        clear_engine();
       end;
     end;
     clear_write(tw_top);
@@ -177,80 +194,88 @@ ruleset k0: Request; k1: Request do
       engine_busy := true;
       engine_blind := BLIND;
       channel_wait := 0;
-      last_ok := cmd;
-      if same(cmd, failed) then
-        clear_write(failed);
-      end;
+      accepted := cmd;
       clear_write(cmd);
     elsif refuse then
-      failed := cmd;
+      fail(cmd);
       clear_write(cmd);
     end;
 
-    for s: SliceId do
-      -- drain into the macro, or take it
-      drain := false;
-      take := false;
-      if old[s].buffer.valid then
-        if old[s].buffer.left = 0 then
-          drain := true;
-          take := old[s].r1.valid & old[s].r1.addr != old[s].buffer.addr;
-          cover "write took its macro from a lookup" take;
-        elsif !old[s].r1.valid | old[s].r1.addr = old[s].buffer.addr then
-          drain := true;
-        end;
-      end;
+    cover "slices' reset drained a write"
+      reset_left = 1 & exists s: SliceId do old[s].buffer.valid end;
 
-      -- The word is fixed at edge R + 2, by the macro read or by the buffered
-      -- codeword captured with the address, so it is checked here.
-      if old[s].r1.valid & !take then
-        if old[s].buffer.valid & old[s].buffer.addr = old[s].r1.addr then
-          cover "lookup took the buffered word" true;
-          word[s] := old[s].buffer.data;
-        else
-          word[s] := old[s].mem[old[s].r1.addr];
+    for s: SliceId do
+      undefine word[s];
+
+      if reset_left = 1 then
+        -- The reset forces the drain, and the lookup of this edge is dropped with it.
+        assert !old_top.valid & !old[s].tw_in.valid "write cut before the slices loaded it";
+        if old[s].buffer.valid then
+          slice[s].mem[old[s].buffer.addr] := old[s].buffer.data;
         end;
-        if !dirty[old[s].r1.addr] then
+        clear_slice(slice[s]);
+      else
+        -- drain into the macro, or take it
+        drain := false;
+        take := false;
+        if old[s].buffer.valid then
+          if old[s].buffer.left = 0 then
+            drain := true;
+            take := old[s].r1.valid & old[s].r1.addr != old[s].buffer.addr;
+            cover "write took its macro from a lookup" take;
+          elsif !old[s].r1.valid | old[s].r1.addr = old[s].buffer.addr then
+            drain := true;
+          end;
+        end;
+
+        -- The word is fixed at edge R + 2, by the macro read or by the buffered
+        -- codeword captured with the address, so it is checked here.
+        if old[s].r1.valid & !take then
+          if old[s].buffer.valid & old[s].buffer.addr = old[s].r1.addr then
+            cover "lookup took the buffered word" true;
+            word[s] := old[s].buffer.data;
+          else
+            word[s] := old[s].mem[old[s].r1.addr];
+          end;
           assert word[s] = logical[old[s].r1.addr] "lookup read a stale or early word";
         end;
-      else
-        undefine word[s];
-      end;
 
-      -- macro write and buffer
-      if drain then
-        assert !old[s].r1.valid | old[s].r1.addr = old[s].buffer.addr | take "macro read and written in one cycle";
-        assert old[s].buffer.waited <= TAKE "write drained later than take limit + 1";
-        slice[s].mem[old[s].buffer.addr] := old[s].buffer.data;
-      end;
-      if old[s].tw_in.valid then
-        assert !old[s].buffer.valid "write buffer loaded while busy";
-        slice[s].buffer.valid := true;
-        slice[s].buffer.addr := old[s].tw_in.addr;
-        slice[s].buffer.data := old[s].tw_in.data;
-        slice[s].buffer.left := TAKE;
-        slice[s].buffer.waited := 0;
-      elsif drain then
-        clear_buffer(slice[s].buffer);
-      elsif old[s].buffer.valid then
-        slice[s].buffer.left := old[s].buffer.left - 1;
-        slice[s].buffer.waited := old[s].buffer.waited + 1;
-      end;
-      slice[s].busy := old[s].tw_in.valid | old[s].buffer.valid;
+        -- macro write and buffer
+        if drain then
+          assert !old[s].r1.valid | old[s].r1.addr = old[s].buffer.addr | take "macro read and written in one cycle";
+          assert old[s].buffer.waited <= TAKE "write drained later than take limit + 1";
+          slice[s].mem[old[s].buffer.addr] := old[s].buffer.data;
+        end;
+        if old[s].tw_in.valid then
+          assert !old[s].buffer.valid "write buffer loaded while busy";
+          slice[s].buffer.valid := true;
+          slice[s].buffer.addr := old[s].tw_in.addr;
+          slice[s].buffer.data := old[s].tw_in.data;
+          slice[s].buffer.left := TAKE;
+          slice[s].buffer.waited := 0;
+        elsif drain then
+          clear_buffer(slice[s].buffer);
+        elsif old[s].buffer.valid then
+          slice[s].buffer.left := old[s].buffer.left - 1;
+          slice[s].buffer.waited := old[s].buffer.waited + 1;
+        end;
+        slice[s].busy := old[s].tw_in.valid | old[s].buffer.valid;
 
-      -- tw bus and request intake
-      slice[s].tw_in := old_top;
-      slice[s].r1 := old[s].r0;
-      clear_lookup(slice[s].r0);
-      if request[s] < 2 then
-        slice[s].r0.valid := true;
-        slice[s].r0.addr := request[s];
+        -- tw bus and request intake
+        slice[s].tw_in := old_top;
+        slice[s].r1 := old[s].r0;
+        clear_lookup(slice[s].r0);
+        -- The top's request register is held clear from the core reset on.
+        if reset_left = 0 & request[s] < 2 then
+          slice[s].r0.valid := true;
+          slice[s].r0.addr := request[s];
+        end;
       end;
     end;
 
     -- both slices at one capture edge
     if !isundefined(word[0]) & !isundefined(word[1]) then
-      if old[0].r1.addr = old[1].r1.addr & !dirty[old[0].r1.addr] then
+      if old[0].r1.addr = old[1].r1.addr then
         assert word[0] = word[1] "slices read different words at one edge";
       end;
     end;
@@ -264,64 +289,62 @@ ruleset k0: Request; k1: Request do
       logical[old[0].tw_in.addr] := old[0].tw_in.data;
     end;
 
-    if settled() then
-      cover "slices agree again after a lost write" exists a: Address do dirty[a] end;
-      for a: Address do
-        dirty[a] := false;
-      end;
+    if reset_left > 0 then
+      reset_left := reset_left - 1;
     end;
   end;
 end;
 
 -- CORE RESET
 
-rule "core reset"
-  true
-==>
-var cut: boolean;
-begin
-  cover "core reset with one write draining and another waiting"
-    cmd.valid & exists s: SliceId do slice[s].buffer.valid end;
-  cover "core reset between the drains of the two slices"
-    slice[0].buffer.valid != slice[1].buffer.valid;
-  cut := engine_busy | cmd.valid;
-  if engine_busy then
-    if tw_top.valid then
-      dirty[tw_top.addr] := true;
+-- The reset reaches the engine and the channel at once. The slices keep running
+-- until their own reset, which drains every buffer into its macro.
+ruleset answered: boolean do
+  rule "core reset"
+    reset_left = 0
+  ==>
+  var cut: boolean;
+  begin
+    cover "core reset with one write draining and another waiting"
+      cmd.valid & exists s: SliceId do slice[s].buffer.valid end;
+    cover "core reset between the drains of the two slices"
+      slice[0].buffer.valid != slice[1].buffer.valid;
+    cover "core reset right after the engine sent a write" tw_top.valid;
+    cut := engine_busy | cmd.valid | accepted.valid;
+    if cut then
+      lost := true;
     end;
-    for s: SliceId do
-      if slice[s].tw_in.valid then
-        dirty[slice[s].tw_in.addr] := true;
-      end;
-      if slice[s].buffer.valid then
-        dirty[slice[s].buffer.addr] := true;
-      end;
-    end;
-  end;
-  if cut then
-    lost := true;
-  end;
-  if cmd.valid then
+
     -- PSLVERR
-    if recovery = NORMAL then
-      failed := cmd;
+    if cmd.valid then
+      fail(cmd);
+      clear_write(cmd);
     end;
-    clear_write(cmd);
+
+    -- An acknowledge that the APB side has not yet taken can give either answer.
+    if accepted.valid & !answered then
+      cover "TW_CMD ended with PSLVERR after its write was sent" true;
+      fail(accepted);
+      clear_write(accepted);
+    end;
+
+    if cut & recovery != NORMAL then
+      recovery := NOTICE;
+    end;
+    clear_engine();
+    reset_left := SLICE_RESET;
   end;
-  if cut & recovery != NORMAL then
-    recovery := NOTICE;
-  end;
-  clear_core();
 end;
 
 -- SOFTWARE
 
 ruleset a: Address do
   rule "issue TW_CMD"
-    recovery = NORMAL & !cmd.valid & !failed.valid
+    recovery = NORMAL & !cmd.valid & !accepted.valid & !failed[1].valid
   ==>
   begin
     cover "TW_CMD issued while STATUS.lost is set" lost;
+    cover "TW_CMD issued ahead of the repeat of a failed write" failed[0].valid;
     table[a] := (table[a] + 1) % VALUES;
     cmd.valid := true;
     cmd.addr := a;
@@ -329,38 +352,37 @@ ruleset a: Address do
   end;
 end;
 
+rule "TW_CMD ends with OKAY"
+  accepted.valid
+==>
+begin
+  if recovery != NORMAL then
+    assert same(accepted, failed[0]) "repeat out of order";
+    failed[0] := failed[1];
+    clear_write(failed[1]);
+  end;
+  clear_write(accepted);
+end;
+
 rule "see STATUS.lost"
-  (recovery = NORMAL & lost | recovery = NOTICE) & !cmd.valid
+  (recovery = NORMAL & lost | recovery = NOTICE) & !cmd.valid & !accepted.valid
 ==>
 begin
   if LOST_INTERLOCK = 1 then
     lost := false;
   end;
-  recovery := REWRITE_LAST;
+  recovery := REPEAT;
 end;
 
-rule "rewrite last completed write"
-  recovery = REWRITE_LAST & !cmd.valid
+rule "repeat failed write"
+  recovery = REPEAT & !cmd.valid & !accepted.valid & failed[0].valid
 ==>
 begin
-  if last_ok.valid then
-    cmd := last_ok;
-  end;
-  recovery := REWRITE_FAILED;
+  cmd := failed[0];
 end;
 
-rule "rewrite failed write"
-  recovery = REWRITE_FAILED & !cmd.valid
-==>
-begin
-  if failed.valid then
-    cmd := failed;
-  end;
-  recovery := DONE;
-end;
-
-rule "clear STATUS.lost"
-  recovery = DONE & !cmd.valid
+rule "end repeats"
+  recovery = REPEAT & !cmd.valid & !accepted.valid & !failed[0].valid
 ==>
 begin
   if LOST_INTERLOCK = 0 then
@@ -373,7 +395,7 @@ end;
 
 invariant "every copy holds the word of the last load"
   forall a: Address do
-    dirty[a] | forall s: SliceId do
+    forall s: SliceId do
       (slice[s].buffer.valid & slice[s].buffer.addr = a)
         -> slice[s].buffer.data = logical[a]
     end & forall s: SliceId do

@@ -5,14 +5,15 @@ The plan was reviewed before any design work began, by reviewers who had no part
 only the requirements and the plan. Each finding below is a case that they worked through the
 plan and showed to fail. The plan was then fixed, and the Sabalan-EOR plan and the interface
 specification (Sabalan-EOR interface) hold the fixed version. Findings L1 to L6 were raised by
-a later review and are settled in the interface specification.
+a later review and are settled in the interface specification. Findings D1 to D3 are faults at
+the resets of release 1.0, found after its sign-off, and C1 to C4 were raised by a review of
+their fix that read only the requirements and the changed plan.
 
 Bench runs are runs of the top-level testbench, and run
 ``+test=NAME`` is its task ``test_NAME``. The Murphi models are run by ``make model``. The
 table names what covers each finding, not its result. The bench runs, sign-off runs and our
-own scripts named below were last run in full in rebuild-14, the clean build of commit ac369d7
-that signs off release 1.0. Its results are in the README and in the run record of the
-thirteenth pass.
+own scripts named below were last run in full in rebuild-15, the clean build of commit 3c1a869.
+Its results are in the README and in the run record of the fourteenth pass.
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +67,10 @@ thirteenth pass.
      - A core reset alone clears a write buffer that has not drained. The write is lost while
        the APB side shows idle, and all four copies keep forwarding with the old entry.
      - high
-     - A sticky status bit in the APB domain (``STATUS.lost``) is set when a core reset arrives
-       while a write is draining or waiting. Software then rewrites as the interface
-       specification's software rules say.
+     - A core reset drains the write buffers into their macros when the slices enter reset,
+       so a write whose ``TW_CMD`` ended with OKAY is never lost (finding D3). A sticky status
+       bit in the APB domain (``STATUS.lost``) is set when a core reset arrives while a write
+       is draining or waiting, and software repeats each write that ended with PSLVERR.
      - ``+test=core_reset``, ``model/murphi/table_write.m``
    * - R6
      - A column of four 256x64 macros is 168 um tall and does not fit the planned 165 um slice.
@@ -132,9 +134,9 @@ thirteenth pass.
        cannot tell which were lost, and the waiting command can be dropped without notice.
      - high
      - The core channel carries one write at a time and stays busy until all four slices have
-       drained it. The reset ends the waiting access with PSLVERR and sets ``STATUS.lost``.
-       Software rewrites the last completed write of each group and each write that ended with
-       PSLVERR.
+       drained it. The reset drains the buffered write, ends the waiting access with PSLVERR
+       and sets ``STATUS.lost``. Software repeats each write that ended with PSLVERR, and
+       ``TW_CMD`` is refused while the bit is set.
      - ``+test=core_reset``, ``model/murphi/table_write.m``
    * - L4
      - Software arms E + 1 after its writes while E is still pending and our ACK(E) has been
@@ -160,3 +162,65 @@ thirteenth pass.
        forces RECIRCULATE while it is low.
      - ``+test=core_reset`` (requests in the first cycle after reset, before and after the
        window is loaded)
+   * - D1
+     - A core reset pulse that no rising edge of ``core_clk`` samples holds the synchronized
+       reset low for two edges, and the slices, two registers further on, keep running for
+       two more. The top's result valid and counters left reset first, took the output of a
+       dropped request, and sent an all-zero FORWARD on every pipe, counted.
+     - high
+     - The request valid and every top register that takes a slice output are held in reset by
+       ``slices_run`` until the slices have entered theirs.
+     - ``+test=core_reset`` (four pulses between two edges and two over one or two edges,
+       after full-rate traffic: no result and every counter 0 until the next request)
+   * - D2
+     - A core reset just after the core answered an access cleared the answer registers while
+       the APB side was taking them. The access ended with OKAY and zero data, or with OKAY for
+       a write that the core had refused.
+     - high
+     - The answer registers have no reset and are loaded only when the core executes an access.
+     - ``+test=core_reset`` (a reset at 64 times over a ``PARTICIPANTS`` read and over a
+       refused ``WINDOW`` write)
+   * - D3
+     - A core reset cleared a write still buffered in some slices and already drained in others.
+       Its only report, ``STATUS.lost``, lives in the APB domain, so an APB reset after the core
+       reset or with it cleared it or kept it from being set, and the copies stayed different
+       with nothing to tell software.
+     - high
+     - A core reset drains the write buffers into their macros at the first edge of the slices'
+       reset, so a write whose ``TW_CMD`` ended with OKAY is in all four copies.
+     - ``+test=apb_reset`` (interface and encap writes held in three slices, a core reset,
+       then an APB reset 12 cycles later or with it, the power-up steps and one request in
+       all four pipes), ``model/murphi/table_write.m``
+   * - C1
+     - The changed plan held only the registers that take a slice output, so a request captured
+       at the first edge after the top left reset would reach a slice still in reset and be
+       lost.
+     - high
+     - The request valid register was already held by ``slices_run``. The plan now says so.
+     - ``+test=core_reset`` (requests at each of the first edges after the release)
+   * - C2
+     - After a short core reset the core channel could take the APB request that was still
+       raised as a new access and reload the answer while the APB side sampled it.
+     - medium
+     - The channel holds ``core_ready`` low for 15 cycles after a core reset and then until it
+       sees the request low, so it takes no access twice. The plan now says so.
+     - ``+test=core_reset`` (the same sweep over a ``PARTICIPANTS`` read, each access
+       followed by a read of ``STATUS`` and the next access)
+   * - C3
+     - A core reset pulse shorter than one ``apb_pclk`` period can pass between two APB edges,
+       so the APB side would never see it, set no ``STATUS.lost`` and answer no PSLVERR.
+     - medium
+     - The same 15-cycle hold of ``core_ready`` (about three ``apb_pclk`` periods) makes every
+       core reset visible to the APB side.
+     - None: no bench run measures what the APB side sees of a pulse shorter than one
+       ``apb_pclk`` period. The hold is in ``eor_core_regs``.
+   * - C4
+     - The assertion of the core reset is asynchronous, so the channel's acknowledge register
+       and the engine's send register can see it one edge apart. An acknowledged write could
+       then go unsent, and its ``TW_CMD`` end with OKAY.
+     - medium
+     - The send register has no reset, so a write goes out whenever the channel reached the
+       edge that acknowledges it, and the slices load it before their own reset drains it.
+     - None by simulation: the race needs the assertion inside a register's setup window,
+       which the RTL and gate-level benches do not model. The fix rests on the reasoning in
+       the plan, section Table writes.

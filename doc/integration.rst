@@ -432,9 +432,9 @@ Resets
    * - ``core_rst_n``
      - ``core_clk``
      - Requests are ignored and results in flight are dropped. ``epoch_in_ready`` and
-       ``epoch_out_valid`` are low. The epoch state, the window, the counters, the write
-       buffers, ``PARTICIPANTS``, ``CHIP_ID`` and the core channel are cleared. Table contents
-       are kept.
+       ``epoch_out_valid`` are low. The epoch state, the window, the counters,
+       ``PARTICIPANTS``, ``CHIP_ID`` and the core channel are cleared. The write buffers
+       drain into their macros, and table contents are kept.
    * - ``apb_presetn``
      - ``apb_pclk``
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low. APB registers return to

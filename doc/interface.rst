@@ -292,7 +292,9 @@ Software rules
 * After ``STATUS.lost`` is set, software clears the bit, then repeats, in order, every write
   whose ``TW_CMD`` access ended with PSLVERR. ``TW_CMD`` ends with PSLVERR while
   ``STATUS.lost`` is set, so no write can slip in ahead of the repeats. A write whose
-  ``TW_CMD`` ended with OKAY needs no repeat, whatever reset followed it.
+  ``TW_CMD`` ended with OKAY needs no repeat, whatever reset followed it. An APB reset clears
+  ``STATUS.lost``, so software that still holds writes to repeat after an APB reset repeats
+  them before any new write.
 * The controller holds one ready epoch. Software arms ``E + 1`` only after ``EPOCH_STATUS``
   shows ``ack_sent`` for ``E``, or after ``E`` was committed or aborted.
 * Software writes the participant mask and chip ID before loading the window.

@@ -777,10 +777,14 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are those listed in the des
    * - ``+test=core_reset``
      - core reset alone in mid-traffic with an epoch pending, requests at each of the first
        edges after the release, the lost-write status with one write draining and one
-       waiting, window reload and rejoin
+       waiting, window reload and rejoin, reset pulses that no edge samples (no result and
+       no count until the next request), and a reset swept over a core register read and a
+       refused write (PSLVERR or the core's own answer)
    * - ``+test=apb_reset``
-     - APB reset alone in mid-traffic and in each phase of an access, and an access in the
-       second ``apb_pclk`` cycle after the release
+     - APB reset alone in mid-traffic and in each phase of an access, an access in the
+       second ``apb_pclk`` cycle after the release, and interface and encap writes held in
+       three slices when a core reset comes, with an APB reset after it or with it, then one
+       request in all four pipes on the same edge
    * - ``+test=regs``
      - all APB registers and counters, and each PSLVERR case
    * - ``+test=writes``

@@ -165,20 +165,17 @@
     wait_core_ready();
   endtask
 
-  // software rule after STATUS.lost: clear it, then rewrite the last completed write of each
-  // group and every write that ended with PSLVERR
+  // software rule after STATUS.lost: clear it, then repeat in order every write whose TW_CMD
+  // ended with PSLVERR. A write that ended with OKAY is not repeated.
   task automatic recover_lost(string what);
     bit err;
     reg_write(A_STATUS_CLEAR, 32'h4);
     reg_expect(A_STATUS, 32'h1, '1, {what, ": STATUS after the clear"});
-    for (int g = 0; g < 3; g++) begin
-      if (last_done[g].valid) table_write(g, last_done[g].index, last_done[g].way, last_done[g].data, last_done[g].mask, 0, err);
-    end
     foreach (refused_writes[i])
       table_write(refused_groups[i], refused_writes[i].index, refused_writes[i].way, refused_writes[i].data, refused_writes[i].mask, 0, err);
     refused_writes.delete();
     refused_groups.delete();
-    wait_drained({what, ": rewrites"});
+    wait_drained({what, ": repeats"});
   endtask
 
   task automatic rejoin(logic [7:0] high);
@@ -192,6 +189,33 @@
     for (int p = 0; p < 4; p++) density[p] = 0;
     lookup_all(r.nhid, ep.high, 3);
     settle(4);
+  endtask
+
+  // one request word on all four pipes at the same edge, whose results must be identical
+  task automatic probe_agree(logic [19:0] nhid, logic [7:0] tag, string what);
+    logic [63:0] w;
+    pool_clear();
+    for (int p = 0; p < 4; p++) density[p] = 0;
+    settle(0);
+    w = make_request(0, nhid, tag);
+    watch_word = w;
+    for (int p = 0; p < 4; p++) begin
+      watch_seen[p] = 0;
+      directed[p].push_back({1'b1, w});
+    end
+    watch_on = 1;
+    settle(16);
+    watch_on = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (!watch_seen[p]) begin
+        fail($sformatf("%s: no result on pipe %0d for request %h", what, p, w));
+      end else if (p > 0 && watch_seen[0] && watch_at[p] != watch_at[0]) begin
+        bench_bug($sformatf("%s: request captured at edge %0d on pipe %0d, at edge %0d on pipe 0", what, watch_at[p], p, watch_at[0]));
+      end else if (p > 0 && watch_seen[0] && watch_res[p] != watch_res[0]) begin
+        fail($sformatf("%s: request %h captured at edge %0d on every pipe\n      pipe 0 returned %s\n      pipe %0d returned %s",
+                       what, w, watch_at[0], describe(result_t'(watch_res[0])), p, describe(result_t'(watch_res[p]))));
+      end
+    end
   endtask
 
   // WORKLOAD
@@ -1099,8 +1123,9 @@
     check_epoch_regs("end of the epoch cases");
     check_counters("model_cex epoch cases");
 
-    // T1: W0 drains in slice 0 only before a core reset. W1 to another set, issued before the
-    // rewrite, ends with PSLVERR, and after the rewrite rule every pipe returns W0.
+    // T1: W0 has drained in slice 0 only when a core reset comes, so slices 1 to 3 drain it as
+    // they enter reset. W1 to another set, issued before the repeat, ends with PSLVERR, and after
+    // the software rule every pipe returns W0, which software did not repeat.
     r = routes[0];
     other = routes[2];
     r.version = 8'd150;
@@ -1192,16 +1217,19 @@
       if (lost) lost_runs++;
       if (err) err_runs++;
       if (!lost && first_clear < 0) first_clear = k;
-      // with STATUS.lost clear, every slice must already hold the new word
-      if (!lost) settle_entry(ADJ, int'(set_of(r.nhid)), r.way);
-      if (lost) begin
-        if (err) begin
-          refused_writes.push_back(cut_write);
-          refused_groups.push_back(cut_group);
-        end
+      // A write that ended with OKAY is not repeated, so the probe after the rejoin checks that it
+      // survived the reset in every copy. One cut with PSLVERR must read alike in all four before
+      // its repeat.
+      if (lost && err) begin
+        rejoin(8'd150);
+        probe_agree(r.nhid, 8'd150, $sformatf("T2 pass %0d, TW_CMD cut with PSLVERR, before the repeat", k));
+        refused_writes.push_back(cut_write);
+        refused_groups.push_back(cut_group);
         recover_lost($sformatf("T2 pass %0d", k));
+      end else begin
+        if (lost) recover_lost($sformatf("T2 pass %0d", k));
+        rejoin(8'd150);
       end
-      rejoin(8'd150);
       probe_route(r);
       if (busy_low) quiet++;
       k++;
@@ -1213,6 +1241,98 @@
   endtask
 
   // CORE RESET
+  // Core reset pulses placed after a rising edge, in ns, with requests on every pipe up to that
+  // edge. The first four rise before the next edge, so no edge samples them low.
+  task automatic short_core_resets();
+    realtime fall [6] = '{0.150, 0.250, 0.400, 0.500, 0.300, 0.450};
+    realtime rise [6] = '{0.350, 0.600, 0.850, 0.800, 1.250, 2.100};
+    foreach (fall[i]) begin
+      string what;
+      what = $sformatf("core reset from %0.3f to %0.3f ns after a rising edge", fall[i], rise[i]);
+      pool_clear();
+      for (int p = 0; p < 4; p++) begin
+        foreach (routes[k]) if (forwards_all(routes[k])) pool[p].push_back(routes[k].nhid);
+        density[p] = 100;
+      end
+      tag_mode = 0;
+      cycles(20);
+      @(posedge core_clk);
+      for (int p = 0; p < 4; p++) density[p] = 0;
+      fork
+        begin
+          #(fall[i]);
+          drive_core_reset(0);
+        end
+        begin
+          #(rise[i]);
+          drive_core_reset(1);
+        end
+      join
+      cycles(30);
+      wait_core_ready();
+      check_counters(what);
+      rejoin(8'd50);
+      probe_route(routes[2 + i]);
+    end
+  endtask
+
+  // A core reset at swept times from the edge that ends the setup phase of a PARTICIPANTS read,
+  // or of a WINDOW write that the core refuses. The access ends with PSLVERR or with the core's
+  // own answer, never with an answer that the reset cleared.
+  task automatic resets_over_access(bit window_write, int points);
+    int okay;
+    int refused;
+    realtime first_okay;
+    realtime last_refused;
+    string what;
+    what = window_write ? "WINDOW write with width 0" : "PARTICIPANTS read";
+    okay = 0;
+    refused = 0;
+    first_okay = -1.0;
+    last_refused = -1.0;
+    pool_clear();
+    for (int p = 0; p < 4; p++) density[p] = 0;
+    for (int i = 0; i < points; i++) begin
+      realtime d;
+      logic [31:0] rdata;
+      bit err;
+      d = 25.0 * real'(i) / real'(points);
+      if (!window_write) reg_write(A_PARTICIPANTS, 32'hA5A5_5A5A);
+      fork
+        begin
+          if (window_write) apb_access(1, A_WINDOW, 32'h0000_0037, rdata, err);
+          else apb_access(0, A_PARTICIPANTS, 32'd0, rdata, err);
+        end
+        begin
+          wait (apb_psel && apb_paddr == (window_write ? A_WINDOW : A_PARTICIPANTS) && apb_pwrite == window_write);
+          #(4.7 + d);
+          if (near_core_edge()) #0.005;
+          drive_core_reset(0);
+        end
+      join
+      if (window_write && !err)
+        fail($sformatf("%s met by a core reset %0.3f ns after its setup phase ended with OKAY; the core refuses it", what, d));
+      if (!window_write && !err && rdata != 32'hA5A5_5A5A)
+        fail($sformatf("%s met by a core reset %0.3f ns after its setup phase ended with OKAY and prdata %h, expected a5a55a5a", what, d, rdata));
+      if (err) begin
+        refused++;
+        last_refused = d;
+      end else begin
+        okay++;
+        if (first_okay < 0.0) first_okay = d;
+      end
+      // long enough for STATUS.core_ready to show the reset before it is polled
+      cycles(20);
+      core_reset_release();
+      wait_core_ready();
+      reg_expect(A_STATUS, 32'h1, '1, "STATUS after a core reset over a core register access");
+      rejoin(8'd50);
+    end
+    note($sformatf("%s met by a core reset 0 to 25 ns after the setup phase, %0d points: %0d OKAY, %0d PSLVERR, the last PSLVERR at %0.3f ns%s",
+                   what, points, okay, refused, last_refused, okay > 0 ? $sformatf(", the first OKAY at %0.3f ns", first_okay) : ""));
+    if (refused == 0 || (!window_write && okay == 0)) bench_bug("the sweep did not reach both ends of the access");
+  endtask
+
   task automatic test_core_reset();
     int unsigned prior;
     route_t zero_route;
@@ -1320,7 +1440,7 @@
     check_epoch_regs("rejoined");
     check_counters("rejoined");
 
-    // STATUS.lost cleared while the core is still held in reset
+    // STATUS.lost cleared while the core is still held in reset, and the write kept without a repeat
     hold_off_slices(set_of(r1.nhid));
     cycles(70);
     r1.ifidx = 8'(ifc_list[4]);
@@ -1329,7 +1449,7 @@
     core_reset_assert();
     pool_clear();
     cycles(30);
-    reg_expect(A_STATUS, 32'h4, 32'hFFFF_FFFD, "STATUS with a write lost to a held core reset");
+    reg_expect(A_STATUS, 32'h4, 32'hFFFF_FFFD, "STATUS with a write met by a held core reset");
     reg_write(A_STATUS_CLEAR, 32'h4);
     reg_expect(A_STATUS, 32'h0, '1, "STATUS after STATUS_CLEAR during core reset");
     core_reset_release();
@@ -1338,9 +1458,83 @@
     recover_lost("lost cleared during core reset");
     rejoin(8'd50);
     probe_route(r1);
+
+    resets_over_access(0, 64);
+    resets_over_access(1, 64);
+    short_core_resets();
+    check_counters("end of the core reset run");
   endtask
 
   // APB RESET
+  // An interface or encap write that slice 0 drains at once while slices 1 to 3 hold it, met by a
+  // core reset and then, 12 core cycles later or at once, by an APB reset. STATUS.lost then reads
+  // 0, software repeats nothing, and every pipe must return the new entry.
+  task automatic write_across_resets(int group, bit together, int gap);
+    route_t r;
+    int index;
+    bit err;
+    string what;
+    r = routes[group == IFC ? 1 : 4];
+    index = group == IFC ? int'(r.ifidx) : int'(r.encptr);
+    what = group == IFC ? "interface" : "encap";
+    what = $sformatf("%s entry %0d written before a core reset", what, index);
+    if (together) what = {what, " together with an APB reset"};
+    else what = {what, " and an APB reset 12 core cycles later"};
+    pool_clear();
+    for (int p = 1; p < 4; p++) begin
+      foreach (routes[i]) begin
+        if (!forwards_all(routes[i])) continue;
+        if (group == IFC && routes[i].ifidx != r.ifidx) pool[p].push_back(routes[i].nhid);
+        if (group == ENC && routes[i].encptr[8] == r.encptr[8] && routes[i].encptr != r.encptr) pool[p].push_back(routes[i].nhid);
+      end
+      density[p] = 100;
+    end
+    density[0] = 0;
+    if (pool[1].size() == 0) bench_bug($sformatf("%s: no route to hold the write", what));
+    tag_mode = 0;
+    cycles(70);
+
+    if (group == IFC) begin
+      ifc_now[index] = random_ifc();
+      table_write(IFC, index, 0, ifc_now[index], '0, 0, err);
+    end else begin
+      enc_now[index] = random_enc();
+      table_write(ENC, index, 0, enc_now[index], '0, 0, err);
+    end
+    cycles(gap);
+    if ($realtime > apb_t_end + 12.0 * period_ns) bench_bug($sformatf("%s: the core reset came late", what));
+    if (together) begin
+      while (near_core_edge() || near_apb_edge()) #0.005;
+      drive_core_reset(0);
+      apb_presetn = 1'b0;
+      pool_clear();
+    end else begin
+      core_reset_assert();
+      pool_clear();
+      cycles(12);
+      while (near_apb_edge()) #0.005;
+      apb_presetn = 1'b0;
+    end
+    for (int p = 0; p < 4; p++) density[p] = 0;
+    repeat (4) @(posedge apb_pclk);
+
+    // power-up steps
+    #1.1;
+    apb_presetn = 1'b1;
+    repeat (2) @(posedge apb_pclk);
+    core_reset_release();
+    wait_core_ready();
+    reg_expect(A_STATUS, 32'h1, '1, {what, ": STATUS"});
+    set_participants(MASK, CHIP);
+    set_window(8'd60, 8'd32);
+    probe_agree(r.nhid, 8'd60, what);
+
+    // The entry is written once more, so copies that differ here do not spill into the next case.
+    if (group == IFC) table_write(IFC, index, 0, ifc_now[index], '0, 0, err);
+    else table_write(ENC, index, 0, enc_now[index], '0, 0, err);
+    wait_drained({what, ": written again"});
+  endtask
+
   task automatic apb_reset_pulse(int edges);
     @(posedge apb_pclk);
     #1.7;
@@ -1459,10 +1653,10 @@
     reg_expect(A_ID, ID_VALUE, '1, "ID after APB reset");
     reg_expect(A_STATUS, 32'h1, '1, "STATUS after APB reset");
 
-    // rejoin
+    // rejoin, with the repeat of the write refused for STATUS.lost
     set_participants(MASK, CHIP);
     table_write(ADJ, last_done[ADJ].index, last_done[ADJ].way, last_done[ADJ].data, '0, 0, err);
-    wait_drained("rewrite");
+    wait_drained("repeat");
     set_window(8'd60, 8'd32);
     pool_all(100, 1);
     cycles(40);
@@ -1517,6 +1711,16 @@
     cycles(50);
     check_epoch_regs("after APB resets");
     check_counters("after APB resets");
+
+    // table writes met by a core reset and then an APB reset, with route 3 back in its way
+    set_window(8'd60, 8'd32);
+    rewrite_route(3, routes[3]);
+    wait_drained("route 3 restored");
+    write_across_resets(IFC, 0, 2);
+    write_across_resets(IFC, 1, 8);
+    write_across_resets(ENC, 0, 8);
+    write_across_resets(ENC, 1, 2);
+    check_counters("after table writes met by both resets");
   endtask
 
   // REGISTERS

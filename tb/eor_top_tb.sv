@@ -116,6 +116,10 @@ module eor_top_tb;
   int core_reset_request;          // 1 assert, 2 release, at the next falling edge
   realtime core_reset_time;
   int unsigned reset_count;
+  int unsigned cycle_done;         // last edge whose falling-edge work is done
+  bit assert_pending;
+  int unsigned release_at;
+  int unsigned release_accept;
 
   localparam int unsigned NEVER = 32'hFFFF_FFFF;
   localparam realtime FAR = 1.0e15;
@@ -220,14 +224,6 @@ module eor_top_tb;
         enc_unsure[c.index] = unsure;
       end
       default: win_base = c.value;
-    endcase
-  endfunction
-
-  function automatic void settle_entry(int group, int index, int way);
-    case (group)
-      ADJ: adj_unsure[index][way] = 0;
-      IFC: ifc_unsure[index] = 0;
-      default: enc_unsure[index] = 0;
     endcase
   endfunction
 
@@ -478,7 +474,8 @@ module eor_top_tb;
   int unsigned results_by_rule [10];
   int unsigned takes_total;
   int unsigned max_latency;
-  int unsigned unsure_skipped;       // results not judged: they read an entry lost by a core reset
+  int unsigned unsure_skipped;       // results not judged: they read an entry whose write a core reset cut
+  int unsigned unsure_watched;       // the same, for a watched request whose pipes must agree
   logic [287:0] last_res [4];
   bit last_res_known [4];
 
@@ -487,6 +484,13 @@ module eor_top_tb;
   int unsigned rate_first;
   int unsigned rate_last;
   int unsigned last_take_edge [4];
+
+  // one request word sent to all four pipes at one edge
+  bit watch_on;
+  logic [63:0] watch_word;
+  bit watch_seen [4];
+  int unsigned watch_at [4];
+  logic [287:0] watch_res [4];
 
   // optional per-result probe used by the window latency measurement
   bit probe_on;
@@ -677,7 +681,8 @@ module eor_top_tb;
       h.encptr = cands[0].encptr;
       chosen = 0;
     end else if (any_unsure) begin
-      unsure_skipped++;
+      if (watch_on && r.word == watch_word) unsure_watched++;
+      else unsure_skipped++;
       cmin = 0;
       cmax = 1;
       h.reached = cands[0].reached;
@@ -704,6 +709,12 @@ module eor_top_tb;
     h.valid = 1;
     h.set = set_of(r.word[19:0]);
     hist[p][r.at % 256] = h;
+
+    if (watch_on && r.word == watch_word) begin
+      watch_seen[p] = 1;
+      watch_at[p] = r.at;
+      watch_res[p] = data;
+    end
 
     if (probe_on && r.word[27:20] == probe_tag) begin
       if (seen.action == FORWARD && probe_first_forward[p] == NEVER) probe_first_forward[p] = r.at;
@@ -1111,28 +1122,67 @@ module eor_top_tb;
     // core reset
     if (core_reset_request == 1) begin
       core_rst_n = 1'b0;
-      in_core_reset = 1;
-      reset_first_edge = n + 1;
-      accept_edge = NEVER;
-      core_reset_time = $realtime;
       core_reset_request = 0;
-      enter_core_reset();
+      mark_core_reset(n);
     end else if (core_reset_request == 2) begin
       core_rst_n = 1'b1;
-      in_core_reset = 0;
-      accept_edge = n + 4;
       core_reset_request = 0;
-      for (int p = 0; p < 4; p++) begin
-        last_res[p] = '0;
-        last_res_known[p] = 1;
-      end
+      mark_core_release(n + 4);
     end
+    if (assert_pending) begin
+      assert_pending = 0;
+      mark_core_reset(n);
+    end
+    if (release_at == n) mark_core_release(release_accept);
+    cycle_done = n;
 
     prune_changes();
   endfunction
 
-  // A core reset drops requests in flight, clears the window and the epoch state, and loses a
-  // write that had not drained. The bench marks such entries unsure until they are rewritten.
+  function automatic void mark_core_reset(int unsigned n);
+    in_core_reset = 1;
+    reset_first_edge = n + 1;
+    accept_edge = NEVER;
+    core_reset_time = $realtime;
+    enter_core_reset();
+  endfunction
+
+  function automatic void mark_core_release(int unsigned accept);
+    in_core_reset = 0;
+    accept_edge = accept;
+    release_at = NEVER;
+    for (int p = 0; p < 4; p++) begin
+      last_res[p] = '0;
+      last_res_known[p] = 1;
+    end
+  endfunction
+
+  // core_rst_n driven at any time between two edges of core_clk. Each change is booked after the
+  // falling-edge checks of its cycle, and a release not before the first edge of the reset, which
+  // is the first rising edge after the assertion even when no edge samples the reset low.
+  function automatic void drive_core_reset(bit level);
+    core_rst_n = level;
+    if (!level) begin
+      if (cycle_done == cyc) mark_core_reset(cyc);
+      else assert_pending = 1;
+    end else begin
+      release_accept = cyc + 4;
+      if (assert_pending) release_at = cyc + 1;
+      else release_at = cyc > reset_first_edge ? cyc : reset_first_edge;
+      if (release_at == cycle_done) mark_core_release(release_accept);
+    end
+  endfunction
+
+  // within 3 ps of an edge of core_clk, where the order of events in the simulator decides
+  function automatic bit near_core_edge();
+    realtime d;
+    d = $realtime - edge_time[cyc % 1024];
+    return d < 0.003 || (d > half_high - 0.003 && d < half_high + 0.003) || d > period_ns - 0.003;
+  endfunction
+
+  // A core reset drops requests in flight and clears the window and the epoch state. The write
+  // buffers drain into their macros as the slices enter reset, so every write whose TW_CMD ended
+  // with OKAY is in all four copies.
   function automatic void enter_core_reset();
     change_t keep [$];
     reset_count++;
@@ -1149,7 +1199,7 @@ module eor_top_tb;
     end
     foreach (changes[i]) begin
       if (changes[i].group == WIN) continue;
-      if (changes[i].e < FAR && !changes[i].optional) apply_to_base(changes[i], changes[i].e + 80.0 * period_ns > $realtime);
+      if (changes[i].e < FAR && !changes[i].optional) apply_to_base(changes[i], 0);
       else keep.push_back(changes[i]);
     end
     changes = keep;
@@ -1325,6 +1375,13 @@ module eor_top_tb;
     apb_live_last = apb_live;
   end
 
+  // within 3 ps of an edge of apb_pclk
+  function automatic bit near_apb_edge();
+    realtime d;
+    d = $realtime - apb_edge_t;
+    return d < 0.003 || (d > 2.497 && d < 2.503) || d > 4.997;
+  endfunction
+
   function automatic void check_latency(int ready_edge);
     int kind;
     int waits;
@@ -1412,7 +1469,7 @@ module eor_top_tb;
   } write_t;
 
   write_t last_done [3];
-  write_t cut_write;               // the last write whose access a core reset cut into
+  write_t cut_write;               // the last write whose TW_CMD a core reset ended with PSLVERR
   int cut_group;
   realtime last_write_end;
   realtime drain_max_ns;
@@ -1466,19 +1523,21 @@ module eor_top_tb;
     apb_access(1, A_TW_CMD, $urandom, unused, err, id);
     if (expect_err >= 0 && err != expect_err[0])
       fail($sformatf("TW_CMD table %0d way %0d index %0d ended with PSLVERR %0d, expected %0d", group, way, index, err, expect_err));
-    // A core reset during the access may leave the write in some slices and not in others, so the
-    // entry is unsure until software rewrites it.
+    // A core reset during the access ends it with the core's answer if the core had answered, and
+    // then the write is in every copy. One that ends with PSLVERR left the write in all four copies
+    // or in none, so the entry stays unsure until software repeats the write.
     if (id >= 0 && reset_count != resets_before) begin
       int k;
       k = change_index(id);
       if (k >= 0) begin
-        apply_to_base(changes[k], 1);
+        apply_to_base(changes[k], err);
         changes.delete(k);
       end
-      cut_write = '{valid: 1, index: index, way: way, data: data, mask: mask};
-      cut_group = group;
       id = -1;
-      if (!err) begin
+      if (err) begin
+        cut_write = '{valid: 1, index: index, way: way, data: data, mask: mask};
+        cut_group = group;
+      end else begin
         last_done[group].valid = 1;
         last_done[group].index = index;
         last_done[group].way = way;
@@ -1991,6 +2050,10 @@ module eor_top_tb;
     core_reset_request = 0;
     core_reset_time = 0.0;
     reset_count = 0;
+    cycle_done = 0;
+    assert_pending = 0;
+    release_at = NEVER;
+    release_accept = NEVER;
     adj_ways = 0;
     win_base = '0;
     next_change_id = 0;
@@ -2047,6 +2110,14 @@ module eor_top_tb;
     takes_total = 0;
     max_latency = 0;
     unsure_skipped = 0;
+    unsure_watched = 0;
+    watch_on = 0;
+    watch_word = '0;
+    for (int p = 0; p < 4; p++) begin
+      watch_seen[p] = 0;
+      watch_at[p] = 0;
+      watch_res[p] = '0;
+    end
     probe_on = 0;
     probe_tag = '0;
     tag_mode = 0;
@@ -2189,9 +2260,11 @@ module eor_top_tb;
              acc_count[APB_LOCAL], acc_count[APB_REFUSED], acc_count[APB_CORE], acc_most_waits, busy_most_edges);
     if (results_checked == 0) fail("no result was checked");
     if (acc_count[APB_CORE] == 0) fail("no core register access was checked");
+    if (unsure_watched != 0)
+      note($sformatf("%0d results read an entry whose TW_CMD a core reset ended with PSLVERR, and were compared across the pipes only", unsure_watched));
     if (unsure_skipped != 0) begin
-      note($sformatf("%0d results read an entry lost by a core reset and not rewritten, and were not judged", unsure_skipped));
-      if (failures == 0) bench_bug("entries lost by a core reset were read without a failed rewrite");
+      note($sformatf("%0d results read an entry whose TW_CMD a core reset ended with PSLVERR before the write was repeated, and were not judged", unsure_skipped));
+      if (failures == 0) bench_bug("entries cut by a core reset were read before the repeat without a failure");
     end
     if (failures == 0) begin
       $display("BENCH PASS");

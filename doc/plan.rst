@@ -823,10 +823,12 @@ sign-off command's lock, design, bench, mutant and coverage checks at both level
 flow through placement with the early, layout and floorplan checks, views of the placed slice,
 the top's synthesis and the top's early check.
 
-The RTL is frozen at commit 778f33c. One change has come since. Commit 59aef75 registers each
+The RTL is frozen at commit 778f33c. Two changes have come since. Commit 59aef75 registers each
 core ``scan_in`` port once (``scan_head_q``) before its slice, with the flat report of
 top-scanmux-1 and the equivalence failure of rebuild-9-top as its reason (see Scan and clock
-gating). A further RTL change needs a reason from a report, a review finding or a failing test.
+gating). Commits 88bf5c8 and 3c1a869 mend the resets (see Resets and Table writes), with the
+failing bench tests of findings D1 to D3 and the review finding C4 as their reason. A further
+RTL change needs a reason from a report, a review finding or a failing test.
 
 The current signed-off build is rebuild-14, a clean build of commit ac369d7
 (``make signoff NUM_CORES=8`` on a fresh checkout, 133 min, runs record of the thirteenth pass).

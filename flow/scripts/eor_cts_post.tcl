@@ -139,6 +139,51 @@ foreach net [$block getNets] {
 }
 utl::info FLW 959 "eor_cts_post.tcl: $splits leaf nets split"
 
+# DISTANT LEAF BUFFERS
+# The builder puts each leaf buffer on a point of its H-tree, which can lie a macro column
+# or two away from a compact group of registers. Under the adjacency write buffer's gate one
+# leaf stood 42 um from its ten registers, across the encap and adjacency columns, and gave
+# 71.8 ps of clock slew at the typical corner. A leaf buffer more than 20 um from the centre
+# of its registers is moved there, with the builder's dummy load, and the long wire goes to
+# the branch above, whose sinks are buffers.
+set leaf_reach [expr {20 * $dbu}]
+set moves 0
+foreach net [$block getNets] {
+  set driver [eor_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  set dummies {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || ![llength $xs]} continue
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  if {$distance <= $leaf_reach} continue
+  foreach inst [concat [list [$driver getInst]] $dummies] {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  }
+  utl::info FLW 949 "eor_cts_post.tcl: [[$driver getInst] getName] moved [format %.1f [expr {$distance / double($dbu)}]] um to its [llength $xs] registers"
+  incr moves
+}
+utl::info FLW 950 "eor_cts_post.tcl: $moves leaf buffers moved to their registers"
+
 # ARRIVALS
 # Clock arrivals are measured as sign-off measures them, midway between early and
 # late, against the mean over all registers, and then midway between the slow and

@@ -650,8 +650,8 @@ for hold at the slice's boundary registers. The same budgets hold in the shift m
 
 One set of views serves all four placements and both orientations, with one insertion delay a
 corner. The abstract step measures it as the slice's mean register arrival with its clock pin
-undriven, and the top drives each slice's clock pin early by it. In rebuild-14 it is 274.0 ps
-at SS and 173.8 ps at FF (209.6 ps at TT).
+undriven, and the top drives each slice's clock pin early by it. In rebuild-16 it is 275.0 ps
+at SS and 174.1 ps at FF (210.2 ps at TT).
 
 The slice's real views let the top use whatever the slice leaves of its 394 ps, and in the
 seventh pass the top's share of the far slices' paths reached 488 ps. The top's flow therefore
@@ -659,7 +659,7 @@ reads a budget view of the slice at the slow corner (``flow/scripts/eor_budget_v
 written with the slow view). In it every setup arc is raised to at least 394 + 70 ps less the
 slice's insertion delay, and every clock-to-output arc to at least 394 + 70 ps plus the
 insertion delay, divided by the SDC's 5% late derate, so that the top's repair closes only
-when its own share is within 449 ps. In rebuild-14 that is 190.0 ps for setup and 702.9 ps
+when its own share is within 449 ps. In rebuild-16 that is 189.0 ps for setup and 703.8 ps
 for clock-to-output. The scan ports keep their real arcs, since the chains reach them from
 the chip's ports.
 
@@ -830,21 +830,17 @@ gating). Commits 88bf5c8 and 3c1a869 mend the resets (see Resets and Table write
 failing bench tests of findings D1 to D3 and the review finding C4 as their reason. A further
 RTL change needs a reason from a report, a review finding or a failing test.
 
-The current signed-off build is rebuild-14, a clean build of commit ac369d7
-(``make signoff NUM_CORES=8`` on a fresh checkout, 133 min, runs record of the thirteenth pass).
-The checkout was brought to commit 5dfb884, which changes only the testbench and the interface
-specification, before any sign-off run. The sign-off command gives ``SIGNOFF PASS`` for the
-slice (28 checks) and for the top (29 checks), every one of our own scripts passes, and the
-pending list holds no row. Rebuild-14 signs off release 1.0 (tag ``v1.0``). The builds that led
-up to it are kept in the run table and the run records, not in this note.
+The current build is rebuild-16, a clean build of commit 9ba1aea (``make signoff
+NUM_CORES=8`` on a fresh checkout, 190 min, runs record of the fourteenth pass). Every design check of the sign-off command passes at both levels. The make run failed only the record check, whose figures were rebuild-14's, and record runs on the same build renewed ``runs/signoff.csv`` for the slice, which then gave ``SIGNOFF PASS`` (27 checks). The top's rows are still rebuild-14's, and its record check stands in the pending list. Our own scripts pass except the slices' port-register spread at SS, 39.2 ps against 30, which stands in the pending list.
+The builds that led up to it are kept in the run table and the run records, not in this note.
 
-.. list-table:: Main figures of rebuild-14
+.. list-table:: Main figures of rebuild-16
    :header-rows: 1
    :widths: 30 24 46
 
    * - Figure
      - Limit
-     - rebuild-14
+     - rebuild-16
    * - Slice outline
      - die at most 22,561 um2
      - die 129.546 x 174.150 um (22,560 um2), core 123.606 x 168.750 um
@@ -856,25 +852,25 @@ up to it are kept in the run table and the run records, not in this note.
      - 11.9 um
    * - Setup at SS, sign-off
      - 0 ps
-     - slice +2.7 ps, top +12.6 ps (estimates)
+     - slice +19.7 ps, top +5.7 ps (estimates)
    * - Hold at FF, sign-off
      - 0 ps
-     - slice +2.4 ps, top +3.7 ps (estimates)
+     - slice +8.4 ps, top +10.0 ps (estimates)
    * - Flat timing, both levels
      - met at SS and FF
-     - func setup +12.6 ps at SS and hold +2.4 ps at FF, shift hold +10.1 ps at FF (estimates)
+     - func setup +5.7 ps at SS and hold +8.4 ps at FF, shift hold +10.1 ps at FF (estimates)
    * - Budgets at SS
      - slice 394 ps, top 449 ps
-     - slice at most 354.4 ps, top at most 392.7 ps
+     - slice at most 336.5 ps, top at most 383.0 ps
    * - Skew at port registers, SS
      - 30 ps a level, 40 ps between means
-     - top 23.2 ps, slices 23.7 ps, means 2.1 ps apart
+     - top 24.7 ps, slices 39.2 ps (over), means 8.3 ps apart
    * - Static IR drop
      - slice 0.6%, top 2.4%
-     - slice 0.41% VDD and 0.39% VSS, top 1.62% VDD and 1.63% VSS (estimates)
+     - slice 0.36% VDD and 0.34% VSS, top 1.62% VDD and 1.63% VSS (estimates)
    * - Power on the workload at TT
      -
-     - 83.8 mW a slice, 346.0 mW in all (estimates)
+     - 83.7 mW a slice, 346.0 mW in all (estimates)
    * - Scan
      - every flop on a chain
      - all 21 chains flush

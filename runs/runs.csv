@@ -127,3 +127,9 @@ record-14-slice,2026-12-25,eor_slice,signoff,2.7,,2.4,0,0,2177,5dfb884,"signoff 
 record-14-top,2026-12-25,eor_top,signoff,12.6,,3.7,0,0,,5dfb884,"signoff run --record on rebuild-14's top from its clone: SIGNOFF PASS (28 passed; lock not applicable in the clone); renewed the top's rows of runs/signoff.csv"
 release-14-slice,2026-12-25,eor_slice,signoff,2.7,,2.4,0,0,2177,6795ef7,"signoff run --release on rebuild-14 from the project's checkout: SIGNOFF PASS (29 passed, lock and record included)"
 release-14-top,2026-12-25,eor_top,signoff,12.6,,3.7,0,0,,6795ef7,"signoff run --release on rebuild-14 from the project's checkout: SIGNOFF PASS (30 passed, lock and record included); make handoff and make handoff-reports from the same build"
+rebuild-15-slice,2026-12-26,eor_slice,signoff,13.8,,5.1,0,0,2164,3c1a869,"fifteenth clean rebuild (make signoff NUM_CORES=8 on a fresh clone, brought to 25b5223 (testbench, models and documents only) before any sign-off run): SIGNOFF FAIL (27 passed; clocks failed: clock slew at TT 71.8 ps against 60 on the ten adjacency write buffer data registers in the compare channel, whose leaf buffer stood 41.6 um away across the encap and adjacency columns); setup +13.8 ps SS, hold +5.1 FF; port skew 44.8 ps SS; IR 0.34%; 83.8 mW"
+rebuild-15-top,2026-12-26,eor_top,signoff,7.7,,3.5,0,0,,3c1a869,"fifteenth clean rebuild, against rebuild-15-slice: SIGNOFF FAIL (clocks: port skew 52.4 ps SS and 51.8 ps FF against 47.15 at req_data_q[56], 63 of 1533 port registers over; levels, through the slice); setup +7.7 ps SS (u_core_regs.addr_q[1] to chan_rdata[17]), hold +3.5 ps FF; IR 1.63%; 346.3 mW; own scripts: flat func hold at FF -2.8 ps (scan_head_q[13] into u_slice3's first scan flop) and port-register spread (top +31.4 ps SS, slices -44.3 ps SS, limit 30) failed; scan flush, SLVT, channels, reset X passed"
+trial-cts-1,2026-12-26,eor_slice,cts,17.2,0.0,7.0,,,,9ba1aea,"rebuild-15-slice's 3_place through the tree stage with distant leaf buffers moved to their registers (8 leaves, 20.7 to 41.6 um): tree stage ends +17.2 ps setup, +7.0 ps hold (+21.5 and +4.8 in rebuild-15); 4 threads"
+rebuild-16-slice,2026-12-26,eor_slice,signoff,19.7,,8.4,0,0,2148,9ba1aea,"sixteenth clean rebuild (make signoff NUM_CORES=8 on a fresh clone of 9ba1aea): SIGNOFF FAIL on record alone (27 passed; wire length 162,870 um against 167,600 recorded from rebuild-14, 2.8% off); clock slew 22.2 ps at TT; setup +19.7 ps SS (tw_valid to the adjacency buffer's load gate), hold +13.0 SS, +8.4 FF; port skew 34.7 ps SS; IR 0.36%; 83.7 mW; 8 leaf buffers moved by the tree hook"
+rebuild-16-top,2026-12-26,eor_top,signoff,5.7,,10.0,0,0,3234,9ba1aea,"sixteenth clean rebuild, against rebuild-16-slice (190 min in all): SIGNOFF FAIL on record alone (28 passed, levels included; cell area 3,233.6 um2 against 3,159.3 recorded from rebuild-14, 2.4% off); setup +5.7 ps SS (u_core_regs.addr_q[1] to chan_rdata[5]), hold +18.6 SS, +10.0 FF; port skew 38.6 ps SS of 47.15 (req_valid_q[3]); clock slew 29.9 ps; worst slew 294.9 ps; IR 1.63%; 346.0 mW; own scripts: flat timing PASS (func setup +5.7 SS, hold +8.4 FF, shift hold +10.1 FF; budgets slice 336.5, top 383.0), port skew FAIL (slices -39.2 ps SS at u_slice3/u_intake.nhid[18], limit 30; top 24.7 SS), scan flush, SLVT 0%, channels 11.9 um, pin order 1548, reset X PASS"
+record-16-slice,2026-12-26,eor_slice,signoff,19.7,,8.4,0,0,2148,9ba1aea,"signoff run --record on rebuild-16's slice in its clone: SIGNOFF PASS (27 passed; record written, not compared); figures equal to the make run; renewed the slice's rows of runs/signoff.csv"

@@ -2,18 +2,18 @@ name,figure,value
 eor_slice,bench_resolutions_per_cycle,4
 eor_slice,bench_resolve_latency_cycles,11
 eor_slice,bench_window_latency_cycles,3
-eor_slice,cell_area_um2,2176.82
+eor_slice,cell_area_um2,2148.49
 eor_slice,core_area_um2,20858.5
 eor_slice,die_area_um2,22560.4
 eor_slice,excepted_endpoints,0
 eor_slice,exceptions,2
-eor_slice,hold_slack_ns,0.002413
+eor_slice,hold_slack_ns,0.008359
 eor_slice,period_ns,0.943
-eor_slice,power_mw,83.7578
-eor_slice,setup_slack_ns,0.00266
-eor_slice,synth_cells,9057
+eor_slice,power_mw,83.7403
+eor_slice,setup_slack_ns,0.01974
+eor_slice,synth_cells,9058
 eor_slice,timed_endpoints,12668
-eor_slice,wire_length_um,167600
+eor_slice,wire_length_um,162869
 eor_top,bench_resolutions_per_cycle,4
 eor_top,bench_resolve_latency_cycles,11
 eor_top,bench_window_latency_cycles,3

@@ -8,63 +8,67 @@ interface and encapsulation tables kept in four identical copies. Four mirrored 
 north-edge port registers, the epoch controller, the APB table-write engine and the counters.
 Each slice resolves one request per cycle at 1.06 GHz (943 ps) in ASAP7.
 
-<img src="runs/eor_top_route.png" width="300" alt="eor_top with its four slices (rebuild-14)">
+<img src="runs/eor_top_route.png" width="300" alt="eor_top with its four slices (rebuild-16)">
 
 ## Targets and results
 
-Release 1.0 is the commit tagged `v1.0`. It is signed off by rebuild-14, a clean build of
-commit ac369d7 (`make signoff NUM_CORES=8` on a fresh checkout with an empty build folder; the
-checkout was brought to 5dfb884, which changes only the testbench and the interface
-specification, before any sign-off run began). Both levels give `SIGNOFF PASS` (slice 28
-checks, top 29), and every one of our own scripts passes. `signoff run --release` passes at
-both levels on the same build (slice 29 checks, top 30, with the lock and the record; runs of
-2026-12-25, thirteenth pass). Slack figures rest on the
-fakeram's typical-only timing view and power and IR drop on the specification's SRAM power, so
-they are estimates (see Open items).
+The current build is rebuild-16, a clean build of commit 9ba1aea (`make signoff NUM_CORES=8` on
+a fresh checkout with an empty build folder, 190 min; runs of 2026-12-26, fourteenth pass).
+It replaces release 1.0 (commit b1e78c3, rebuild-14) and mends three faults of that release at
+the resets (findings D1 to D3 in the design review) and the pin-order target. Every design check passes at both levels. The make run's verdicts failed on the record check alone, because its figures were still those of rebuild-14 (slice wire length 2.8% shorter, top cell area 2.4% larger), and `signoff run --record` on the same build renewed the slice's rows of `runs/signoff.csv` and gave `SIGNOFF PASS` for the slice (27 checks). The top's rows are still rebuild-14's, so the top's record check stands in the pending list until a record run renews them. Our own scripts pass except the slices' port-register spread at SS (Open items).
+Slack figures rest on the fakeram's typical-only timing view and power and IR drop on the
+specification's SRAM power, so they are estimates (see Open items).
 
-| Target | Limit | Measured in rebuild-14 | Measured by (rebuild-14) |
+| Target | Limit | Measured in rebuild-16 | Measured by (rebuild-16) |
 |---|---|---|---|
 | Resolutions per cycle (4 pipes) | 4 (4.24 G/s at 943 ps) | 4 | bench `+test=workload`, both whole runs |
 | Resolution latency | at most 12 cycles | 11 | bench `+test=workload` |
 | Window latency | at most 4 cycles | 3 | bench `+test=workload` |
 | Bench, mutants, coverage | every run; mutants 85% of the draw and 70% of the control; 90% | 10 of 10 runs; top and slice 30/30 and 20/20; top 99.7% lines, 99.3% branches, slice 100% | whole runs |
 | Outline | slice at most 22,561 um2, top at most 123,039 um2 | 22,560 um2 (129.546 x 174.150 um), 123,038 um2 (311.252 x 395.300 um) | `goals` in the whole runs |
-| Slice starting utilization | 54% | 54.0% (58.1% routed) | `scripts/check_floorplan.py` in CI; slice whole run |
+| Slice starting utilization | 54% | 54.0% (57.9% routed) | `scripts/check_floorplan.py` in CI; slice whole run |
 | Channel between slices | at most 12 um | 11.9 um | `scripts/check_channels.py` |
 | North-edge pin order | the pin-order file | 1,548 pins in order | `scripts/check_pin_order.py` |
-| SLVT share | at most 32% | 0% (LVT and RVT only) | `scripts/slvt_share.py` |
-| Setup at SS, slice (sign-off) | 0 ps | +2.7 ps (`tw_valid` to the adjacency write buffer's clock gate enable) | slice whole run |
-| Hold, slice (sign-off) | 0 ps | +8.9 ps SS, +2.4 ps FF | slice whole run |
-| Setup at SS, top (sign-off) | 0 ps | +12.6 ps (`epoch_in_data[6]` to `u_epoch_ctrl.message_q[6]`) | top whole run |
-| Hold, top (sign-off) | 0 ps | +18.6 ps SS, +3.7 ps FF | top whole run |
-| Flat timing, both levels | met at SS and FF | func setup +12.6 ps SS, +215.8 ps FF; func hold +13.2 ps SS, +2.4 ps FF; shift setup +565.4 ps SS; shift hold +35.0 ps SS, +10.1 ps FF | `scripts/flat_timing.py` |
-| Budgets on all placements | slice 394 ps, top 449 ps | slice at most 354.4 ps, top at most 392.7 ps at SS; all met at FF | `scripts/flat_timing.py` |
-| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 45.5 ps SS, 41.7 ps FF in all; top within 23.2 ps SS, 19.8 ps FF; slices within 23.7 ps SS, 21.0 ps FF of their pooled mean; means 2.1 ps SS, 3.4 ps FF apart | `scripts/port_skew.py` |
-| Port skew at one level (sign-off) | 47.15 ps | top 38.2 ps (FF), slice 22.6 ps (SS) | whole runs |
-| Static IR drop | 0.6% slice, 2.4% top | slice 0.41% VDD, 0.39% VSS; top 1.62% VDD, 1.63% VSS | whole runs |
+| SLVT share | at most 32% | 0% (LVT and RVT only, 81,315 cells) | `scripts/slvt_share.py` |
+| Setup at SS, slice (sign-off) | 0 ps | +19.7 ps (`tw_valid` to the adjacency write buffer's clock gate enable) | slice whole run |
+| Hold, slice (sign-off) | 0 ps | +13.0 ps SS, +8.4 ps FF | slice whole run |
+| Setup at SS, top (sign-off) | 0 ps | +5.7 ps (`u_core_regs.addr_q[1]` to the answer register `chan_rdata[5]`) | top whole run |
+| Hold, top (sign-off) | 0 ps | +18.6 ps SS, +10.0 ps FF | top whole run |
+| Flat timing, both levels | met at SS and FF | func setup +5.7 ps SS, +226.1 ps FF; func hold +17.3 ps SS, +8.4 ps FF; shift setup +530.8 ps SS; shift hold +31.6 ps SS, +10.1 ps FF | `scripts/flat_timing.py` |
+| Budgets on all placements | slice 394 ps, top 449 ps | slice at most 336.5 ps, top at most 383.0 ps at SS; all met at FF | `scripts/flat_timing.py` |
+| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 58.1 ps SS, 48.9 ps FF in all; top within 24.7 ps SS, 26.7 ps FF; slices within 39.2 ps SS (over, see Open items), 20.5 ps FF of their pooled mean; means 8.3 ps SS, 1.7 ps FF apart | `scripts/port_skew.py` |
+| Port skew at one level (sign-off) | 47.15 ps | top 38.6 ps (SS), slice 34.7 ps (SS) | whole runs |
+| Static IR drop | 0.6% slice, 2.4% top | slice 0.36% VDD, 0.34% VSS; top 1.62% VDD, 1.63% VSS | whole runs |
 | Scan flush | every chain | all 21 chains flush with every flop on a chain | `scripts/scan_flush.py` |
 | No unknown control output after reset | 0 | 0 | `scripts/reset_x_sim.py` |
-| Clock-pin slew, top (sign-off) | 60 ps | 33.9 ps at TT | top whole run |
-| Data slew, top (sign-off) | 320 ps | 291.7 ps at SS | top whole run |
-| SIGNOFF PASS at both levels | required, in one clean build | slice PASS (28 checks), top PASS (29 checks) | `make signoff`, 133 min |
+| Clock-pin slew (sign-off) | 60 ps | slice 22.2 ps, top 29.9 ps at TT | whole runs |
+| Data slew, top (sign-off) | 320 ps | 294.9 ps at SS | top whole run |
+| SIGNOFF PASS at both levels | required, in one clean build | every design check passes at both levels; slice `SIGNOFF PASS` (27 checks) after its record run; top `SIGNOFF FAIL` on the record check alone (28 passed, pending row) | `make signoff`, 190 min |
 
-Cells at first synthesis: 9,057 a slice with `ADJ_WAYS` = 4 (11 macros, 44 in all) and about
-14,266 at the top's own level; 82,669 standard cells as routed, all levels, far below the
-estimates of 23,000 and 16,000. No logic is added to reach a size (see the plan, section
-Sizing). The RTL was frozen at commit 778f33c, with one later change (59aef75, the scan head
-registers, for the reason given in the plan's Status section).
+Cells at first synthesis: 9,058 a slice with `ADJ_WAYS` = 4 (11 macros, 44 in all) and about
+14,475 at the top's own level; 81,315 standard cells as routed, all levels, far below
+the estimates of 23,000 and 16,000. No logic is added to reach a size (see the plan, section
+Sizing). The RTL was frozen at commit 778f33c. Three later commits change it: 59aef75 (the scan
+head registers) and 88bf5c8 and 3c1a869 (the resets), for the reasons given in the plan's Status
+section.
 
 ## Open items and weaknesses
 
-The pending list `signoff/pending` holds no row. What is thin, estimated or not checked:
+The pending list `signoff/pending` holds two rows. The top's record check fails only because its recorded figures are rebuild-14's (cell area 3,233.6 um2 against 3,159.3). The other row is for our own skew script: the slices' port
+registers spread 39.2 ps about their pooled mean at SS in rebuild-16, against the plan's 30 ps
+(sign-off's own port skew in the slice, 34.7 ps of 47.15, passes). The intake's leaf comes out
+about 35 ps early on the routed slice although the tree hook set it level on estimated wires,
+and that gap is not traced. What is thin, estimated or not checked:
 
-- Thin margins (rebuild-14): the slice's setup at SS is +2.7 ps, on the input
-  `tw_valid` against its 519 ps input delay; the slice's hold at
-  FF is +2.4 ps (`nhid_4[2]`); the top's hold at FF is +3.7 ps, on a scan hop between two
-  result registers; the top's setup at SS is +12.6 ps, on the epoch inputs against their 520 ps
-  budget; sign-off's port skew at the top is 38.2 ps of 47.15 ps, with a head register
-  (`scan_head_q[10]`) the latest at FF, because its leaf buffer stands 20 um away (cause of
-  that placement not found).
+- Thin margins (rebuild-16): the top's setup at SS is +5.7 ps, on the channel's answer register (`u_core_regs.addr_q[1]` to `chan_rdata[5]`), which now loads only when the core executes an access; the slice's setup at SS is +19.7 ps (`tw_valid` against its 519 ps input delay); hold at FF is +8.4 ps in the slice and +10.0 ps at the top; sign-off's port skew is 38.6 ps at the top and 34.7 ps in the slice, of 47.15 ps.
+- Not run on rebuild-16: `signoff run --release`, and the stand-alone load of the hand-off SDC
+  in a plain timer (last run on rebuild-14, where the slice's shift-mode SDC named a different
+  reference register from sign-off's and read 15.8 ps more setup at SS and 2.5 ps less at FF).
+- No bench run shows what the APB side sees of a core reset pulse shorter than one `apb_pclk`
+  period, or the race between the channel's acknowledge and the table writer's send register
+  when the reset's assertion falls in a register's setup window (design review C3 and C4). Both
+  rest on the reasoning in the plan. The table-write Murphi model gives a write one edge more to
+  reach the slices' buffers than the RTL takes.
 - Estimates. Every path through an SRAM is timed on the fakeram's typical-only view with a 10%
   derate, because the kit has no SS or FF view of it, so every slack above is an estimate. SRAM
   power is the specification's 3.5 mW per 256x64 and 6 mW per 256x128, not a characterized
@@ -73,10 +77,6 @@ The pending list `signoff/pending` holds no row. What is thin, estimated or not 
   fakerams as black boxes; ASAP7 has no LVS deck, so LVS traces metal to cell pins and extracts
   no device; the kit has no antenna rules; one set of RC rules serves both corners; equivalence
   compares the functional mode only (scan is covered by our scan flush simulation).
-- The hand-off SDC of the slice's shift mode names a different reference register from
-  sign-off's, because sign-off reads its own copies of the sequential Liberty (ICG clock arcs
-  without their `when` condition). Its setup reads 15.8 ps more at SS and 2.5 ps less at FF than sign-off's in a plain
-  timer with the kit's Liberty.
 - The end register of each core scan chain is the table writer's flop nearest the `scan_out`
   port, about 110 um from it, because no `core_clk` flop stands in the south strip.
 

@@ -831,7 +831,7 @@ failing bench tests of findings D1 to D3 and the review finding C4 as their reas
 RTL change needs a reason from a report, a review finding or a failing test.
 
 The current build is rebuild-16, a clean build of commit 9ba1aea (``make signoff
-NUM_CORES=8`` on a fresh checkout, 190 min, runs record of the fourteenth pass). Every design check of the sign-off command passes at both levels. The make run failed only the record check, whose figures were rebuild-14's, and record runs on the same build renewed ``runs/signoff.csv`` for the slice, which then gave ``SIGNOFF PASS`` (27 checks). The top's rows are still rebuild-14's, and its record check stands in the pending list. Our own scripts pass except the slices' port-register spread at SS, 39.2 ps against 30, which stands in the pending list.
+NUM_CORES=8`` on a fresh checkout, 190 min, runs record of the fourteenth pass). Every design check of the sign-off command passes at both levels. The make run failed only the record check, whose figures were rebuild-14's, and record runs on the same build renewed ``runs/signoff.csv`` and gave ``SIGNOFF PASS`` at both levels (slice 27 checks, top 28). Our own scripts pass except the slices' port-register spread at SS, 39.2 ps against 30, which stands in the pending list.
 The builds that led up to it are kept in the run table and the run records, not in this note.
 
 .. list-table:: Main figures of rebuild-16

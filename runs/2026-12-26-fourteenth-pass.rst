@@ -143,8 +143,8 @@ The top of rebuild-16 passed every design check. Its make run failed the record 
     SIGNOFF FAIL eor_top (not signed off): 28 passed; failed: record
 
 The top's cells grew by 2.4% against rebuild-14's record. A record run on the same build
-(record-16-top, in a clone whose build folder is rebuild-16's) was started to renew the top's rows, and had not finished when this record was
-written, so the top's record check stands in ``signoff/pending``. The top's figures::
+(record-16-top, in a clone whose build folder is rebuild-16's) renewed the top's rows and gave ``SIGNOFF PASS eor_top: 28 passed``, with the same figures as
+the make run. The top's figures::
 
     slack setup/func/SS 0.005677 ns, u_core_regs.addr_q[1]$_DFFE_PP_/QN to u_core_regs.chan_rdata[5]$_SDFFCE_PP0P_/D
     slack hold/func/FF 0.010031 ns, res0_data[126]$_SDFF_PN0_/QN to res0_data[82]$_SDFF_PN0_/SI

@@ -133,3 +133,4 @@ trial-cts-1,2026-12-26,eor_slice,cts,17.2,0.0,7.0,,,,9ba1aea,"rebuild-15-slice's
 rebuild-16-slice,2026-12-26,eor_slice,signoff,19.7,,8.4,0,0,2148,9ba1aea,"sixteenth clean rebuild (make signoff NUM_CORES=8 on a fresh clone of 9ba1aea): SIGNOFF FAIL on record alone (27 passed; wire length 162,870 um against 167,600 recorded from rebuild-14, 2.8% off); clock slew 22.2 ps at TT; setup +19.7 ps SS (tw_valid to the adjacency buffer's load gate), hold +13.0 SS, +8.4 FF; port skew 34.7 ps SS; IR 0.36%; 83.7 mW; 8 leaf buffers moved by the tree hook"
 rebuild-16-top,2026-12-26,eor_top,signoff,5.7,,10.0,0,0,3234,9ba1aea,"sixteenth clean rebuild, against rebuild-16-slice (190 min in all): SIGNOFF FAIL on record alone (28 passed, levels included; cell area 3,233.6 um2 against 3,159.3 recorded from rebuild-14, 2.4% off); setup +5.7 ps SS (u_core_regs.addr_q[1] to chan_rdata[5]), hold +18.6 SS, +10.0 FF; port skew 38.6 ps SS of 47.15 (req_valid_q[3]); clock slew 29.9 ps; worst slew 294.9 ps; IR 1.63%; 346.0 mW; own scripts: flat timing PASS (func setup +5.7 SS, hold +8.4 FF, shift hold +10.1 FF; budgets slice 336.5, top 383.0), port skew FAIL (slices -39.2 ps SS at u_slice3/u_intake.nhid[18], limit 30; top 24.7 SS), scan flush, SLVT 0%, channels 11.9 um, pin order 1548, reset X PASS"
 record-16-slice,2026-12-26,eor_slice,signoff,19.7,,8.4,0,0,2148,9ba1aea,"signoff run --record on rebuild-16's slice in its clone: SIGNOFF PASS (27 passed; record written, not compared); figures equal to the make run; renewed the slice's rows of runs/signoff.csv"
+record-16-top,2026-12-26,eor_top,signoff,5.7,,10.0,0,0,3234,9ba1aea,"signoff run --record on rebuild-16's top in a clone whose build folder is rebuild-16's: SIGNOFF PASS (28 passed; levels against the slice's record run); figures equal to the make run; renewed the top's rows of runs/signoff.csv"

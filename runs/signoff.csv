@@ -17,17 +17,17 @@ eor_slice,wire_length_um,162869
 eor_top,bench_resolutions_per_cycle,4
 eor_top,bench_resolve_latency_cycles,11
 eor_top,bench_window_latency_cycles,3
-eor_top,cell_area_um2,3159.28
+eor_top,cell_area_um2,3233.57
 eor_top,core_area_um2,121491
 eor_top,die_area_um2,123038
 eor_top,excepted_endpoints,1376
 eor_top,exceptions,18
-eor_top,hold_slack_ns,0.00371
+eor_top,hold_slack_ns,0.010031
 eor_top,max_delays_ns,5.943
 eor_top,period_ns,0.943
-eor_top,power_mw,345.971
-eor_top,setup_slack_ns,0.012573
-eor_top,synth_cells,14266
+eor_top,power_mw,345.952
+eor_top,setup_slack_ns,0.005677
+eor_top,synth_cells,14475
 eor_top,throughput_gresolutions_per_s,4.24178
 eor_top,timed_endpoints,18782
-eor_top,wire_length_um,437293
+eor_top,wire_length_um,430653

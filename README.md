@@ -15,7 +15,7 @@ Each slice resolves one request per cycle at 1.06 GHz (943 ps) in ASAP7.
 The current build is rebuild-16, a clean build of commit 9ba1aea (`make signoff NUM_CORES=8` on
 a fresh checkout with an empty build folder, 190 min; runs of 2026-12-26, fourteenth pass).
 It replaces release 1.0 (commit b1e78c3, rebuild-14) and mends three faults of that release at
-the resets (findings D1 to D3 in the design review) and the pin-order target. Every design check passes at both levels. The make run's verdicts failed on the record check alone, because its figures were still those of rebuild-14 (slice wire length 2.8% shorter, top cell area 2.4% larger), and `signoff run --record` on the same build renewed the slice's rows of `runs/signoff.csv` and gave `SIGNOFF PASS` for the slice (27 checks). The top's rows are still rebuild-14's, so the top's record check stands in the pending list until a record run renews them. Our own scripts pass except the slices' port-register spread at SS (Open items).
+the resets (findings D1 to D3 in the design review) and the pin-order target. Every design check passes at both levels. The make run's verdicts failed on the record check alone, because its figures were still those of rebuild-14 (slice wire length 2.8% shorter, top cell area 2.4% larger), and `signoff run --record` on the same build renewed `runs/signoff.csv` and gave `SIGNOFF PASS` for the slice (27 checks) and for the top (28 checks). Our own scripts pass except the slices' port-register spread at SS (Open items).
 Slack figures rest on the fakeram's typical-only timing view and power and IR drop on the
 specification's SRAM power, so they are estimates (see Open items).
 
@@ -43,7 +43,7 @@ specification's SRAM power, so they are estimates (see Open items).
 | No unknown control output after reset | 0 | 0 | `scripts/reset_x_sim.py` |
 | Clock-pin slew (sign-off) | 60 ps | slice 22.2 ps, top 29.9 ps at TT | whole runs |
 | Data slew, top (sign-off) | 320 ps | 294.9 ps at SS | top whole run |
-| SIGNOFF PASS at both levels | required, in one clean build | every design check passes at both levels; slice `SIGNOFF PASS` (27 checks) after its record run; top `SIGNOFF FAIL` on the record check alone (28 passed, pending row) | `make signoff`, 190 min |
+| SIGNOFF PASS at both levels | required, in one clean build | every design check passes at both levels; `SIGNOFF PASS` at both levels in the record runs on the same build (slice 27 checks, top 28); the make run failed on the record check alone | `make signoff`, 190 min |
 
 Cells at first synthesis: 9,058 a slice with `ADJ_WAYS` = 4 (11 macros, 44 in all) and about
 14,475 at the top's own level; 81,315 standard cells as routed, all levels, far below
@@ -54,7 +54,7 @@ section.
 
 ## Open items and weaknesses
 
-The pending list `signoff/pending` holds two rows. The top's record check fails only because its recorded figures are rebuild-14's (cell area 3,233.6 um2 against 3,159.3). The other row is for our own skew script: the slices' port
+The pending list `signoff/pending` holds one row, for our own skew script: the slices' port
 registers spread 39.2 ps about their pooled mean at SS in rebuild-16, against the plan's 30 ps
 (sign-off's own port skew in the slice, 34.7 ps of 47.15, passes). The intake's leaf comes out
 about 35 ps early on the routed slice although the tree hook set it level on estimated wires,

@@ -464,6 +464,11 @@ Power-up sequence:
    edge after it counts as the first. The request captured at the fourth rising edge is the
    first accepted, and ``epoch_in_ready`` rises in the cycle before that edge.
 #. Poll ``STATUS.core_ready`` until it reads 1. Core registers answer PSLVERR until then.
+   ``core_ready`` rises at the 18th rising edge of ``core_clk`` after the release, and
+   ``STATUS.core_ready`` reads 1 from the second ``apb_pclk`` edge after that. After a core
+   reset, ``STATUS.core_ready`` can keep its value from before the reset until the fourth
+   ``apb_pclk`` edge after ``core_rst_n`` falls, so software starts polling four ``apb_pclk``
+   cycles after it asserts ``core_rst_n``.
 #. Write ``PARTICIPANTS`` and ``CHIP_ID``, then load ``WINDOW``. Until the window is loaded,
    every request returns RECIRCULATE and every epoch message is unexpected.
 

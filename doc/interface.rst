@@ -196,7 +196,8 @@ Software stages a write in APB registers and issues it with a write to ``TW_CMD`
 adds the check bits to the staged data, XORs the codeword with the staged mask, and
 broadcasts it to the four slices, where it loads the write buffer of its group (adjacency,
 interface or encapsulation) on the same edge ``B`` in every slice. Each group has a one-entry
-buffer in each slice.
+buffer in each slice. Staged data bits above the entry's width (bit 56 for the adjacency, bit
+119 for the other tables) and, for the adjacency, ``TW_MASK`` bits above 63 are ignored.
 
 * A lookup that reads the buffered address of that group takes the buffered codeword instead
   of the macro's word from edge ``B`` onwards, so all four copies change on one edge.
@@ -265,19 +266,23 @@ ABORT      pending, early PREPARE held, ``E = high + 2``       drops the early P
 any        otherwise                                           unexpected: no state change, counted, kept
 =========  ==================================================  ==================================================
 
-While pending, armed with ``Q = P`` and ``ack_sent = 0``, the controller loads
-ACK ``(2, CHIP_ID, P, A)`` into ``epoch_out`` when it is empty and sets ``ack_sent`` at that
-edge. A held ACK stays in ``epoch_out`` until it is accepted, even if its epoch is then
-committed or aborted. A ``WINDOW`` load changes neither the acknowledge set nor the arm. The new window is in force in the slices before the ``WINDOW``
-access ends.
+The controller loads ACK ``(2, CHIP_ID, P, A)`` into ``epoch_out`` and sets ``ack_sent`` at
+the first edge before which it is pending, armed with ``Q = P`` and ``ack_sent = 0``, and
+``epoch_out_valid`` is low. It therefore never loads the ACK on the edge that makes these
+conditions true, nor on the edge that hands a message over. A held ACK stays in
+``epoch_out`` until it is accepted, even if its epoch is then committed or aborted. A
+``WINDOW`` load changes neither the acknowledge set nor the arm. The new window is in force in
+the slices before the ``WINDOW`` access ends.
 
 Software loads the window with a write to ``WINDOW`` while no epoch is pending. After a core
 reset the window is not loaded. Arming writes ``ARM`` with the ready epoch and the abort
 count that software read from ``EPOCH_STATUS`` before it wrote that epoch's entries. An ARM
 whose count differs from the controller's ends with PSLVERR and does not arm, so an arm made
 before an ABORT never acknowledges the retry. An ARM that reaches the controller in the same
-cycle as a message is applied before the message. Both ``ARM`` and ``WINDOW`` travel through
-the core channel after any earlier table write has drained.
+cycle as a message is applied before the message. A ``WINDOW``, ``PARTICIPANTS`` or
+``CHIP_ID`` write that reaches the controller in the same cycle as a message is applied after
+it. Both ``ARM`` and ``WINDOW`` travel through the core channel after any earlier table write
+has drained.
 
 A COMMIT captured at edge ``C`` changes the window held by all four slices after edge
 ``C + 3``. The window latency, measured at the ports, is ``R + 4 - C`` for the first request
@@ -295,6 +300,7 @@ Software rules
   ``TW_CMD`` ended with OKAY needs no repeat, whatever reset followed it. An APB reset clears
   ``STATUS.lost``, so software that still holds writes to repeat after an APB reset repeats
   them before any new write.
+* After an APB reset that cut a ``TW_CMD`` access short, software issues that write again.
 * The controller holds one ready epoch. Software arms ``E + 1`` only after ``EPOCH_STATUS``
   shows ``ack_sent`` for ``E``, or after ``E`` was committed or aborted.
 * Software writes the participant mask and chip ID before loading the window.
@@ -312,21 +318,29 @@ Core reset (``core_rst_n``):
   until the first result after it. This holds for a reset of any width, including a pulse
   that no rising edge of ``core_clk`` samples low. The first edge of reset is then the first
   rising edge after the assertion.
-* ``epoch_in_ready`` and ``epoch_out_valid`` are low. A message held in ``epoch_out`` is dropped.
+* ``epoch_in_ready`` and ``epoch_out_valid`` are low from the first edge of reset, and a
+  message handed over at that edge is dropped. A message held in ``epoch_out`` is dropped.
+  ``epoch_out_data`` reads zero from the first edge of reset until the next message.
 * The window, the epoch state, the counters, ``PARTICIPANTS``, ``CHIP_ID`` and the core
   channel are cleared. The counters count no event of a request that the reset dropped.
+  ``EPOCH_STATUS``, ``ACK_SET``, ``UNEXPECTED_COUNT``, ``UNEXPECTED_LO``, ``UNEXPECTED_HI``,
+  ``MISMATCH_COUNT`` and ``MISMATCH_SET`` read zero after a core reset.
 * Table contents are kept. Each write buffer that holds a write drains into its macro at the
   first edge of the slices' reset, so every write whose ``TW_CMD`` ended with OKAY is in all
   four copies. A write whose ``TW_CMD`` access the reset ended with PSLVERR is in all four
   copies or in none.
-* An APB access to a core register that the core has not answered ends with PSLVERR, and one
-  that it has answered ends with that answer (section APB access latency). If a table write
-  had not been seen drained by the APB side, or a ``TW_CMD`` access was waiting,
-  ``STATUS.lost`` is set.
+* An APB access to a core register that the reset meets ends with PSLVERR or with the core's
+  own answer, as section APB access latency gives. If a table write had not been seen drained
+  by the APB side, or a ``TW_CMD`` access was waiting, ``STATUS.lost`` is set.
 * After ``core_rst_n`` rises, the request captured at the fourth rising edge of ``core_clk`` is
   the first accepted, and ``epoch_in_ready`` is high in the cycle before that edge. Core
   registers answer PSLVERR until ``STATUS.core_ready`` reads 1. The release must meet setup
   to ``core_clk``, so that the first rising edge after it counts as the first.
+* ``core_ready`` rises at the 18th rising edge of ``core_clk`` after the release, and
+  ``STATUS.core_ready`` reads 1 from the second ``apb_pclk`` edge after that.
+  ``STATUS.core_ready`` can keep its value from before a core reset until the fourth
+  ``apb_pclk`` edge after ``core_rst_n`` falls, so software starts polling four ``apb_pclk``
+  cycles after it asserts ``core_rst_n``.
 
 APB reset (``apb_presetn``):
 
@@ -369,8 +383,8 @@ Offset  Name                  Domain  Type   Fields
                                              31:28 abort count
 0x068   ``ACK_SET``           core    RO     acknowledge set
 0x06C   ``UNEXPECTED_COUNT``  core    RO     unexpected messages, wraps at 2^32
-0x070   ``UNEXPECTED_LO``     core    RO     last unexpected message, bits 31:0
-0x074   ``UNEXPECTED_HI``     core    RO     last unexpected message, bits 63:32
+0x070   ``UNEXPECTED_LO``     core    RO     last unexpected message as received (reserved bits included), 31:0
+0x074   ``UNEXPECTED_HI``     core    RO     last unexpected message as received (reserved bits included), 63:32
 0x078   ``MISMATCH_COUNT``    core    RO     commits applied with an incomplete acknowledge set
 0x07C   ``MISMATCH_SET``      core    RO     acknowledge set at the last such commit
 0x100   ``COUNT[s][k]``       core    RO     counter ``k`` of slice ``s`` at ``0x100 + 0x20 s + 4 k``
@@ -429,8 +443,8 @@ Three things add to these figures:
   the 3 wait states above. ``STATUS.busy`` reads 1 in the same cycles in which a core access
   would have to wait. After a core register access the channel is free for an access whose
   setup phase is in the second ``apb_pclk`` cycle after the cycle with ``apb_pready`` high, so
-  an access that follows with no idle cycle takes 4 wait states. After an accepted ``TW_CMD``
-  the acknowledge is held until the write has drained in every slice, at most 69 ``core_clk``
+  an access that follows with no idle cycle takes 4 wait states. An access refused without a
+  transfer leaves the channel as it was. After an accepted ``TW_CMD`` the acknowledge is held until the write has drained in every slice, at most 69 ``core_clk``
   cycles after it rose (one to load the slices, 65 for the drain and three for the busy flags
   to reach the channel). The channel is then free for an access whose setup phase is in the
   twelfth cycle after the ``TW_CMD``'s ``apb_pready`` cycle or later, so a core access right
@@ -445,7 +459,8 @@ Three things add to these figures:
   PSLVERR. Until ``STATUS.core_ready`` reads 1 again, core registers are refused as above.
 * An APB reset. An access under way is taken again in the second ``apb_pclk`` cycle after
   ``apb_presetn`` rises, as if its setup phase were in that cycle. A core access can then wait
-  up to 13 more cycles for a ``TW_CMD`` issued before the reset.
+  one more cycle for a core register access that the reset cut short, or up to 13 more cycles
+  for a ``TW_CMD`` issued before the reset.
 
 Slice ports
 -----------
@@ -453,26 +468,90 @@ Slice ports
 The slice is placed four times from one abstract. All its inputs and outputs are registered
 inside it, except the clock and scan ports.
 
-=================  =====  =====  ===================================================
-Port               Dir    Width  Description
-=================  =====  =====  ===================================================
-``core_clk``       in     1      Core clock
-``core_rst_n``     in     1      Synchronous reset from a top register, active low
-``req_valid``      in     1      Request valid
-``req_data``       in     64     Request word
-``res_valid``      out    1      Result valid
-``res_data``       out    288    Result word
-``evt_pulse``      out    7      One-cycle counter events, bit ``k`` for counter ``k``
-``win_valid``      in     1      Window loaded
-``win_low``        in     8      Window low
-``win_high``       in     8      Window high
-``tw_valid``       in     1      Table write valid
-``tw_table``       in     2      Table
-``tw_way``         in     3      Adjacency way
-``tw_index``       in     9      Set or entry
-``tw_data``        in     128    Codeword, masked
-``tw_busy``        out    3      Buffer busy: 0 adjacency, 1 interface, 2 encap
-``scan_en``        in     1      Scan shift enable
-``scan_in``        in     4      Scan inputs
-``scan_out``       out    4      Scan outputs
-=================  =====  =====  ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 71
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronous reset from a top register, active low, registered once more inside the
+       slice. From the second edge that samples it low, ``res_valid`` and ``evt_pulse`` are
+       low, requests in flight are dropped and a buffered write drains into its macro. The
+       request captured at the second edge that samples it high is the first accepted.
+   * - ``req_valid``
+     - in
+     - 1
+     - Request valid
+   * - ``req_data``
+     - in
+     - 64
+     - Request word
+   * - ``res_valid``
+     - out
+     - 1
+     - Result valid
+   * - ``res_data``
+     - out
+     - 288
+     - Result word
+   * - ``evt_pulse``
+     - out
+     - 7
+     - One-cycle counter events, bit ``k`` for counter ``k``
+   * - ``win_valid``
+     - in
+     - 1
+     - Window loaded
+   * - ``win_low``
+     - in
+     - 8
+     - Window low
+   * - ``win_high``
+     - in
+     - 8
+     - Window high
+   * - ``tw_valid``
+     - in
+     - 1
+     - Table write valid. The group's buffer loads on the edge that captures it.
+   * - ``tw_table``
+     - in
+     - 2
+     - Table
+   * - ``tw_way``
+     - in
+     - 3
+     - Adjacency way
+   * - ``tw_index``
+     - in
+     - 9
+     - Set or entry
+   * - ``tw_data``
+     - in
+     - 128
+     - Codeword, masked
+   * - ``tw_busy``
+     - out
+     - 3
+     - Buffer busy: 0 adjacency, 1 interface, 2 encap
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 4
+     - Scan inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - Scan outputs

@@ -163,9 +163,9 @@ Table writes
 Software writes the tables over APB. The APB side stages the table, way, index, data words and
 a diagnostic XOR mask, then writes ``TW_CMD``. The command crosses to the core domain through
 the core channel. There ``eor_table_writer`` adds the check bits once, XORs the codeword with
-the mask and loads the ``tw_*`` broadcast register in the middle of the spine. Each slice
-registers the bus at its input, and the write loads the group's buffer on the same edge ``B``
-in all four slices.
+the mask and loads the ``tw_*`` broadcast register in the middle of the spine. The slices load
+the group's buffer straight from the bus, on the edge that captures ``tw_valid``, so the write
+lands on the same edge ``B`` in all four slices.
 
 The macros are single-port and requests have no backpressure. A write has to find a free
 cycle of its macro. Each group (adjacency, interface, encapsulation) has a one-entry write

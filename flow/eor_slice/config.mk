@@ -64,6 +64,9 @@ export EOR_ECO_INPUT_CREDIT = 30
 # Sign-off read a register-to-register hold path at FF 5.1 ps tighter than the ECO stage did
 # on the same extraction (slice-bal-5, taken_7 to taken_8), so the stage works to 10 ps.
 export EOR_ECO_HOLD_MARGIN = 10
+# The ECO stage balances the port registers' clock paths on the extracted wires (rebuild-16 left
+# the intake registers 37 ps ahead of the port registers' mean at SS).
+export EOR_ECO_PORT_CLOCK = 1
 
 # FLOORPLAN
 export DIE_AREA  = 0 0 129.546 174.150

@@ -72,6 +72,10 @@ set swap_list {}
 if {[info exists ::env(EOR_ECO_CLOCK_ALIGN)] && $::env(EOR_ECO_CLOCK_ALIGN)} {
   source [file join [file dirname [info script]] eor_eco_clock.tcl]
 }
+# At the slice, the port registers' clock paths are balanced on the extracted wires first.
+if {[info exists ::env(EOR_ECO_PORT_CLOCK)] && $::env(EOR_ECO_PORT_CLOCK)} {
+  source [file join [file dirname [info script]] eor_eco_port_clock.tcl]
+}
 
 # At the top the result gates clock port registers, and a twin of a gate would take its 288
 # registers out of line with the others (18 ps at SS on the far results in a trial of the

@@ -599,8 +599,15 @@ builder therefore places a buffer every 50 um, and the slice's tree hook runs on
 to learn how much later each clock pin will be than the placement estimate says. Against that
 corrected estimate, taken midway between the slow and fast corners, it removes the builder's
 delay buffers above a late branch, and trims the clock gates, the ungated register tree and
-any leaf more than 15 ps early towards the mean. The slice's ECO stage works to 10 ps of hold
-at the fast corner. It reads its extracted SPEF once per corner, so its fast corner agrees with
+any leaf more than 15 ps early towards the mean. The ungated register tree has no clock gate
+on its paths and gains less delay from FF to SS than the gated branches do, so a balance midway
+between the corners leaves the intake registers early at SS (37 ps ahead of the port registers'
+mean on rebuild-16's routed slice, 16 ps at FF). The slice's ECO stage therefore measures the
+port registers on the extracted wires first and gives buffers on the clock paths of early ones
+their RVT twins, one a round, while that brings the furthest port register nearer the mean and
+the registers below the buffer keep their setup and hold margins
+(``flow/scripts/eor_eco_port_clock.tcl``). The SRAM branch and every buffer above it keep their
+cells. The slice's ECO stage works to 10 ps of hold at the fast corner. It reads its extracted SPEF once per corner, so its fast corner agrees with
 sign-off's to 0.01 ps on the worst hold endpoints (rebuild-13's databases, thirteenth pass).
 
 The 100 ps skew limit at port registers is split between the levels:

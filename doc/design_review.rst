@@ -12,8 +12,8 @@ their fix that read only the requirements and the changed plan.
 Bench runs are runs of the top-level testbench, and run
 ``+test=NAME`` is its task ``test_NAME``. The Murphi models are run by ``make model``. The
 table names what covers each finding, not its result. The bench runs, sign-off runs and our
-own scripts named below were last run in full in rebuild-16, the clean build of commit 9ba1aea.
-Its results are in the README and in the run record of the fourteenth pass.
+own scripts named below were last run in full in rebuild-17, the clean build of commit 0d0792d.
+Its results are in the README and in the run record of the fifteenth pass.
 
 .. list-table::
    :header-rows: 1

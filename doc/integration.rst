@@ -11,12 +11,9 @@ signed off by the sign-off command.
 Ports, registers and formats are defined in the interface specification (Sabalan-EOR
 interface). The sizes and margins are derived in the plan (Sabalan-EOR plan).
 
-Every measured figure below comes from rebuild-16, the clean build of commit 9ba1aea (run record of
-the fourteenth pass). In its make run the sign-off command gave SIGNOFF FAIL at both levels, each
-on the record check alone, because the slice's wire length (162,869 against 167,600 um) and the
-top's cell area (3,233.6 against 3,159.3 um2) moved beyond their tolerances from the recorded
-figures. Second runs on the same build with ``--record`` renewed the recorded figures and gave SIGNOFF PASS
-at both levels (slice 27 checks, top 28). Figures that rest on the
+Every measured figure below comes from rebuild-17, the clean build of commit 0d0792d (run record of
+the fifteenth pass). Its make run gave SIGNOFF PASS at both levels (slice 28 checks, top 29) and
+every one of our own scripts passed. Figures that rest on the
 fakeram's typical-only timing view, or on the specification's SRAM power estimates, are marked as
 estimates. The section Estimates and open points says why.
 
@@ -109,7 +106,7 @@ mean clock arrival at that corner, named with ``-reference_pin``, so each file s
 corner. The slice budgets file gives the slice's port budgets (see Slice budgets under Timing).
 Both are made by ``make handoff``.
 
-.. list-table:: Mean register clock arrival that the port delays count from (rebuild-16)
+.. list-table:: Mean register clock arrival that the port delays count from (rebuild-17)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -118,17 +115,17 @@ Both are made by ``make handoff``.
      - TT
      - FF
    * - ``eor_top``, ``core_clk``
-     - 563.7 ps
-     - 425.6 ps
-     - 346.6 ps
+     - 552.6 ps
+     - 421.2 ps
+     - 345.4 ps
    * - ``eor_top``, ``apb_pclk``
-     - 168.2 ps
-     - 123.9 ps
-     - 99.8 ps
+     - 186.9 ps
+     - 136.3 ps
+     - 110.1 ps
    * - ``eor_slice``, ``core_clk``
-     - 301.1 ps
-     - 226.3 ps
-     - 185.1 ps
+     - 302.1 ps
+     - 226.8 ps
+     - 185.4 ps
 
 These are the sign-off command's figures. The slice's are measured with the SDC's driving cell
 on ``core_clk``, so they differ from the insertion delays of its views under Clocks.
@@ -140,7 +137,7 @@ timing does.
 Outline and pins
 ----------------
 
-.. list-table:: Outlines (rebuild-16)
+.. list-table:: Outlines (rebuild-17)
    :header-rows: 1
    :widths: 16 28 56
 
@@ -227,7 +224,7 @@ pipe 0, pipe 1, the epoch group, pipe 2, pipe 3, bit 0 west within each bus. Eac
 ``epoch_in_valid``, ``epoch_in_data``, ``epoch_in_ready``, ``epoch_out_valid``,
 ``epoch_out_data``, ``epoch_out_ready``. It is written by ``flow/eor_top/pin_order.py`` from
 the interface specification's Top-level ports table. The top's IO script places the pins from
-it, and ``scripts/check_pin_order.py`` found all 1,548 pins of rebuild-16 in that order.
+it, and ``scripts/check_pin_order.py`` found all 1,548 pins of rebuild-17 in that order.
 
 Power
 -----
@@ -251,7 +248,7 @@ The chip's bumps must land at those places, or the top's drop has to be analysed
 The 3% drop allowed on each rail is split into 0.6% inside a slice and 2.4% at the top,
 because the two levels' drops add.
 
-.. list-table:: Static IR drop and power, rebuild-16 (all estimates)
+.. list-table:: Static IR drop and power, rebuild-17 (all estimates)
    :header-rows: 1
    :widths: 26 14 30 30
 
@@ -270,7 +267,7 @@ because the two levels' drops add.
 
 The drop is the sign-off command's static analysis with ideal supplies at the feed points (top)
 or at the slice's 32 M6 pin shapes of each rail (slice). The power behind it comes from the
-bench's workload at TT, 83.7 mW a slice and 346.0 mW for the block, of which 335.0 mW is the
+bench's workload at TT, 83.7 mW a slice and 345.8 mW for the block, of which 334.9 mW is the
 four slices. Of each slice's 83.7 mW, 78.9 mW is the 11 macros, which sign-off takes from the
 fakeram's Liberty together with the specification's estimates of 3.5 mW per 256x64 and 6 mW
 per 256x128. Every power and drop figure is therefore an estimate. The activity comes from a
@@ -303,7 +300,7 @@ clock pins hang on the register trees. ``apb_pclk`` has its own tree in the sout
 two clocks share no path except through the synchronizers and the handshake that they
 qualify, and the SDC bounds each crossing by one core period.
 
-.. list-table:: Clock figures (rebuild-16)
+.. list-table:: Clock figures (rebuild-17)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -312,20 +309,20 @@ qualify, and the SDC bounds each crossing by one core period.
      - TT
      - FF
    * - Slice insertion delay, from its views
-     - 275.0 ps
-     - 210.2 ps
-     - 174.1 ps
+     - 276.0 ps
+     - 210.8 ps
+     - 174.4 ps
    * - Top, mean arrival at the 1,501 north-edge port registers
-     - 577.6 ps
+     - 571.1 ps
      - 
-     - 357.7 ps
+     - 360.7 ps
    * - Slices, mean arrival at their 2,848 port registers
-     - 585.9 ps
+     - 582.2 ps
      - 
-     - 356.0 ps
+     - 355.2 ps
    * - Worst clock-pin slew at the top (limit 60 ps)
      - 
-     - 29.9 ps
+     - 44.8 ps
      - 
 
 The slice's insertion delay is logged by its abstract step and read by the top's tree hook.
@@ -336,7 +333,7 @@ The 100 ps allowed between any two port registers is split between the levels:
 * the port registers of each level lie within 30 ps of that level's mean arrival,
 * the two levels' means lie within 40 ps of each other, at both corners.
 
-.. list-table:: Skew at port registers (rebuild-16)
+.. list-table:: Skew at port registers (rebuild-17)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -346,29 +343,28 @@ The 100 ps allowed between any two port registers is split between the levels:
      - FF
    * - Top port registers from their mean
      - 30 ps
-     - 24.7 ps
-     - 26.7 ps
+     - 19.3 ps
+     - 17.5 ps
    * - Slice port registers from their pooled mean
      - 30 ps
-     - 39.2 ps
-     - 20.5 ps
+     - 23.2 ps
+     - 20.1 ps
    * - Slice mean from the top's
      - 40 ps
-     - 8.3 ps
-     - 1.7 ps
+     - 11.1 ps
+     - 5.5 ps
    * - Any two port registers
      - 100 ps
-     - 58.1 ps
-     - 48.9 ps
+     - 46.1 ps
+     - 34.2 ps
    * - Sign-off's port skew at the top (1,533 port registers as sign-off counts them)
      - 47.15 ps
-     - 38.6 ps
-     - 37.7 ps
+     - 37.8 ps
+     - 30.5 ps
 
 The first four rows are from our skew script (``scripts/port_skew.py``), which leaves the scan
-ports out, and the last is from the sign-off command's clocks check. In rebuild-16 the slices' port
-registers miss their 30 ps at SS (``u_slice3/u_intake.nhid[18]`` is 39.2 ps early), so our skew
-script fails. The external delays under Timing count from the top's mean register arrival, so the
+ports out, and the last is from the sign-off command's clocks check. The furthest slice port
+register is ``u_slice0/u_intake.valid``, 23.2 ps early at SS. The external delays under Timing count from the top's mean register arrival, so the
 chip must count its own clock offset to the block against them.
 
 Timing
@@ -381,7 +377,7 @@ outputs carry 5 fF. The scan ports keep 377 ps (40% of the period) in the functi
 4 ns of each 10 ns cycle in shift. The two reset ports are timed only by a maximum delay of one
 period of their own clock to the first synchronizer stage.
 
-.. list-table:: Slack, rebuild-16 (all estimates)
+.. list-table:: Slack, rebuild-17 (all estimates)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -389,31 +385,31 @@ period of their own clock to the first synchronizer stage.
      - Worst
      - Where
    * - Top setup at SS, sign-off and flat
-     - +5.7 ps
-     - ``u_core_regs.addr_q[1]`` to ``u_core_regs.chan_rdata[5]``, a core register read
+     - +3.9 ps
+     - ``u_core_regs.addr_q[3]`` to ``u_core_regs.chan_rdata[14]``, a core register read
    * - Top hold at FF, sign-off
-     - +10.0 ps
-     - ``res0_data[126]`` to ``res0_data[82]``, a scan hop
+     - +5.3 ps
+     - ``req_data_q[69]`` to ``res0_data[278]``, a scan hop
    * - Top hold at SS, sign-off
-     - +18.6 ps
+     - +33.3 ps
      -
    * - Slice setup at SS, sign-off
-     - +19.7 ps
+     - +16.8 ps
      - ``tw_valid`` to the adjacency buffer's load gate
    * - Slice hold at SS and FF, sign-off
-     - +13.0 ps, +8.4 ps
+     - +18.8 ps, +8.4 ps
      -
    * - Flat, functional mode
-     - setup +5.7 ps SS, +226.1 ps FF, hold +17.3 ps SS, +8.4 ps FF
+     - setup +3.9 ps SS, +228.7 ps FF, hold +18.8 ps SS, +5.3 ps FF
      - both levels, all four placements
    * - Flat, shift mode
-     - setup +530.8 ps SS, hold +31.6 ps SS, +10.1 ps FF
+     - setup +547.1 ps SS, hold +33.3 ps SS, +0.5 ps FF
      - both levels, all four placements
 
 Flat timing (``scripts/flat_timing.py``) reads both netlists with their SPEF at SS and FF with
 the top's SDC, and keeps the slice SDC's 10% derate on the fakerams. It also checks the port
-budgets on every placement. In rebuild-16 the slice used at most 336.5 ps of its 394 ps and the
-top at most 383.0 ps of its 449 ps at SS.
+budgets on every placement. In rebuild-17 the slice used at most 334.7 ps of its 394 ps and the
+top at most 403.5 ps of its 449 ps at SS.
 
 Slice budgets
 ~~~~~~~~~~~~~
@@ -504,7 +500,7 @@ to the SE pins and clock gates were not timed, and it should change only while t
 stopped. Every flop holds scan data after shifting, so both resets must be applied before the
 block returns to functional use.
 
-.. list-table:: Chain lengths in flops, rebuild-16
+.. list-table:: Chain lengths in flops, rebuild-17
    :header-rows: 1
    :widths: 8 8 18 10 10 10 36
 
@@ -521,7 +517,7 @@ block returns to functional use.
      - 204
      - 834
      - yes
-     - ``u_table_writer.command_mask_q[124]``
+     - ``u_table_writer.command_mask_q[121]``
    * - 1
      - 1
      - ``u_slice0`` 1 (630)
@@ -535,107 +531,107 @@ block returns to functional use.
      - 204
      - 835
      - no
-     - ``u_table_writer.command_mask_q[121]``
+     - ``u_table_writer.tw_data[121]``
    * - 3
      - 1
      - ``u_slice0`` 3 (630)
      - 204
      - 835
      - no
-     - ``u_table_writer.tw_data[121]``
+     - ``u_table_writer.tw_data[124]``
    * - 4
      - 1
      - ``u_slice1`` 0 (629)
      - 203
      - 833
      - no
-     - ``u_table_writer.tw_data[124]``
+     - ``u_table_writer.command_mask_q[124]``
    * - 5
      - 1
      - ``u_slice1`` 1 (630)
      - 204
      - 835
      - no
-     - ``u_table_writer.command_mask_q[120]``
+     - ``u_table_writer.tw_data[92]``
    * - 6
      - 1
      - ``u_slice1`` 2 (630)
      - 204
      - 835
      - no
-     - ``u_table_writer.tw_data[92]``
+     - ``u_table_writer.command_mask_q[120]``
    * - 7
      - 1
      - ``u_slice1`` 3 (630)
      - 205
      - 836
      - yes
-     - ``u_table_writer.command_mask_q[92]``
+     - ``u_table_writer.tw_data[88]``
    * - 8
      - 1
      - ``u_slice2`` 0 (629)
      - 204
      - 834
      - yes
-     - ``u_table_writer.tw_data[89]``
+     - ``u_table_writer.command_mask_q[88]``
    * - 9
      - 1
      - ``u_slice2`` 1 (630)
      - 204
      - 835
      - no
-     - ``u_table_writer.tw_data[93]``
+     - ``u_table_writer.command_mask_q[89]``
    * - 10
      - 1
      - ``u_slice2`` 2 (630)
      - 203
      - 834
      - yes
-     - ``u_table_writer.command_data_q[116]``
+     - ``u_table_writer.command_mask_q[92]``
    * - 11
      - 1
      - ``u_slice2`` 3 (630)
      - 204
      - 835
      - no
-     - ``u_table_writer.tw_data[127]``
+     - ``u_table_writer.tw_data[89]``
    * - 12
      - 1
      - ``u_slice3`` 0 (629)
      - 203
      - 833
      - no
-     - ``u_table_writer.command_mask_q[89]``
+     - ``u_table_writer.command_data_q[112]``
    * - 13
      - 1
      - ``u_slice3`` 1 (630)
      - 204
      - 835
      - no
-     - ``u_table_writer.tw_data[125]``
+     - ``u_table_writer.tw_data[93]``
    * - 14
      - 1
      - ``u_slice3`` 2 (630)
      - 204
      - 835
      - no
-     - ``u_table_writer.tw_data[88]``
+     - ``u_table_writer.command_data_q[113]``
    * - 15
      - 1
      - ``u_slice3`` 3 (630)
      - 203
      - 834
      - yes
-     - ``u_table_writer.command_data_q[84]``
+     - ``u_table_writer.tw_data[125]``
    * - 16
      - 
      - 
      - 362
      - 362
      - no
-     - ``u_apb_if.chan_wdata[27]``
+     - ``u_apb_if.tw_mask_q[3][10]``
 
-The lengths come from the chain trace of ``scripts/scan_flush.py`` on rebuild-16's netlists, and
+The lengths come from the chain trace of ``scripts/scan_flush.py`` on rebuild-17's netlists, and
 the inversions from the same build's scan flush simulation, which passed on all 21 chains. The
 trace puts all 2,519 flops of each slice and all 3,638 flops of the top on a chain. Slice
 chain 0 inverts. Each core chain ends on the core flop nearest its ``scan_out`` port, a flop of
@@ -679,21 +675,24 @@ view with a 10% derate either way at every corner, so every setup and hold slack
 is an estimate. SRAM power was not characterized. Sign-off takes it from the fakeram's Liberty
 and the specification's estimates, so every power and IR drop figure is an estimate too.
 
-The thinnest margins of rebuild-16:
+The thinnest margins of rebuild-17:
 
-* Top setup at SS is +5.7 ps (estimate) on ``u_core_regs.addr_q[1]`` to
-  ``u_core_regs.chan_rdata[5]``, a core register read from its held address. The top's 20 worst
-  setup endpoints at SS, from +5.7 to +32.9 ps, are nine core register reads, six result port
-  registers fed from ``result_run_q``, four epoch inputs and one counter.
-* Top hold at FF is +10.0 ps (estimate), on the scan hop from ``res0_data[126]`` to
-  ``res0_data[82]``.
-* Slice setup at SS is +19.7 ps (estimate), on ``tw_valid`` into the adjacency buffer's load gate.
-* The ECO stage of each level reads its SPEF once per corner, but in rebuild-16 the worst hold
-  that it reads at its end is not sign-off's, -0.5 ps in the slice and +9.0 ps at the top
-  against sign-off's +8.4 ps and +10.0 ps at FF (estimates).
-* Sign-off counts the 16 head registers as port registers. The furthest, ``req_data_q[253]``,
-  lies 37.7 ps late at FF against the 47.15 ps limit, and no head register lies more than 16.6 ps
-  from the mean. Our skew script leaves the head registers out.
+* Top setup at SS is +3.9 ps (estimate) on ``u_core_regs.addr_q[3]`` to
+  ``u_core_regs.chan_rdata[14]``, a core register read from its held address. The top's five
+  worst ``core_clk`` setup endpoints at SS, from +3.9 to +15.3 ps, are that read and four result
+  port registers fed from ``result_run_q``.
+* Top hold at FF is +5.3 ps (estimate), on the scan hop from ``req_data_q[69]`` to
+  ``res0_data[278]``. Flat timing in the shift mode reads +0.5 ps of hold at FF from the port
+  ``req3_data[13]`` into ``req_data_q[205]``, whose leaf buffer took its RVT twin in the top's
+  ECO stage (estimate).
+* Slice setup at SS is +16.8 ps (estimate), on ``tw_valid`` into the adjacency buffer's load gate.
+* The ECO stage of each level reads its SPEF once per corner. In rebuild-17 the worst hold that
+  it reads at its end is -3.4 ps in the slice, where the flow's SDC takes 30 ps from the inputs'
+  minimum delay, and +5.3 ps at the top, against sign-off's +8.4 ps and +5.3 ps at FF (estimates).
+* Sign-off counts the 16 head registers as port registers, and our skew script leaves them out.
+  Sign-off's furthest port register at the top is ``res2_data[34]``, 37.8 ps late at SS and
+  30.5 ps at FF against the 47.15 ps limit.
+* The top's worst clock-pin slew at TT is 44.8 ps against 60 ps, at ``result_run_q``.
 * The kit's fakeram simulation model ORs the write data into the old word. Simulations of the
   netlists must use our own models (``sim/fakeram_256x64.v`` and ``sim/fakeram_256x128.v``),
   as the sign-off command does.

@@ -657,8 +657,8 @@ for hold at the slice's boundary registers. The same budgets hold in the shift m
 
 One set of views serves all four placements and both orientations, with one insertion delay a
 corner. The abstract step measures it as the slice's mean register arrival with its clock pin
-undriven, and the top drives each slice's clock pin early by it. In rebuild-16 it is 275.0 ps
-at SS and 174.1 ps at FF (210.2 ps at TT).
+undriven, and the top drives each slice's clock pin early by it. In rebuild-17 it is 276.0 ps
+at SS and 174.4 ps at FF (210.8 ps at TT).
 
 The slice's real views let the top use whatever the slice leaves of its 394 ps, and in the
 seventh pass the top's share of the far slices' paths reached 488 ps. The top's flow therefore
@@ -666,7 +666,7 @@ reads a budget view of the slice at the slow corner (``flow/scripts/eor_budget_v
 written with the slow view). In it every setup arc is raised to at least 394 + 70 ps less the
 slice's insertion delay, and every clock-to-output arc to at least 394 + 70 ps plus the
 insertion delay, divided by the SDC's 5% late derate, so that the top's repair closes only
-when its own share is within 449 ps. In rebuild-16 that is 189.0 ps for setup and 703.8 ps
+when its own share is within 449 ps. In rebuild-17 that is 188.0 ps for setup and 704.8 ps
 for clock-to-output. The scan ports keep their real arcs, since the chains reach them from
 the chip's ports.
 
@@ -837,17 +837,19 @@ gating). Commits 88bf5c8 and 3c1a869 mend the resets (see Resets and Table write
 failing bench tests of findings D1 to D3 and the review finding C4 as their reason. A further
 RTL change needs a reason from a report, a review finding or a failing test.
 
-The current build is rebuild-16, a clean build of commit 9ba1aea (``make signoff
-NUM_CORES=8`` on a fresh checkout, 190 min, runs record of the fourteenth pass). Every design check of the sign-off command passes at both levels. The make run failed only the record check, whose figures were rebuild-14's, and record runs on the same build renewed ``runs/signoff.csv`` and gave ``SIGNOFF PASS`` at both levels (slice 27 checks, top 28). Our own scripts pass except the slices' port-register spread at SS, 39.2 ps against 30, which stands in the pending list.
-The builds that led up to it are kept in the run table and the run records, not in this note.
+The current build is rebuild-17, a clean build of commit 0d0792d (``make signoff
+NUM_CORES=8`` on a fresh checkout, 126 min, run record of the fifteenth pass). Its make run gave
+``SIGNOFF PASS`` at both levels (slice 28 checks, top 29, record included) and every one of our
+own scripts passed, so the pending list is empty. The builds that led up to it are kept in the
+run table and the run records, not in this note.
 
-.. list-table:: Main figures of rebuild-16
+.. list-table:: Main figures of rebuild-17
    :header-rows: 1
    :widths: 30 24 46
 
    * - Figure
      - Limit
-     - rebuild-16
+     - rebuild-17
    * - Slice outline
      - die at most 22,561 um2
      - die 129.546 x 174.150 um (22,560 um2), core 123.606 x 168.750 um
@@ -859,34 +861,34 @@ The builds that led up to it are kept in the run table and the run records, not 
      - 11.9 um
    * - Setup at SS, sign-off
      - 0 ps
-     - slice +19.7 ps, top +5.7 ps (estimates)
+     - slice +16.8 ps, top +3.9 ps (estimates)
    * - Hold at FF, sign-off
      - 0 ps
-     - slice +8.4 ps, top +10.0 ps (estimates)
+     - slice +8.4 ps, top +5.3 ps (estimates)
    * - Flat timing, both levels
      - met at SS and FF
-     - func setup +5.7 ps at SS and hold +8.4 ps at FF, shift hold +10.1 ps at FF (estimates)
+     - func setup +3.9 ps at SS and hold +5.3 ps at FF, shift hold +0.5 ps at FF (estimates)
    * - Budgets at SS
      - slice 394 ps, top 449 ps
-     - slice at most 336.5 ps, top at most 383.0 ps
+     - slice at most 334.7 ps, top at most 403.5 ps
    * - Skew at port registers, SS
      - 30 ps a level, 40 ps between means
-     - top 24.7 ps, slices 39.2 ps (over), means 8.3 ps apart
+     - top 19.3 ps, slices 23.2 ps, means 11.1 ps apart
    * - Static IR drop
      - slice 0.6%, top 2.4%
      - slice 0.36% VDD and 0.34% VSS, top 1.62% VDD and 1.63% VSS (estimates)
    * - Power on the workload at TT
      -
-     - 83.7 mW a slice, 346.0 mW in all (estimates)
+     - 83.7 mW a slice, 345.8 mW in all (estimates)
    * - Scan
      - every flop on a chain
      - all 21 chains flush
 
-The thinnest margins are the top's setup at SS from ``epoch_in_data[6]`` into the epoch
-controller's message register, the top's hold at FF on the scan hop from ``res0_data[140]`` to
-``res1_data[0]``, and the slice's setup at SS from ``tw_valid`` into the adjacency buffer's load
-gate. The first is an epoch input against its 520 ps external delay. Sign-off's port skew at the
-top reads 38.2 ps at FF against its limit of 47.15 ps, at the head register ``scan_head_q[10]``.
+The thinnest margins are the top's setup at SS from ``u_core_regs.addr_q[3]`` into the
+channel's answer register ``chan_rdata[14]``, the top's hold at FF on the scan hop from
+``req_data_q[69]`` to ``res0_data[278]``, and, in flat timing of the shift mode, +0.5 ps of hold
+at FF from ``req3_data[13]`` into its port register. Sign-off's port skew at the top reads
+37.8 ps at SS against its limit of 47.15 ps, at ``res2_data[34]``.
 
 The kit has no SS or FF timing view of the fakeram macros, so SRAM paths were timed on the
 typical view with a 10% derate either way at every corner. Each level's timing includes those

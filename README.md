@@ -8,18 +8,20 @@ interface and encapsulation tables kept in four identical copies. Four mirrored 
 north-edge port registers, the epoch controller, the APB table-write engine and the counters.
 Each slice resolves one request per cycle at 1.06 GHz (943 ps) in ASAP7.
 
-<img src="runs/eor_top_route.png" width="300" alt="eor_top with its four slices (rebuild-16)">
+<img src="runs/eor_top_route.png" width="300" alt="eor_top with its four slices (rebuild-17)">
 
 ## Targets and results
 
-The current build is rebuild-16, a clean build of commit 9ba1aea (`make signoff NUM_CORES=8` on
-a fresh checkout with an empty build folder, 190 min; runs of 2026-12-26, fourteenth pass).
-It replaces release 1.0 (commit b1e78c3, rebuild-14) and mends three faults of that release at
-the resets (findings D1 to D3 in the design review) and the pin-order target. Every design check passes at both levels. The make run's verdicts failed on the record check alone, because its figures were still those of rebuild-14 (slice wire length 2.8% shorter, top cell area 2.4% larger), and `signoff run --record` on the same build renewed `runs/signoff.csv` and gave `SIGNOFF PASS` for the slice (27 checks) and for the top (28 checks). Our own scripts pass except the slices' port-register spread at SS (Open items).
+The current build is rebuild-17, a clean build of commit 0d0792d (`make signoff NUM_CORES=8` on
+a fresh checkout with an empty build folder, 126 min; runs of 2026-12-26, fifteenth pass). It
+replaces release 1.0 (commit b1e78c3, rebuild-14), mends three faults of that release at the
+resets (findings D1 to D3 in the design review) and the pin-order target, and balances the
+slices' port registers in the slice's ECO stage. Its make run gave `SIGNOFF PASS` at both levels
+(slice 28 checks, top 29, record and levels included), and every one of our own scripts passed.
 Slack figures rest on the fakeram's typical-only timing view and power and IR drop on the
 specification's SRAM power, so they are estimates (see Open items).
 
-| Target | Limit | Measured in rebuild-16 | Measured by (rebuild-16) |
+| Target | Limit | Measured in rebuild-17 | Measured by (rebuild-17) |
 |---|---|---|---|
 | Resolutions per cycle (4 pipes) | 4 (4.24 G/s at 943 ps) | 4 | bench `+test=workload`, both whole runs |
 | Resolution latency | at most 12 cycles | 11 | bench `+test=workload` |
@@ -29,24 +31,24 @@ specification's SRAM power, so they are estimates (see Open items).
 | Slice starting utilization | 54% | 54.0% (57.9% routed) | `scripts/check_floorplan.py` in CI; slice whole run |
 | Channel between slices | at most 12 um | 11.9 um | `scripts/check_channels.py` |
 | North-edge pin order | the pin-order file | 1,548 pins in order | `scripts/check_pin_order.py` |
-| SLVT share | at most 32% | 0% (LVT and RVT only, 81,315 cells) | `scripts/slvt_share.py` |
-| Setup at SS, slice (sign-off) | 0 ps | +19.7 ps (`tw_valid` to the adjacency write buffer's clock gate enable) | slice whole run |
-| Hold, slice (sign-off) | 0 ps | +13.0 ps SS, +8.4 ps FF | slice whole run |
-| Setup at SS, top (sign-off) | 0 ps | +5.7 ps (`u_core_regs.addr_q[1]` to the answer register `chan_rdata[5]`) | top whole run |
-| Hold, top (sign-off) | 0 ps | +18.6 ps SS, +10.0 ps FF | top whole run |
-| Flat timing, both levels | met at SS and FF | func setup +5.7 ps SS, +226.1 ps FF; func hold +17.3 ps SS, +8.4 ps FF; shift setup +530.8 ps SS; shift hold +31.6 ps SS, +10.1 ps FF | `scripts/flat_timing.py` |
-| Budgets on all placements | slice 394 ps, top 449 ps | slice at most 336.5 ps, top at most 383.0 ps at SS; all met at FF | `scripts/flat_timing.py` |
-| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 58.1 ps SS, 48.9 ps FF in all; top within 24.7 ps SS, 26.7 ps FF; slices within 39.2 ps SS (over, see Open items), 20.5 ps FF of their pooled mean; means 8.3 ps SS, 1.7 ps FF apart | `scripts/port_skew.py` |
-| Port skew at one level (sign-off) | 47.15 ps | top 38.6 ps (SS), slice 34.7 ps (SS) | whole runs |
+| SLVT share | at most 32% | 0% (LVT and RVT only, 80,872 cells) | `scripts/slvt_share.py` |
+| Setup at SS, slice (sign-off) | 0 ps | +16.8 ps (`tw_valid` to the adjacency write buffer's clock gate enable) | slice whole run |
+| Hold, slice (sign-off) | 0 ps | +18.8 ps SS, +8.4 ps FF | slice whole run |
+| Setup at SS, top (sign-off) | 0 ps | +3.9 ps (`u_core_regs.addr_q[3]` to the answer register `chan_rdata[14]`) | top whole run |
+| Hold, top (sign-off) | 0 ps | +33.3 ps SS, +5.3 ps FF | top whole run |
+| Flat timing, both levels | met at SS and FF | func setup +3.9 ps SS, +228.7 ps FF; func hold +18.8 ps SS, +5.3 ps FF; shift setup +547.1 ps SS; shift hold +33.3 ps SS, +0.5 ps FF | `scripts/flat_timing.py` |
+| Budgets on all placements | slice 394 ps, top 449 ps | slice at most 334.7 ps, top at most 403.5 ps at SS; all met at FF | `scripts/flat_timing.py` |
+| Skew at port registers | within 100 ps in all; each level within 30 ps of its mean; means within 40 ps | 46.1 ps SS, 34.2 ps FF in all; top within 19.3 ps SS, 17.5 ps FF; slices within 23.2 ps SS, 20.1 ps FF of their pooled mean; means 11.1 ps SS, 5.5 ps FF apart | `scripts/port_skew.py` |
+| Port skew at one level (sign-off) | 47.15 ps | top 37.8 ps (SS), slice 18.7 ps (SS) | whole runs |
 | Static IR drop | 0.6% slice, 2.4% top | slice 0.36% VDD, 0.34% VSS; top 1.62% VDD, 1.63% VSS | whole runs |
 | Scan flush | every chain | all 21 chains flush with every flop on a chain | `scripts/scan_flush.py` |
 | No unknown control output after reset | 0 | 0 | `scripts/reset_x_sim.py` |
-| Clock-pin slew (sign-off) | 60 ps | slice 22.2 ps, top 29.9 ps at TT | whole runs |
-| Data slew, top (sign-off) | 320 ps | 294.9 ps at SS | top whole run |
-| SIGNOFF PASS at both levels | required, in one clean build | every design check passes at both levels; `SIGNOFF PASS` at both levels in the record runs on the same build (slice 27 checks, top 28); the make run failed on the record check alone | `make signoff`, 190 min |
+| Clock-pin slew (sign-off) | 60 ps | slice 22.3 ps, top 44.8 ps at TT | whole runs |
+| Data slew, top (sign-off) | 320 ps | 294.3 ps at SS | top whole run |
+| SIGNOFF PASS at both levels | required, in one clean build | `SIGNOFF PASS` at both levels in the make run (slice 28 checks, top 29) | `make signoff`, 126 min |
 
 Cells at first synthesis: 9,058 a slice with `ADJ_WAYS` = 4 (11 macros, 44 in all) and about
-14,475 at the top's own level; 81,315 standard cells as routed, all levels, far below
+14,475 at the top's own level; 80,872 standard cells as routed, all levels, far below
 the estimates of 23,000 and 16,000. No logic is added to reach a size (see the plan, section
 Sizing). The RTL was frozen at commit 778f33c. Three later commits change it: 59aef75 (the scan
 head registers) and 88bf5c8 and 3c1a869 (the resets), for the reasons given in the plan's Status
@@ -54,14 +56,10 @@ section.
 
 ## Open items and weaknesses
 
-The pending list `signoff/pending` holds one row, for our own skew script: the slices' port
-registers spread 39.2 ps about their pooled mean at SS in rebuild-16, against the plan's 30 ps
-(sign-off's own port skew in the slice, 34.7 ps of 47.15, passes). The intake's leaf comes out
-about 35 ps early on the routed slice although the tree hook set it level on estimated wires,
-and that gap is not traced. What is thin, estimated or not checked:
+The pending list `signoff/pending` is empty. What is thin, estimated or not checked:
 
-- Thin margins (rebuild-16): the top's setup at SS is +5.7 ps, on the channel's answer register (`u_core_regs.addr_q[1]` to `chan_rdata[5]`), which now loads only when the core executes an access; the slice's setup at SS is +19.7 ps (`tw_valid` against its 519 ps input delay); hold at FF is +8.4 ps in the slice and +10.0 ps at the top; sign-off's port skew is 38.6 ps at the top and 34.7 ps in the slice, of 47.15 ps.
-- Not run on rebuild-16: `signoff run --release`, and the stand-alone load of the hand-off SDC
+- Thin margins (rebuild-17): the top's setup at SS is +3.9 ps, on the channel's answer register (`u_core_regs.addr_q[3]` to `chan_rdata[14]`), which loads only when the core executes an access; the top's hold at FF is +5.3 ps (a scan hop), and flat timing of the shift mode reads +0.5 ps of hold at FF from `req3_data[13]` into its port register; the slice's setup at SS is +16.8 ps (`tw_valid` against its 519 ps input delay) and its hold at FF +8.4 ps; sign-off's port skew at the top is 37.8 ps of 47.15 ps (rebuild-15 read 52.4 ps there, so this figure moves by several ps between builds); the top's clock-pin slew at TT is 44.8 ps of 60.
+- Not run on rebuild-17: `signoff run --release`, and the stand-alone load of the hand-off SDC
   in a plain timer (last run on rebuild-14, where the slice's shift-mode SDC named a different
   reference register from sign-off's and read 15.8 ps more setup at SS and 2.5 ps less at FF).
 - No bench run shows what the APB side sees of a core reset pulse shorter than one `apb_pclk`

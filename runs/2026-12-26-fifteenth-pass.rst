@@ -164,10 +164,60 @@ Before and after
      - FAIL at both levels (record only); own skew FAIL
      - PASS at both levels; every own script PASS
 
+Stand-alone hand-off SDC
+------------------------
+
+Each of rebuild-17's eight hand-off SDC files was loaded in a plain OpenSTA session with only
+the hand-off netlist and SPEF of its level and the Liberty files that sign-off's session of that
+mode and corner lists (with the slice's timing view for the top). None gave an error or a
+warning other than ``check_setup``'s two reset ports without an input delay, which the project's
+SDC bounds with ``set_max_delay``.
+
+.. list-table:: Hand-off SDC in plain OpenSTA, rebuild-17 (slack in ps)
+   :header-rows: 1
+
+   * - Level, mode, corner
+     - Setup, hand-off / sign-off
+     - Hold, hand-off / sign-off
+   * - slice func SS
+     - 16.78 / 16.8
+     - 18.77 / 18.8
+   * - slice func FF
+     - 188.82 / 188.8
+     - 8.37 / 8.4
+   * - slice shift SS
+     - 9085.23 / 9073.8
+     - 18.77 / 18.8
+   * - slice shift FF
+     - 9244.42 / 9245.8
+     - 8.37 / 8.4
+   * - top func SS
+     - 3.94 / 3.9
+     - 33.25 / 33.3
+   * - top func FF
+     - 228.73 / 228.7
+     - 5.28 / 5.3
+   * - top shift SS
+     - 547.13 / 547.1
+     - 33.25 / 33.3
+   * - top shift FF
+     - 745.77 / 745.8
+     - 0.54 / 5.3
+
+The functional mode agrees within 0.1 ps at both levels. In the shift mode the slice's setup
+reads 11.4 ps more at SS and 1.4 ps less at FF, and the top's hold at FF reads 0.54 ps, on the
+port ``req3_data[13]`` into ``req_data_q[205]``, against sign-off's 5.3 ps on a scan hop. Our flat
+timing reads the same 0.5 ps. The port delays of the shift mode count from the register nearest
+the mean clock arrival. In rebuild-14 (thirteenth pass) the kit's Liberty, which the plain
+session reads, moved that mean with ``scan_en`` high and sign-off's own copies of the sequential
+Liberty did not, so the two named different reference registers. We did not measure the
+reference registers in this build, so that cause is likely here but not shown.
+
 Not checked
 -----------
 
-``signoff run --release`` was not run on rebuild-17, nor was the stand-alone load of the
-hand-off SDC. The top's hold margins fell (flat shift hold at FF from +10.1 to +0.5 ps), and
-we did not trace why the top's ECO stage chose that twin for the request leaf. The top's clock
-slew at TT rose from 29.9 to 44.8 ps at ``result_run_q``; its cause was not traced either.
+``signoff run --release`` was not run on rebuild-17 when this record was written. The top's hold
+margins fell (flat shift hold at FF from +10.1 to +0.5 ps). The request leaf of that path,
+``clkbuf_leaf_36_core_clk_regs``, took its RVT twin in the last of the four port-register swaps
+of the top's ECO stage, whose guard times the functional mode only. The top's clock slew at TT
+rose from 29.9 to 44.8 ps at ``result_run_q``, and its cause was not traced.

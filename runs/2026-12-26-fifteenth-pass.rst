@@ -164,6 +164,14 @@ Before and after
      - FAIL at both levels (record only); own skew FAIL
      - PASS at both levels; every own script PASS
 
+Record runs
+-----------
+
+``signoff run --record`` of each level on rebuild-17 (in clones whose build folder is
+rebuild-17's, each with its own ``--out``) gave ``SIGNOFF PASS eor_slice: 27 passed`` and
+``SIGNOFF PASS eor_top: 28 passed``, with the same figures as the make run, and renewed
+``runs/signoff.csv`` with rebuild-17's figures.
+
 Stand-alone hand-off SDC
 ------------------------
 

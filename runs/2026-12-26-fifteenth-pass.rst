@@ -164,13 +164,16 @@ Before and after
      - FAIL at both levels (record only); own skew FAIL
      - PASS at both levels; every own script PASS
 
-Record runs
------------
+Record and release runs
+-----------------------
 
 ``signoff run --record`` of each level on rebuild-17 (in clones whose build folder is
 rebuild-17's, each with its own ``--out``) gave ``SIGNOFF PASS eor_slice: 27 passed`` and
 ``SIGNOFF PASS eor_top: 28 passed``, with the same figures as the make run, and renewed
-``runs/signoff.csv`` with rebuild-17's figures.
+``runs/signoff.csv`` with rebuild-17's figures. ``signoff run --release`` on rebuild-17 from the
+project's checkout at d05d741, whose ``runs/signoff.csv`` holds those figures, then gave
+``SIGNOFF PASS eor_slice: 29 passed`` and ``SIGNOFF PASS eor_top: 30 passed``, lock and record
+included.
 
 Stand-alone hand-off SDC
 ------------------------
@@ -224,8 +227,7 @@ reference registers in this build, so that cause is likely here but not shown.
 Not checked
 -----------
 
-``signoff run --release`` was not run on rebuild-17 when this record was written. The top's hold
-margins fell (flat shift hold at FF from +10.1 to +0.5 ps). The request leaf of that path,
-``clkbuf_leaf_36_core_clk_regs``, took its RVT twin in the last of the four port-register swaps
-of the top's ECO stage, whose guard times the functional mode only. The top's clock slew at TT
+The top's hold margins fell (flat shift hold at FF from +10.1 to +0.5 ps). The request leaf of
+that path, ``clkbuf_leaf_36_core_clk_regs``, took its RVT twin in the last of the four
+port-register swaps of the top's ECO stage, whose guard times the functional mode only. The top's clock slew at TT
 rose from 29.9 to 44.8 ps at ``result_run_q``, and its cause was not traced.

@@ -139,3 +139,5 @@ rebuild-17-slice,2026-12-26,eor_slice,signoff,16.8,,8.4,0,0,2148,0d0792d,"sevent
 rebuild-17-top,2026-12-26,eor_top,signoff,3.9,,5.3,0,0,3202,0d0792d,"seventeenth clean rebuild, against rebuild-17-slice (126 min in all; make signoff exit 0): SIGNOFF PASS (29 passed, levels and record included); setup +3.9 ps SS (u_core_regs.addr_q[3] to chan_rdata[14]), hold +33.3 SS, +5.3 FF (req_data_q[69] to res0_data[278], scan hop); port skew 37.8 ps SS of 47.15 (res2_data[34]); clock slew 44.8 ps at TT; worst slew 294.3 ps; IR 1.63%; 345.8 mW; own scripts all PASS: flat timing (func setup +3.9 SS, hold +5.3 FF, shift hold +0.5 FF; budgets slice 334.7, top 403.5), port skew (top 19.3 SS, slices -23.2 SS at u_slice0/u_intake.valid, means 11.1; all 46.1), scan flush 21 chains, SLVT 0% of 80,872, channels 11.9 um, pin order 1548, reset X"
 record-17-slice,2026-12-26,eor_slice,signoff,16.8,,8.4,0,0,2148,97d08f9,"signoff run --record on rebuild-17's slice in a clone whose build folder is rebuild-17's: SIGNOFF PASS (27 passed; record written, not compared); figures equal to the make run; renewed the slice's rows of runs/signoff.csv"
 record-17-top,2026-12-26,eor_top,signoff,3.9,,5.3,0,0,3202,97d08f9,"signoff run --record on rebuild-17's top in a clone whose build folder is rebuild-17's: SIGNOFF PASS (28 passed; levels against the make run's slice verdict); figures equal to the make run; renewed the top's rows of runs/signoff.csv"
+release-17-slice,2026-12-26,eor_slice,signoff,16.8,,8.4,0,0,2148,d05d741,"signoff run --release on rebuild-17 from the project's checkout: SIGNOFF PASS (29 passed, lock and record included)"
+release-17-top,2026-12-26,eor_top,signoff,3.9,,5.3,0,0,3202,d05d741,"signoff run --release on rebuild-17 from the project's checkout: SIGNOFF PASS (30 passed, lock and record included)"

@@ -59,7 +59,8 @@ section.
 The pending list `signoff/pending` is empty. What is thin, estimated or not checked:
 
 - Thin margins (rebuild-17): the top's setup at SS is +3.9 ps, on the channel's answer register (`u_core_regs.addr_q[3]` to `chan_rdata[14]`), which loads only when the core executes an access; the top's hold at FF is +5.3 ps (a scan hop), and flat timing of the shift mode reads +0.5 ps of hold at FF from `req3_data[13]` into its port register; the slice's setup at SS is +16.8 ps (`tw_valid` against its 519 ps input delay) and its hold at FF +8.4 ps; sign-off's port skew at the top is 37.8 ps of 47.15 ps (rebuild-15 read 52.4 ps there, so this figure moves by several ps between builds); the top's clock-pin slew at TT is 44.8 ps of 60.
-- Not run on rebuild-17: `signoff run --release`.
+- `signoff run --release` on rebuild-17 from the project's checkout gave `SIGNOFF PASS` at both
+  levels (slice 29 checks, top 30, lock and record included).
 - The hand-off SDC, loaded on its own in a plain timer with rebuild-17's netlists, agrees with
   sign-off within 0.1 ps in the functional mode. In the shift mode it differs, most likely
   because it names a different reference register from sign-off's (as measured on rebuild-14,

@@ -148,7 +148,7 @@ handoff-reports:
 
 # Each own check is a target of its own, so that make -j runs them side by side.
 OWN_CHECKS := check-flat check-skew check-slvt check-channels check-pin-order check-scan-slice \
-              check-scan-top check-reset-x
+              check-scan-top check-reset-x check-clock-slew
 own-checks: $(OWN_CHECKS)
 
 # Flat timing keeps its verdict lines for the hand-off.
@@ -170,6 +170,10 @@ check-scan-top:
 	$(PYTHON) scripts/scan_flush.py --level eor_top
 check-reset-x:
 	$(PYTHON) scripts/reset_x_sim.py
+# The sign-off command's electrical check passes the slice's clock nets over the SDC's
+# clock-path limit, so this check stands in for that part.
+check-clock-slew:
+	$(PYTHON) scripts/clock_slew.py
 
 pin-order:
 	$(PYTHON) flow/eor_top/pin_order.py

@@ -6,6 +6,7 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "scripts"))
 
+import clock_slew  # noqa: E402
 import flat_timing  # noqa: E402
 import port_skew  # noqa: E402
 import scan_flush  # noqa: E402
@@ -156,3 +157,47 @@ def test_slvt_unreadable_statement(tmp_path):
     bad.write_text((CASES / "scan_chain.v").read_text().replace(" wire net5;", " wire net5;\n INVx1 = x;"))
     with pytest.raises(ValueError):
         slvt_share.masters_from_netlist(bad, "eor_slice")
+
+
+# CLOCK SLEW
+
+def clock_slew_lines():
+    return (CASES / "clock_slew_session.txt").read_text().splitlines()
+
+
+def clock_slew_failures(pins, capsys):
+    report = flat_timing.Report()
+    clock_slew.check_session(report, "func/SS", pins, 60.0)
+    return report.failures, capsys.readouterr().out
+
+
+def test_clock_slew_within_limit(capsys):
+    failures, out = clock_slew_failures(clock_slew.read_pins(clock_slew_lines()), capsys)
+    assert failures == 0, out
+    assert "0 of 6 clock-network pins over 60 ps; worst clkbuf_leaf_16_clk_3/A 48.2 ps" in out
+
+
+def test_clock_slew_buffer_input_over(capsys):
+    pins = clock_slew.read_pins(clock_slew_lines())
+    pins["clkbuf_leaf_16_clk_3/A"] = 122.5
+    failures, out = clock_slew_failures(pins, capsys)
+    assert failures == 1
+    assert "FAIL  clock_slew/func/SS: 1 of 6 clock-network pins over 60 ps; worst clkbuf_leaf_16_clk_3/A 122.5 ps" in out
+
+
+@pytest.mark.parametrize("edit", [
+    lambda lines: [line for line in lines if not line.startswith("SLEW COUNT")],
+    lambda lines: lines[:2] + ["SLEW PIN clkbuf_0_core_clk/A"] + lines[2:],
+    lambda lines: ["SLEW COUNT 0", "SLEW DONE"],
+])
+def test_clock_slew_unreadable_session(edit):
+    with pytest.raises(ValueError):
+        clock_slew.read_pins(edit(clock_slew_lines()))
+
+
+def test_clock_slew_limit_from_sdc(tmp_path):
+    assert clock_slew.clock_limit(ROOT / "flow/eor_slice/func.sdc") == 60.0
+    sdc = tmp_path / "bare.sdc"
+    sdc.write_text("create_clock -name core_clk -period 943 [get_ports core_clk]\n")
+    with pytest.raises(ValueError):
+        clock_slew.clock_limit(sdc)

@@ -113,7 +113,11 @@ Our own scripts cover only what the sign-off command does not measure: flat timi
 levels (`scripts/flat_timing.py`), skew at port registers through the hierarchy
 (`scripts/port_skew.py`), SLVT share, channels and utilization, pin order, a scan shift
 simulation through every chain (`scripts/scan_flush.py`) and a four-state reset simulation in
-Icarus (`scripts/reset_x_sim.py`). `tests/test_own_checks.py` shows each failing once on a bad
+Icarus (`scripts/reset_x_sim.py`). One more stands in where the command cannot serve the
+design: its electrical check does not see the slice SDC's 60 ps slew limit on clock paths,
+because the timer's max-slew report that it reads leaves that limit out, so
+`scripts/clock_slew.py` checks every clock-network pin of the extracted slice against it in
+both modes at SS, TT and FF. `tests/test_own_checks.py` shows each failing once on a bad
 input.
 
 ## Documents

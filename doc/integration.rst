@@ -675,6 +675,13 @@ view with a 10% derate either way at every corner, so every setup and hold slack
 is an estimate. SRAM power was not characterized. Sign-off takes it from the fakeram's Liberty
 and the specification's estimates, so every power and IR drop figure is an estimate too.
 
+The slice misses its SDC's 60 ps slew limit on clock paths at the inputs of tree buffers on
+about ten long branch nets: 66 pins over at SS, worst ``clkbuf_split_8/A`` at 141.4 ps, 58 at TT
+and 57 at FF, the same in both modes (``scripts/clock_slew.py`` on rebuild-18, a clean build of
+the same flow inputs as rebuild-17). Every register clock pin and SRAM clock pin is within the
+limit, and every slack above is taken with these slews. The sign-off command does not report
+the miss.
+
 The thinnest margins of rebuild-17:
 
 * Top setup at SS is +3.9 ps (estimate) on ``u_core_regs.addr_q[3]`` to

@@ -840,8 +840,18 @@ RTL change needs a reason from a report, a review finding or a failing test.
 The current build is rebuild-17, a clean build of commit 0d0792d (``make signoff
 NUM_CORES=8`` on a fresh checkout, 126 min, run record of the fifteenth pass). Its make run gave
 ``SIGNOFF PASS`` at both levels (slice 28 checks, top 29, record included) and every one of our
-own scripts passed, so the pending list is empty. The builds that led up to it are kept in the
-run table and the run records, not in this note.
+own scripts of that time passed, so the pending list is empty. The builds that led up to it are
+kept in the run table and the run records, not in this note.
+
+The slice misses its SDC's 60 ps slew limit on clock paths. The register clock pins are within
+it, but the inputs of tree buffers on about ten long branch nets reach 141.4 ps at SS (66 pins
+over), because the clock tree builder places each branching buffer at the middle of its region
+and a gated branch whose registers stand in one column by the pins hangs all its leaf buffers
+on one long wire. The sign-off command's electrical check does not see a clock-path limit, so
+``scripts/clock_slew.py`` checks it, and fails. Mending the long nets in the tree hook has so
+far cost either the setup of the adjacency buffer's clock-gate enable, which comes from
+``tw_valid`` with its 519 ps input delay, or the port-register skew (run record of the sixteenth
+pass), so the design is not signed off.
 
 .. list-table:: Main figures of rebuild-17
    :header-rows: 1

@@ -141,3 +141,11 @@ record-17-slice,2026-12-26,eor_slice,signoff,16.8,,8.4,0,0,2148,97d08f9,"signoff
 record-17-top,2026-12-26,eor_top,signoff,3.9,,5.3,0,0,3202,97d08f9,"signoff run --record on rebuild-17's top in a clone whose build folder is rebuild-17's: SIGNOFF PASS (28 passed; levels against the make run's slice verdict); figures equal to the make run; renewed the top's rows of runs/signoff.csv"
 release-17-slice,2026-12-26,eor_slice,signoff,16.8,,8.4,0,0,2148,d05d741,"signoff run --release on rebuild-17 from the project's checkout: SIGNOFF PASS (29 passed, lock and record included)"
 release-17-top,2026-12-26,eor_top,signoff,3.9,,5.3,0,0,3202,d05d741,"signoff run --release on rebuild-17 from the project's checkout: SIGNOFF PASS (30 passed, lock and record included)"
+rebuild-18,2026-12-27,eor_slice,final,,,,,,,f657bbf,"clean build of f657bbf (make signoff NUM_CORES=8), stopped after the slice; scripts/clock_slew.py on its slice: 66 of 3545 clock-network pins over 60 ps at SS (worst clkbuf_split_8/A 141.4 ps), 58 at TT, 57 at FF, the same in shift; signoff --only electrical on it: 13 of 13 items passed"
+trial-slew-1,2026-12-27,eor_slice,cts,-36.2,-54.8,5.7,,,,f657bbf+trial,"tree stage again on rebuild-18's placement, long clock nets mended on the placement estimate (target 30 ps): levels of driver twins for groups of loads within 20 and 40 um, a twin at the loads' centre, twins halfway; 103 added buffers; gated branches u_gate_3 and u_gate_4 24 and 32 ps late; stopped"
+trial-slew-2,2026-12-27,eor_slice,cts,,,,,,,f657bbf+trial,"as trial-slew-1 with BUFx12 twins; 151 added buffers; stopped at the tree stage"
+trial-slew-3,2026-12-27,eor_slice,cts,-29.8,-41.9,5.8,,,,f657bbf+trial,"as trial-slew-1 with the driver moved to its loads' centre in place of the centre twin; 91 added buffers; u_gate_3 41 ps late; stopped"
+trial-slew-4,2026-12-27,eor_slice,cts,-26.1,-31.2,5.3,,,,f657bbf+trial,"placement estimate, target 30 ps; each net mended once before and once after the balancing: driver moved to its loads' centre, else one level of twins per group of loads within 20 um, else twins halfway; stopped"
+trial-slew-5,2026-12-27,eor_slice,final,-11.8,,-3.8,,0,,f657bbf+trial,"as trial-slew-4 with each net mended up to twice before and twice after the balancing; -2.8 ps setup at the tree stage; routed; clock_slew.py: 1 pin over at SS (clkbuf_cluster_31/A 62.5 ps), none at TT and FF; ECO-stage setup -11.8 ps on tw_valid into the adjacency buffer's clock gate; WNS and hold are the ECO stage's"
+trial-slew-6,2026-12-27,eor_slice,final,8.2,,-5.5,,0,,f657bbf+trial,"global-route estimate, target 50 ps, driver moved then one level, twice before and twice after the balancing; +9.3 ps setup at the tree stage; routed; clock_slew.py: 2 pins over at SS (clkbuf_cluster_47/A 70.9 ps), 1 at TT and FF; port registers up to 58.6 ps from their mean at the ECO stage; WNS and hold are the ECO stage's"
+trial-slew-7,2026-12-27,eor_slice,cts,-12.4,-12.4,4.9,,,,f657bbf+trial,"as trial-slew-6 with up to three mends before the balancing and none after; setup at the tree stage; stopped"

@@ -1,0 +1,123 @@
+Sixteenth pass: clock-network slew in the slice
+===============================================
+
+A run of f657bbf from a clean checkout found the slice over its SDC's clock-path slew limit
+(``set_max_transition 60 -clock_path`` in both modes), which the sign-off command had passed.
+This pass measures the miss, adds a check of our own that stands in for the command, and tries
+to mend the slice's clock tree. The mend is not finished: the design still misses the limit,
+and the README lists it as a known issue.
+
+The miss
+--------
+
+Rebuild-18 is a clean build of f657bbf (``make signoff NUM_CORES=8`` on a fresh clone), stopped
+once the slice was finished. Its slice has the same figures as the run that reported the miss.
+``scripts/clock_slew.py`` reads every pin that the timer puts on a clock network, with the
+extracted SPEF, the slice SDC of each mode and the Liberty of each corner::
+
+    FAIL  clock_slew/func/SS: 66 of 3545 clock-network pins over 60 ps; worst clkbuf_split_8/A 141.4 ps, clkbuf_leaf_16_clk_3/A 122.5 ps, clkbuf_leaf_17_clk_3/A 122.1 ps
+    FAIL  clock_slew/func/TT: 58 of 3545 clock-network pins over 60 ps; worst clkbuf_split_8/A 139.0 ps, clkbuf_leaf_16_clk_3/A 122.1 ps, clkbuf_leaf_17_clk_3/A 121.7 ps
+    FAIL  clock_slew/func/FF: 57 of 3545 clock-network pins over 60 ps; worst clkbuf_split_8/A 141.0 ps, clkbuf_leaf_16_clk_3/A 127.6 ps, clkbuf_leaf_17_clk_3/A 127.2 ps
+
+The shift mode gives the same figures. Every pin over the limit is the input of a tree buffer
+(a leaf buffer, a split twin or a trim) on one of about ten branch nets. The register clock
+pins, which the sign-off command's clock check reads, stay at 22.3 ps or less.
+
+The sign-off command's electrical check passed all 13 of its items on the same slice
+(``signoff run signoff/eor_slice.toml --only electrical``). Its sessions read the limit
+(``set_max_transition -clock_path 0.060000 [get_clocks {core_clk}]`` in their effective SDC),
+but the timer's max-slew report, which the check reads, has no row for it: in a plain OpenSTA
+session on the same files ``report_check_types -max_slew -violators`` printed no pin. Our
+script therefore reads the slew of every clock-network pin itself.
+
+Cause
+-----
+
+The builder places each branching buffer at the middle of its region. A gated branch whose
+registers stand in one column by the pins then hangs all its leaf buffers on one long wire.
+``clkbuf_1_0_0_clk_3`` stands at x = 59.5 um and drives 14 leaf buffers at x = 99 to 106 um,
+y = 42 to 103 um. Each leaf is a BUFx24 with 2.27 fF at its input, so the net carries about
+34 fF of pins on about 140 um of M4 to M6. Its extraction gives 22.4 fF of wire and 3.5 kohm in
+all. The tree hook's placement estimate read this net at 147.7 ps with the M5 figures that
+it uses, but nothing acted on the inputs of tree buffers.
+
+Trials
+------
+
+Each trial ran the tree stage again on rebuild-18's placed slice, with a step in the tree hook
+that mends the clock nets over a target. The baseline's worst setup at the end of the tree
+stage is +17.2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Trial
+     - Step
+     - Result
+   * - trial-slew-1
+     - placement estimate, target 30 ps; levels of driver twins for groups of loads within 20
+       and 40 um, then a twin at the loads' centre, then twins halfway to the loads
+     - 103 added buffers; the gated branches ``u_gate_3`` and ``u_gate_4`` 24 and 32 ps late;
+       setup -36.2 ps at the tree stage; stopped there
+   * - trial-slew-2
+     - as trial-slew-1 with BUFx12 twins
+     - 151 added buffers, the weaker twins needing further levels; stopped
+   * - trial-slew-3
+     - as trial-slew-1, with the driver moved to its loads' centre in place of the centre twin
+     - ``u_gate_3`` 41 ps late; setup -29.8 ps at the tree stage; stopped
+   * - trial-slew-4
+     - placement estimate, target 30 ps; each net mended once before the balancing and once
+       after it: the branching buffer moved to its loads' centre, else one level of twins per
+       group of loads within 20 um, else twins halfway
+     - setup -26.1 ps at the tree stage; stopped
+   * - trial-slew-5
+     - as trial-slew-4, each net mended up to twice before the balancing and twice after it
+     - setup -2.8 ps at the tree stage; routed: 1 pin over at SS (``clkbuf_cluster_31/A``
+       62.5 ps, on a net routed round a macro), none at TT and FF; setup -11.8 ps at the ECO
+       stage on ``tw_valid`` into the adjacency buffer's clock gate
+   * - trial-slew-6
+     - as trial-slew-5 on the global-route estimate, target 50 ps
+     - setup +9.3 ps at the tree stage; routed: 2 pins over at SS (``clkbuf_cluster_47/A``
+       70.9 ps), 1 at TT and FF; setup +8.2 ps at the ECO stage; port registers up to 58.6 ps
+       from their mean (the adjacency buffer's data registers), because the levels added
+       below their gate after the balancing stand outside it
+   * - trial-slew-7
+     - as trial-slew-6 with three mends before the balancing and none after
+     - setup -12.4 ps at the tree stage; stopped
+
+Two effects set the limits of this step. A level added below a clock gate before the balancing
+makes the branch late, the balancing then removes delay above the gate, and the gate's clock pin
+ends earlier against the registers' mean. The adjacency buffer's gate takes its enable from
+``tw_valid``, whose 519 ps input delay counts from that mean, so that path loses what the
+level adds. A level added after the balancing stands outside it and moves the port registers.
+The placement estimate does not see routes that go round a macro, and the global-route estimate
+read from 2% under to 50% over the extracted slew on these nets.
+
+Outcome
+-------
+
+None of the trials met the limit with the setup and the port skew that the design has now, so
+no flow change has landed. The landed flow is f657bbf's, which signs off and misses the limit
+as above. ``scripts/clock_slew.py`` is part of ``make own-checks`` and fails on that flow.
+The trial flows are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (slice, SS)
+     - rebuild-18
+     - best trial
+   * - Clock-network pins over 60 ps
+     - 66, worst 141.4 ps
+     - 1, worst 62.5 ps (trial-slew-5); 2, worst 70.9 ps (trial-slew-6)
+   * - Setup at the ECO stage
+     - +19.1 ps
+     - -11.8 ps (trial-slew-5); +8.2 ps (trial-slew-6)
+   * - Port registers from their mean (ECO stage)
+     - 21.3 ps
+     - 21.3 ps (trial-slew-5); 56.6 ps (trial-slew-6)
+
+Not run in this pass: sign-off, flat timing and the other own scripts on any trial slice, and
+the top on any trial slice.

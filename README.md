@@ -17,9 +17,12 @@ a fresh checkout with an empty build folder, 126 min; runs of 2026-12-26, fiftee
 replaces release 1.0 (commit b1e78c3, rebuild-14), mends three faults of that release at the
 resets (findings D1 to D3 in the design review) and the pin-order target, and balances the
 slices' port registers in the slice's ECO stage. Its make run gave `SIGNOFF PASS` at both levels
-(slice 28 checks, top 29, record and levels included), and every one of our own scripts passed.
-Slack figures rest on the fakeram's typical-only timing view and power and IR drop on the
-specification's SRAM power, so they are estimates (see Open items).
+(slice 28 checks, top 29, record and levels included), and every one of our own scripts of that
+time passed. The slice misses its SDC's 60 ps slew limit on clock paths at the inputs of some
+tree buffers, which the sign-off command does not see. Our clock-slew script, added since, fails
+on it (see Known issues), so the design is not signed off. Slack figures rest on the fakeram's
+typical-only timing view and power and IR drop on the specification's SRAM power, so they are
+estimates (see Open items).
 
 | Target | Limit | Measured in rebuild-17 | Measured by (rebuild-17) |
 |---|---|---|---|
@@ -44,6 +47,7 @@ specification's SRAM power, so they are estimates (see Open items).
 | Scan flush | every chain | all 21 chains flush with every flop on a chain | `scripts/scan_flush.py` |
 | No unknown control output after reset | 0 | 0 | `scripts/reset_x_sim.py` |
 | Clock-pin slew (sign-off) | 60 ps | slice 22.3 ps, top 44.8 ps at TT | whole runs |
+| Clock-network slew, slice (every pin on the clock network) | 60 ps (slice SDC, both modes) | **missed**: 141.4 ps at SS, 139.0 ps at TT, 141.0 ps at FF; 66, 58 and 57 pins over (rebuild-18, built from the same flow inputs as rebuild-17) | `scripts/clock_slew.py` |
 | Data slew, top (sign-off) | 320 ps | 294.3 ps at SS | top whole run |
 | SIGNOFF PASS at both levels | required, in one clean build | `SIGNOFF PASS` at both levels in the make run (slice 28 checks, top 29) | `make signoff`, 126 min |
 
@@ -54,9 +58,35 @@ Sizing). The RTL was frozen at commit 778f33c. Three later commits change it: 59
 head registers) and 88bf5c8 and 3c1a869 (the resets), for the reasons given in the plan's Status
 section.
 
+## Known issues
+
+The slice's clock tree misses the slice SDC's slew limit on clock paths
+(`set_max_transition 60 -clock_path`). The register clock pins are within it; the pins over it
+are the inputs of tree buffers on about ten long branch nets, where one branching buffer drives
+ten to fifteen leaf buffers 40 to 80 um away. Figures of `scripts/clock_slew.py` on rebuild-18,
+a clean build of f657bbf, whose flow inputs are those of rebuild-17:
+
+| Item | Pins over 60 ps | Worst |
+|---|---|---|
+| `eor_slice:electrical:slew/func/SS` | 66 | `clkbuf_split_8/A` 141.4 ps |
+| `eor_slice:electrical:slew/func/TT` | 58 | `clkbuf_split_8/A` 139.0 ps |
+| `eor_slice:electrical:slew/func/FF` | 57 | `clkbuf_split_8/A` 141.0 ps |
+| `eor_slice:electrical:slew/shift/SS` | 66 | `clkbuf_split_8/A` 141.4 ps |
+| `eor_slice:electrical:slew/shift/TT` | 58 | `clkbuf_split_8/A` 139.0 ps |
+| `eor_slice:electrical:slew/shift/FF` | 57 | `clkbuf_split_8/A` 141.0 ps |
+
+The sign-off command passes these items, because its electrical check reads the timer's
+max-slew report, which has no row for a clock-path limit. `scripts/clock_slew.py` stands in
+for it and fails, and so does `make signoff`'s own-check step. Seven trials of a step in the
+slice's tree hook that mends the long clock nets brought the worst pin down to 62.5 ps, but
+each cost setup on the adjacency buffer's clock-gate enable (down to -11.8 ps) or port-register
+skew (up to 58.6 ps from the mean), so none has landed (run record of the sixteenth pass).
+
 ## Open items and weaknesses
 
-The pending list `signoff/pending` is empty. What is thin, estimated or not checked:
+The pending list `signoff/pending` is empty. The clock-slew miss above is a known issue and
+stands outside it, since the sign-off command does not report it. What is thin, estimated or
+not checked:
 
 - Thin margins (rebuild-17): the top's setup at SS is +3.9 ps, on the channel's answer register (`u_core_regs.addr_q[3]` to `chan_rdata[14]`), which loads only when the core executes an access; the top's hold at FF is +5.3 ps (a scan hop), and flat timing of the shift mode reads +0.5 ps of hold at FF from `req3_data[13]` into its port register; the slice's setup at SS is +16.8 ps (`tw_valid` against its 519 ps input delay) and its hold at FF +8.4 ps; sign-off's port skew at the top is 37.8 ps of 47.15 ps (rebuild-15 read 52.4 ps there, so this figure moves by several ps between builds); the top's clock-pin slew at TT is 44.8 ps of 60.
 - `signoff run --release` on rebuild-17 from the project's checkout gave `SIGNOFF PASS` at both

@@ -85,6 +85,47 @@ stage is +17.2 ps.
    * - trial-slew-7
      - as trial-slew-6 with three mends before the balancing and none after
      - setup -12.4 ps at the tree stage; stopped
+   * - rebuild-20
+     - as trial-slew-7 with a target of 55 ps, in a clean build of both levels
+     - slice: 2 pins over at SS (68.7 ps), every sign-off design check passed; top: setup
+       -85.2 ps after its ECO stage; see below
+
+Rebuild-20
+----------
+
+Rebuild-20 is a clean build of the step of trial-slew-7 with a target of 55 ps (``make signoff
+NUM_CORES=8`` on a fresh clone with an empty build folder and HOME). At 55 ps the adjacency
+buffer's gated branch is left alone but for one move. The tree hook added 54 buffers, and the
+worst setup at the end of the slice's tree stage was +15.5 ps (+17.2 ps in rebuild-18). Our
+check on the finished slice::
+
+    FAIL  clock_slew/func/SS: 2 of 3631 clock-network pins over 60 ps; worst clkbuf_leaf_2_core_clk/A 68.7 ps, clkbuf_leaf_1_core_clk/A 68.2 ps
+    FAIL  clock_slew/func/TT: 2 of 3631 clock-network pins over 60 ps; worst clkbuf_leaf_2_core_clk/A 66.8 ps, clkbuf_leaf_1_core_clk/A 66.3 ps
+    FAIL  clock_slew/func/FF: 2 of 3631 clock-network pins over 60 ps; worst clkbuf_leaf_2_core_clk/A 67.5 ps, clkbuf_leaf_1_core_clk/A 66.9 ps
+
+The two pins are the loads of ``clknet_1_1__leaf_core_clk``, a net of the ungated tree above
+the clock gates, whose two loads lie about 33 um from its driver. The router took it 93 um
+(57.6 um of M5 and 30.5 um of M4), against 47 um in rebuild-18, where it read 25.4 ps. The tree
+hook never mended it, since its global route read it under the target.
+
+The slice's sign-off passed every design check and failed the record check only on the wire
+length (154,356 um against the recorded 162,869 um)::
+
+    SIGNOFF FAIL eor_slice (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    slack setup/func/SS 0.019544 ns, tw_valid to u_entry_tables.u_encap_buffer.u_load_gate.u_icg/ENA
+    slack hold/func/FF 0.008208 ns, u_builder.result[152]$_SDFF_PN0_/QN to res_data[155]$_SDFF_PN0_/SI
+    clocks port_skew/func/SS/core_clk 0.035387 ns (at most 0.04715), tag_3[2]$_DFF_P_/CLK at 0.3508, mean 0.3154
+
+Our scan flush passed on the slice's four chains. The slice's mean clock arrival rose from
+276.0 to 315.4 ps at SS, and the top delays its own tree to match, with a chain of trim buffers
+ahead of it. The top then missed setup on the enables of its result gates::
+
+    4_1_cts    final ... -62.136 ... gen_result\[1\].u_result_gate.u_icg/ENA
+    5_1_grt    final ... -69.843 ... gen_result\[2\].u_result_gate.u_icg/ENA
+    5_4_eco    worst slack max -85.19
+
+The path itself was not traced. Rebuild-20 was stopped as the top's sign-off and our own
+scripts began, so neither ran to the end on it.
 
 Two effects set the limits of this step. A level added below a clock gate before the balancing
 makes the branch late, the balancing then removes delay above the gate, and the gate's clock pin
@@ -97,10 +138,10 @@ read from 2% under to 50% over the extracted slew on these nets.
 Outcome
 -------
 
-None of the trials met the limit with the setup and the port skew that the design has now, so
-no flow change has landed. The landed flow is f657bbf's, which signs off and misses the limit
-as above. ``scripts/clock_slew.py`` is part of ``make own-checks`` and fails on that flow.
-The trial flows are not kept.
+No flow change has landed: the best slice (rebuild-20) left 2 pins over and broke the top's
+setup. The landed flow is f657bbf's, which signs off and misses the limit as above.
+``scripts/clock_slew.py`` is part of ``make own-checks`` and fails on that flow. No trial flow
+is on main.
 
 .. list-table::
    :header-rows: 1
@@ -108,16 +149,26 @@ The trial flows are not kept.
 
    * - Figure (slice, SS)
      - rebuild-18
-     - best trial
-   * - Clock-network pins over 60 ps
+     - rebuild-20
+   * - Clock-network pins over 60 ps (our check)
      - 66, worst 141.4 ps
-     - 1, worst 62.5 ps (trial-slew-5); 2, worst 70.9 ps (trial-slew-6)
-   * - Setup at the ECO stage
-     - +19.1 ps
-     - -11.8 ps (trial-slew-5); +8.2 ps (trial-slew-6)
-   * - Port registers from their mean (ECO stage)
-     - 21.3 ps
-     - 21.3 ps (trial-slew-5); 56.6 ps (trial-slew-6)
+     - 2, worst 68.7 ps
+   * - Setup, sign-off
+     - +16.8 ps (rebuild-17)
+     - +19.5 ps
+   * - Hold at FF, sign-off
+     - +8.4 ps (rebuild-17)
+     - +8.2 ps
+   * - Port skew, sign-off
+     - 18.7 ps (rebuild-17)
+     - 35.4 ps
+   * - Mean clock arrival
+     - 276.0 ps (rebuild-17)
+     - 315.4 ps
+   * - Top setup after its ECO stage
+     - +3.9 ps at sign-off (rebuild-17)
+     - -85.2 ps (ECO stage's estimate)
 
 Not run in this pass: sign-off, flat timing and the other own scripts on any trial slice, and
-the top on any trial slice.
+the top on any trial slice but rebuild-20's, whose top was stopped as its sign-off began.
+Rebuild-18 was stopped after its slice.

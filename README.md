@@ -77,10 +77,11 @@ a clean build of f657bbf, whose flow inputs are those of rebuild-17:
 
 The sign-off command passes these items, because its electrical check reads the timer's
 max-slew report, which has no row for a clock-path limit. `scripts/clock_slew.py` stands in
-for it and fails, and so does `make signoff`'s own-check step. Seven trials of a step in the
-slice's tree hook that mends the long clock nets brought the worst pin down to 62.5 ps, but
-each cost setup on the adjacency buffer's clock-gate enable (down to -11.8 ps) or port-register
-skew (up to 58.6 ps from the mean), so none has landed (run record of the sixteenth pass).
+for it and fails, and so does `make signoff`'s own-check step. Eight trials of a step in the
+slice's tree hook that mends the long clock nets brought the slice down to 2 pins over, at
+68.7 ps (rebuild-20, with every sign-off design check of the slice passing), but the slice's
+mean clock arrival rose by 39 ps at SS, and the top then missed setup on its result gates'
+enables by 85 ps, so none has landed (run record of the sixteenth pass).
 
 ## Open items and weaknesses
 

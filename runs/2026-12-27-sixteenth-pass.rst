@@ -87,8 +87,8 @@ stage is +17.2 ps.
      - setup -12.4 ps at the tree stage; stopped
    * - rebuild-20
      - as trial-slew-7 with a target of 55 ps, in a clean build of both levels
-     - slice: 2 pins over at SS (68.7 ps), every sign-off design check passed; top: setup
-       -85.2 ps after its ECO stage; see below
+     - slice: 2 pins over at SS (68.7 ps), every sign-off design check passed; top: sign-off
+       slack passed (setup +3.7 ps, hold +9.4 ps); see below
 
 Rebuild-20
 ----------
@@ -118,14 +118,20 @@ length (154,356 um against the recorded 162,869 um)::
 
 Our scan flush passed on the slice's four chains. The slice's mean clock arrival rose from
 276.0 to 315.4 ps at SS, and the top delays its own tree to match, with a chain of trim buffers
-ahead of it. The top then missed setup on the enables of its result gates::
+ahead of it. The top's own flow read its worst setup on the enables of its result gates, which
+it times against the slice's budget view::
 
     4_1_cts    final ... -62.136 ... gen_result\[1\].u_result_gate.u_icg/ENA
     5_1_grt    final ... -69.843 ... gen_result\[2\].u_result_gate.u_icg/ENA
     5_4_eco    worst slack max -85.19
 
-The path itself was not traced. Rebuild-20 was stopped as the top's sign-off and our own
-scripts began, so neither ran to the end on it.
+The sign-off command's slack check on the finished top, which times the slice by its routed
+views, passed all 33 items (``signoff run signoff/eor_top.toml --only slack``)::
+
+    figures: period_ns=0.943 setup_slack_ns=0.003725 hold_slack_ns=0.009437
+
+The make run of rebuild-20 was stopped as the top's sign-off and our own scripts began, so
+neither ran to the end on it in the make run.
 
 Two effects set the limits of this step. A level added below a clock gate before the balancing
 makes the branch late, the balancing then removes delay above the gate, and the gate's clock pin
@@ -138,8 +144,8 @@ read from 2% under to 50% over the extracted slew on these nets.
 Outcome
 -------
 
-No flow change has landed: the best slice (rebuild-20) left 2 pins over and broke the top's
-setup. The landed flow is f657bbf's, which signs off and misses the limit as above.
+No flow change has landed: the best trial (rebuild-20) left 2 pins over, and its top was not
+taken through the rest of sign-off and our own scripts in this pass. The landed flow is f657bbf's, which signs off and misses the limit as above.
 ``scripts/clock_slew.py`` is part of ``make own-checks`` and fails on that flow. No trial flow
 is on main.
 
@@ -165,9 +171,9 @@ is on main.
    * - Mean clock arrival
      - 276.0 ps (rebuild-17)
      - 315.4 ps
-   * - Top setup after its ECO stage
-     - +3.9 ps at sign-off (rebuild-17)
-     - -85.2 ps (ECO stage's estimate)
+   * - Top setup and hold, sign-off slack check
+     - +3.9 ps, +5.3 ps (rebuild-17)
+     - +3.7 ps, +9.4 ps
 
 Not run in this pass: sign-off, flat timing and the other own scripts on any trial slice, and
 the top on any trial slice but rebuild-20's, whose top was stopped as its sign-off began.

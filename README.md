@@ -78,10 +78,11 @@ a clean build of f657bbf, whose flow inputs are those of rebuild-17:
 The sign-off command passes these items, because its electrical check reads the timer's
 max-slew report, which has no row for a clock-path limit. `scripts/clock_slew.py` stands in
 for it and fails, and so does `make signoff`'s own-check step. Eight trials of a step in the
-slice's tree hook that mends the long clock nets brought the slice down to 2 pins over, at
-68.7 ps (rebuild-20, with every sign-off design check of the slice passing), but the slice's
-mean clock arrival rose by 39 ps at SS, and the top then missed setup on its result gates'
-enables by 85 ps, so none has landed (run record of the sixteenth pass).
+slice's tree hook that mends the long clock nets are in the run record of the sixteenth pass.
+The best, rebuild-20, brought the slice down to 2 pins over, at 68.7 ps, with every sign-off
+design check of the slice passing and the top's sign-off slack check passing too (setup
++3.7 ps at SS, hold +9.4 ps at FF). Its top was not taken through the rest of sign-off and our
+own scripts in this pass, so the step has not landed.
 
 ## Open items and weaknesses
 

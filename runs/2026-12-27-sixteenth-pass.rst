@@ -130,8 +130,10 @@ views, passed all 33 items (``signoff run signoff/eor_top.toml --only slack``)::
 
     figures: period_ns=0.943 setup_slack_ns=0.003725 hold_slack_ns=0.009437
 
-The make run of rebuild-20 was stopped as the top's sign-off and our own scripts began, so
-neither ran to the end on it in the make run.
+The make run of rebuild-20 was stopped in the top's finish stage, after the final database,
+netlist and SPEF were written but before the final reports and the GDS, so the top's sign-off
+and our own scripts did not run on a finished top. On the finished slice our scan flush
+passed and our clock-slew check gave the figures above.
 
 Two effects set the limits of this step. A level added below a clock gate before the balancing
 makes the branch late, the balancing then removes delay above the gate, and the gate's clock pin
@@ -176,5 +178,6 @@ is on main.
      - +3.7 ps, +9.4 ps
 
 Not run in this pass: sign-off, flat timing and the other own scripts on any trial slice, and
-the top on any trial slice but rebuild-20's, whose top was stopped as its sign-off began.
+the top on any trial slice but rebuild-20's, whose top was stopped in its finish stage and
+checked for slack only.
 Rebuild-18 was stopped after its slice.

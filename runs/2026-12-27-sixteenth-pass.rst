@@ -132,8 +132,19 @@ views, passed all 33 items (``signoff run signoff/eor_top.toml --only slack``)::
 
 The make run of rebuild-20 was stopped in the top's finish stage, after the final database,
 netlist and SPEF were written but before the final reports and the GDS, so the top's sign-off
-and our own scripts did not run on a finished top. On the finished slice our scan flush
-passed and our clock-slew check gave the figures above.
+did not run beyond its slack check. Our own scripts, run afterwards on those databases
+(``make own-checks`` in a clone whose build folder is rebuild-20's), gave::
+
+    PASS  skew/SS/top: 1501 port registers, mean 587.5 ps, farthest -27.9 ps at res_valid_q[1]$_SDFF_PN0_/CLK, limit 30
+    PASS  skew/SS/slice: 2848 port registers, mean 591.8 ps, farthest -19.3 ps at u_slice3/u_intake.handle[10]$_DFF_P_/CLK, limit 30
+    PASS  skew/SS/means: slice mean +4.4 ps from the top's, limit 40
+    PASS  slack/shift/FF/hold: WNS 9.9 ps, TNS 0.0 ps
+    pin order check passed: 1548 north pins in order, 120 south pins
+
+Scan flush (all 21 chains), SLVT share (0 of 79,812 cells), channels (11.898 um) and the reset
+simulation passed as well. The functional-mode sessions of flat timing were stopped before
+their end, after they had printed setup +3.7 ps at SS and hold +8.2 ps at FF, so the budgets
+on the four placements were not checked.
 
 Two effects set the limits of this step. A level added below a clock gate before the balancing
 makes the branch late, the balancing then removes delay above the gate, and the gate's clock pin
@@ -178,6 +189,6 @@ is on main.
      - +3.7 ps, +9.4 ps
 
 Not run in this pass: sign-off, flat timing and the other own scripts on any trial slice, and
-the top on any trial slice but rebuild-20's, whose top was stopped in its finish stage and
-checked for slack only.
+the top on any trial slice but rebuild-20's, whose top was stopped in its finish stage,
+checked by sign-off for slack only and by our own scripts but flat timing's functional mode.
 Rebuild-18 was stopped after its slice.

@@ -142,9 +142,16 @@ did not run beyond its slack check. Our own scripts, run afterwards on those dat
     pin order check passed: 1548 north pins in order, 120 south pins
 
 Scan flush (all 21 chains), SLVT share (0 of 79,812 cells), channels (11.898 um) and the reset
-simulation passed as well. The functional-mode sessions of flat timing were stopped before
-their end, after they had printed setup +3.7 ps at SS and hold +8.2 ps at FF, so the budgets
-on the four placements were not checked.
+simulation passed as well, and so did flat timing, run again on its own once its first
+functional-mode sessions had been stopped::
+
+    PASS  slack/func/SS/setup: WNS 3.7 ps, TNS 0.0 ps
+    PASS  slack/func/FF/hold: WNS 8.2 ps, TNS 0.0 ps
+    PASS  slack/shift/FF/hold: WNS 9.9 ps, TNS 0.0 ps
+    FLAT TIMING PASS: 0 checks failed
+
+The budgets held on all four placements, the slice using at most 321.9 ps of its 394 ps and
+the top at most 387.3 ps of its 449 ps at SS.
 
 Two effects set the limits of this step. A level added below a clock gate before the balancing
 makes the branch late, the balancing then removes delay above the gate, and the gate's clock pin
@@ -190,5 +197,5 @@ is on main.
 
 Not run in this pass: sign-off, flat timing and the other own scripts on any trial slice, and
 the top on any trial slice but rebuild-20's, whose top was stopped in its finish stage,
-checked by sign-off for slack only and by our own scripts but flat timing's functional mode.
+checked by sign-off for slack only and by all our own scripts.
 Rebuild-18 was stopped after its slice.

@@ -150,4 +150,4 @@ trial-slew-5,2026-12-27,eor_slice,final,-11.8,,-3.8,,0,,f657bbf+trial,"as trial-
 trial-slew-6,2026-12-27,eor_slice,final,8.2,,-5.5,,0,,f657bbf+trial,"global-route estimate, target 50 ps, driver moved then one level, twice before and twice after the balancing; +9.3 ps setup at the tree stage; routed; clock_slew.py: 2 pins over at SS (clkbuf_cluster_47/A 70.9 ps), 1 at TT and FF; port registers up to 58.6 ps from their mean at the ECO stage; WNS and hold are the ECO stage's"
 trial-slew-7,2026-12-27,eor_slice,cts,-12.4,-12.4,4.9,,,,f657bbf+trial,"as trial-slew-6 with up to three mends before the balancing and none after; setup at the tree stage; stopped"
 rebuild-20-slice,2026-12-27,eor_slice,signoff,19.5,,8.2,0,0,2134,f657bbf+trial,"clean build (make signoff NUM_CORES=8) of the step of trial-slew-7 with a 55 ps target: slice SIGNOFF FAIL only on record (wire length 154,356 against 162,869 um), 27 design checks passed; 54 clock buffers added; clock_slew.py: 2 of 3631 clock-network pins over 60 ps at SS (clkbuf_leaf_2_core_clk/A 68.7 ps), 2 at TT and FF; port skew 35.4 ps at SS; mean clock arrival 315.4 ps at SS (276.0 in rebuild-17)"
-rebuild-20-top,2026-12-27,eor_top,signoff,3.7,,9.4,,0,,f657bbf+trial,"top of rebuild-20 on its slice: signoff --only slack passed 33 of 33 items (setup +3.7 ps SS, hold +9.4 ps FF); the top's own flow read -62.1 ps at the tree stage and -85.2 ps after its ECO stage on gen_result[*].u_result_gate.u_icg/ENA against the slice's budget view; the make run was stopped in the top's finish stage, after 6_final.odb and its SPEF, before the GDS"
+rebuild-20-top,2026-12-27,eor_top,signoff,3.7,,9.4,,0,,f657bbf+trial,"top of rebuild-20 on its slice: signoff --only slack passed 33 of 33 items (setup +3.7 ps SS, hold +9.4 ps FF); the top's own flow read -62.1 ps at the tree stage and -85.2 ps after its ECO stage on gen_result[*].u_result_gate.u_icg/ENA against the slice's budget view; the make run was stopped in the top's finish stage, after 6_final.odb and its SPEF, before the GDS; own scripts on those databases: flat timing PASS (func setup +3.7 ps SS, hold +8.2 ps FF; budgets slice 321.9 of 394, top 387.3 of 449), port skew PASS (top 27.9, slices 19.3 ps at SS), scan flush, SLVT, channels, pin order and reset X PASS"

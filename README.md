@@ -81,9 +81,10 @@ for it and fails, and so does `make signoff`'s own-check step. Eight trials of a
 slice's tree hook that mends the long clock nets are in the run record of the sixteenth pass.
 The best, rebuild-20, brought the slice down to 2 pins over, at 68.7 ps, with every sign-off
 design check of the slice passing and the top's sign-off slack check passing too (setup
-+3.7 ps at SS, hold +9.4 ps at FF) and our port-skew script passing on both levels. Its top was
-not taken through the rest of sign-off, and flat timing's budgets were not checked on it, so
-the step has not landed.
++3.7 ps at SS, hold +9.4 ps at FF) and every one of our own scripts but the clock-slew check
+passing on both levels (flat timing func setup +3.7 ps at SS, hold +8.2 ps at FF). Its top's
+finish stage was cut short before the GDS and the top was not taken through the rest of
+sign-off, so the step has not landed.
 
 ## Open items and weaknesses
 

@@ -1,8 +1,8 @@
 Sixteenth pass: clock-network slew in the slice
 ===============================================
 
-A run of f657bbf from a clean checkout found the slice over its SDC's clock-path slew limit
-(``set_max_transition 60 -clock_path`` in both modes), which the sign-off command had passed.
+The slice of f657bbf is over its SDC's clock-path slew limit (``set_max_transition 60
+-clock_path`` in both modes) at the inputs of tree buffers, which the sign-off command passes.
 This pass measures the miss, adds a check of our own that stands in for the command, and tries
 to mend the slice's clock tree. The mend is not finished: the design still misses the limit,
 and the README lists it as a known issue.
@@ -11,8 +11,7 @@ The miss
 --------
 
 Rebuild-18 is a clean build of f657bbf (``make signoff NUM_CORES=8`` on a fresh clone), stopped
-once the slice was finished. Its slice has the same figures as the run that reported the miss.
-``scripts/clock_slew.py`` reads every pin that the timer puts on a clock network, with the
+once the slice was finished. ``scripts/clock_slew.py`` reads every pin that the timer puts on a clock network, with the
 extracted SPEF, the slice SDC of each mode and the Liberty of each corner::
 
     FAIL  clock_slew/func/SS: 66 of 3545 clock-network pins over 60 ps; worst clkbuf_split_8/A 141.4 ps, clkbuf_leaf_16_clk_3/A 122.5 ps, clkbuf_leaf_17_clk_3/A 122.1 ps
